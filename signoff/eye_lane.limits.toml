@@ -1,0 +1,36 @@
+# Travertine-EYE lane partition: the specification's limits.
+# Port budgets of the partition are derived from the top's and kept with
+# the partition's own configuration.
+kind = "block"
+kit = "asap7"
+cells = 48000                  # ceiling: twice the planned 24,000 cells a lane
+
+[limits]
+ir_drop_pct = 1.5              # the lane's share of the 3% rail budget; the top holds the other 1.5%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+max_delay_ns = 0.8             # Gray pointer buses and every other crossing, launch to first synchronizer flop
+
+# Functional mode: 3% setup uncertainty, 8 ps hold uncertainty
+[[timing.clock]]
+name = ["lane_clk"]
+modes = ["func"]
+period_ns = 0.94118            # 1.0625 GHz
+uncertainty_ns = [0.008, 0.0283]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.88889            # 1.125 GHz
+uncertainty_ns = [0.008, 0.0267]
+
+# Scan shift: 100 MHz on every clock pin
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
