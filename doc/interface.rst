@@ -15,14 +15,14 @@ arithmetic shift right, which rounds towards minus infinity. ``satN(v)`` clamps
 ``v`` and +1 otherwise. A PAM4 symbol is coded on two bits, and its value
 ``val(a)`` is given by the table below.
 
-======  =========  =======
-Code    ``val(a)`` Level
-======  =========  =======
-0       -3         ``-level_outer``
-1       -1         ``-level_inner``
-2       +1         ``+level_inner``
-3       +3         ``+level_outer``
-======  =========  =======
+======  ==========  ==================
+Code    ``val(a)``  Level
+======  ==========  ==================
+0       -3          ``-level_outer``
+1       -1          ``-level_inner``
+2       +1          ``+level_inner``
+3       +3          ``+level_outer``
+======  ==========  ==================
 
 Top-level ports
 ---------------
@@ -102,7 +102,7 @@ Port                   Dir    Width   Function
 ``reg_error``          out    1       access refused, level
 ``reg_rdata``          out    32      read data, valid while ``reg_ack`` is high
 ``lane_in_reset``      out    1       the lane side is in reset, ``core_clk`` level
-``overflow``           out    1       the elastic buffer has refused a word since the lane reset
+``overflow``           out    1       the elastic buffer has refused a valid word since the lane reset (words met while the write side is in reset do not count)
 ``scan_en``            in     1       scan shift enable
 ``test_mode``          in     1       test mode
 ``scan_in``            in     2       index 0 the ``lane_clk`` chain, index 1 the ``core_clk`` chain
@@ -218,7 +218,10 @@ r      Name                  Access  Reset        Contents
 15     ``WORD_INDEX``        RO                   valid words since the lane reset, low 32 bits
 16     ``WINDOW_FIRST``      RO                   word index of the first windowed word of the last window
 17     ``WINDOW_LAST``       RO                   word index of the last windowed word of the last window
-18     ``LANE_STATUS``       RO                   bit 0 a window has been seen since the lane reset
+18     ``LANE_STATUS``       RO                   bit 0 a window has been seen since the lane reset; bits 11:8
+                                                  peak write-side fill of the elastic buffer since the lane
+                                                  reset (write pointer less the synchronized read pointer,
+                                                  0 to 8); bit 16 the buffer has refused a valid word
 =====  ====================  ======  ===========  =============================================
 
 ``ADAPT`` bit 4 is the low bit of ``mu``, so the reset value 0x1F means all
@@ -259,6 +262,17 @@ arm or a core reset.
 * After every core reset the clear pass runs first. An arm during that clear
   is held, and the run starts when the clear ends. A counter read during it
   answers SLVERR.
+* A held arm starts one cycle after the clear ends, with its own clear pass
+  unless ``keep_counts`` is set. Further arms during that clear join it, and
+  the last written ``keep_counts`` applies.
+* A pin arm and a register arm in the same cycle start one run, and the
+  register write answers OKAY.
+* A counter read or preset and a pin arm in the same cycle: the access is
+  served first and the arm waits until it is done (a few cycles). A counter
+  access that arrives after an arm was taken answers SLVERR.
+* ``WINDOW_LENGTH`` bits 31:24 are ignored. A new length applies from the
+  next window that opens. ``BIN_SHIFT`` and ``BIN_CENTER`` apply at once,
+  also during a window, so software changes them only while idle.
 * A lane in reset or without valid words during the window cannot hold the
   run back: the drain has a fixed length.
 
@@ -376,4 +390,6 @@ valid word or not, the phase code moves one step towards
 and not at all if it is 0. The code therefore never changes by more than one
 step a lane cycle. An increasing code delays the lane clock edge, and with it
 every sampling instant, by 1/64 UI a step. After a lane reset ``integ``,
-``phase_acc`` and ``phase_code`` are 0.
+``phase_acc`` and ``phase_code`` are 0. That return to 0 is the one step of
+more than one code, and the interpolator should take it the shorter way
+round.

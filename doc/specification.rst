@@ -1,11 +1,63 @@
 Travertine-EYE specification
 ============================
 
-.. The sections below the lane cycle table are completed around it. The cycle
-   table itself is the contract between the lane RTL and the reference model.
+Travertine-EYE is the eye accumulator of a four-lane PAM4 serial-data
+analyzer. It sits on the acquisition ASIC beside the four ADCs. Each lane runs
+a reference receiver on the clock recovered from its ADC and labels each
+symbol with its equalized value, its decision and the decision before it. The
+labeled samples cross into the core clock, where sixteen histogram banks count
+them by symbol pair and error bin. Software arms a run, waits for ``done`` and
+reads the counters over AXI4-Lite.
+
+Ports, registers and the bit-exact lane arithmetic are defined in
+*Travertine-EYE interface* and are not repeated here.
+
+Data flow
+---------
+
+A lane takes a word of four 8-bit samples at each ``lane_clk`` edge at which
+``adc_valid`` is high. The word passes the CTLE, the FFE, the DFE and the
+timing detector, and nine edges after capture it is written, labeled, into
+the lane's elastic buffer. The phase code that timing recovery computes from
+it goes back to the ADC's interpolator and moves the lane clock.
+
+On the core side the buffer presents one word a ``core_clk`` cycle whenever it
+is not empty. The word's four slots go to the lane's four banks, slot q to
+bank q, and while the window is open each bank adds one to the counter that
+the slot's symbol, previous symbol and error bin select. A bank owns one
+128x64 memory holding 256 saturating 32-bit counters, two to a word.
+
+The design has two levels. The top ``travertine_eye`` holds the banks, run
+control, readout and the AXI4-Lite slave. It places the hardened lane
+partition ``eye_lane`` four times, as ``u_lane0`` to ``u_lane3``, and all four
+are the same layout.
+
+Lane partition
+--------------
+
+=========================  ===========================================================
+Unit                       Work
+=========================  ===========================================================
+``lane_adc_capture``       registers the ADC word and its valid bit
+``lane_ctle``              peaking filter per sample, 10-bit result
+``lane_ffe``               ``FFE_TAPS``-tap FIR per sample in three stages
+``lane_dfe``               one-tap loop-unrolled DFE: candidates, then decision chain
+``lane_ted``               Mueller-Muller detector, slicer errors
+``lane_loop``              loop filter, phase accumulator and ``phase_code``
+``lane_adapt``             sign-sign LMS of FFE taps, ``h1`` and the two levels
+``lane_label``             labeled word with its slots rotated by the main cursor
+``lane_window``            window synchronizer and stamp, word index, first and last
+                           windowed words
+``lane_elastic_buffer``    8-entry buffer from ``lane_clk`` to ``core_clk``
+``lane_settings``          lane registers and the register port's handshake
+=========================  ===========================================================
+
+``FFE_TAPS`` is 5 in the plan and may be 3 to 7 without any change of
+throughput. It is fixed after the first synthesis at the value that comes
+nearest the estimate of 24,000 cells a lane.
 
 Lane cycle table
-----------------
+~~~~~~~~~~~~~~~~
 
 The lane pipeline moves every word one stage at each rising edge of
 ``lane_clk``, valid or not. S\ *n* is the register that holds a word after
@@ -13,32 +65,32 @@ stage *n*. A register of state (history, accumulator, loop) is written at an
 edge only when the word that the table names is valid, and is read by the
 word that is being computed in the same cycle, before that edge's update.
 
-=====  ======================  ===========================================================================
-Edge   Into                    Work and state
-=====  ======================  ===========================================================================
-0      S0 ``lane_adc_capture``  ``adc_data`` and ``adc_valid`` are registered.
-1      S1 ``lane_ctle``         ``y`` of the S0 word, with ``g`` and ``ctle_last`` (the last sample of the
-                                previous valid word). ``ctle_last`` takes sample 3 of a valid S0 word.
-2      S2 ``lane_ffe``          products ``c[k] * y[j-k]`` of the S1 word, with the taps as they stand in
-                                this cycle and the FFE history (the last ``T``-1 samples of valid S1 words
-                                before this one). The history then takes the valid S1 word.
-3      S3 ``lane_ffe``          partial sums, full precision.
-4      S4 ``lane_ffe``          ``f``, rounded and saturated.
-5      S5 ``lane_dfe``          for each sample the four candidates ``f - h1 * val(a)`` and their slices,
-                                with ``h1`` and ``thr`` as they stand in this cycle.
-6      S6 ``lane_dfe``          decision chain. Sample 0 selects by ``dfe_last``, sample i by sample i-1.
-                                ``dfe_last`` takes symbol 3 of a valid word.
-7      S7 ``lane_ted``          ``U``, the errors ``e`` (with the levels as they stand in this cycle),
-                                the sign sums of the adaptation and the labeled word (slots rotated by
-                                ``m``). ``ted_last`` (z and a of sample 3) takes a valid word.
-8      S8 ``lane_loop``         ``pd`` of the S7 word. ``integ`` and every adaptation accumulator that is
-                                not frozen are updated from a valid S7 word. ``lane_window`` stamps the
-                                window bit, from the synchronized ``window_open``, on the labeled word and
-                                counts it in the word index.
-9      S9 ``lane_loop``         ``phase_acc`` is updated from a valid S8 word, and ``phase_code`` moves
-                                one step towards the new ``phase_acc[23:16]`` at every edge. The valid
-                                labeled word of S8 is written to the elastic buffer.
-=====  ======================  ===========================================================================
+=====  ========================  ===========================================================================
+Edge   Into                      Work and state
+=====  ========================  ===========================================================================
+0      S0 ``lane_adc_capture``   ``adc_data`` and ``adc_valid`` are registered.
+1      S1 ``lane_ctle``          ``y`` of the S0 word, with ``g`` and ``ctle_last`` (the last sample of the
+                                 previous valid word). ``ctle_last`` takes sample 3 of a valid S0 word.
+2      S2 ``lane_ffe``           products ``c[k] * y[j-k]`` of the S1 word, with the taps as they stand in
+                                 this cycle and the FFE history (the last ``T``-1 samples of valid S1 words
+                                 before this one). The history then takes the valid S1 word.
+3      S3 ``lane_ffe``           partial sums, full precision.
+4      S4 ``lane_ffe``           ``f``, rounded and saturated.
+5      S5 ``lane_dfe``           for each sample the four candidates ``f - h1 * val(a)`` and their slices,
+                                 with ``h1`` and ``thr`` as they stand in this cycle.
+6      S6 ``lane_dfe``           decision chain. Sample 0 selects by ``dfe_last``, sample i by sample i-1.
+                                 ``dfe_last`` takes symbol 3 of a valid word.
+7      S7 ``lane_ted``           ``U``, the errors ``e`` (with the levels as they stand in this cycle),
+                                 the sign sums of the adaptation and the labeled word (slots rotated by
+                                 ``m``). ``ted_last`` (z and a of sample 3) takes a valid word.
+8      S8 ``lane_loop``          ``pd`` of the S7 word. ``integ`` and every adaptation accumulator that is
+                                 not frozen are updated from a valid S7 word. ``lane_window`` stamps the
+                                 window bit, from the synchronized ``window_open``, on the labeled word and
+                                 counts it in the word index.
+9      S9 ``lane_loop``          ``phase_acc`` is updated from a valid S8 word, and ``phase_code`` moves
+                                 one step towards the new ``phase_acc[23:16]`` at every edge. The valid
+                                 labeled word of S8 is written to the elastic buffer.
+=====  ========================  ===========================================================================
 
 The timing-recovery loop therefore spans nine edges from the ADC register to
 the phase-code register, against a limit of 14.
@@ -47,3 +99,568 @@ Settings (``g``, ``m``, gains, freeze bits) are read directly from the lane's
 setting registers in every cycle. A register write takes effect at the
 ``lane_clk`` edge at which the lane side performs it. A preset of an
 accumulator at the same edge as an adaptation update wins over the update.
+
+Receiver rules
+~~~~~~~~~~~~~~
+
+The DFE decision chain is the lane's hardest path. Sample 0 selects among its
+four candidates by the previous word's last symbol and each later sample by
+the one before it, so four 2-bit 4:1 selections must settle in one lane
+cycle. The candidates are computed a stage earlier for that reason, and the
+FFE keeps its three stages because the five spare stages of the timing loop
+are the only room left for retiming.
+
+The FIR is indexed causally. ``f[j]`` estimates the symbol sent at sample
+``j - m``, where ``m`` is the main cursor. The labeled word's slots are
+rotated by ``m`` mod 4, so bank q always counts ADC position q whatever the
+cursor setting. For example, with ``m`` = 1 slot 0 carries the sample with
+index ``4n + 1``, whose FFE output belongs to ADC position 0 of word ``n``.
+
+The main tap ``c[m]`` and the first pre-cursor tap ``c[m-1]`` never adapt.
+The Mueller-Muller detector locks where the ISI on both sides of the main
+cursor balances, and an adapting pre-cursor tap would trade sampling phase for
+tap weight and let the lock point drift. Holding ``c[m]`` keeps the equalized
+levels on one scale, which the fixed bin centers need. Adaptation lives in
+wider accumulators whose top bits feed the datapath, so it adds latency only
+inside its own loop and not in the DFE loop.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The buffer is an asynchronous FIFO of eight entries with Gray-coded pointers
+and two-flop synchronizers. Each valid labeled word is written with its
+window bit. The core side reads one word at each ``core_clk`` edge at which
+the buffer is not empty, loading it into the partition's output register
+(``word_valid``, ``word_data``, ``word_window``), and there is no backpressure.
+Full and empty are decoded straight from the second synchronizer stage with
+no further register, because one more cycle in the pointer round trip would
+let the buffer fill (see `Elastic buffer fill`_). Both halves of the buffer
+are placed together at the partition's north edge.
+
+A word that meets a full buffer is dropped and sets the sticky overflow flag,
+which only a lane reset clears. In normal operation this cannot happen. While
+the write side is held in reset (during a lane or a core reset) words are
+discarded without setting the flag.
+
+Register port
+~~~~~~~~~~~~~
+
+The top reaches the lane registers over a register port synchronous to
+``core_clk``. ``lane_settings`` captures an accepted access, carries it into
+``lane_clk`` by a request/acknowledge handshake and answers on ``core_clk``.
+The captured address, data and write flag are not reset and do not change
+until the lane side has returned to idle. A reset of either side during an
+access therefore leaves the addressed register with its complete old or its
+complete new value and not a mixture.
+
+Top level
+---------
+
+======================  =======  ===================================================================
+Unit                    Clock    Work
+======================  =======  ===================================================================
+``hist_bin`` (x16)      core     error bin and counter address of one slot, registered
+``hist_bank`` (x16)     core     read-increment-write of one memory with forwarding, and clear,
+                                 counter read and counter preset through the same pipeline
+``sram_1r1w_128x64``    core     wrapper of the kit's ``fakeregfile_128x64``, both clocks on
+                                 ``core_clk``
+``arm_unit``            core     clear, window, drain and ``done``, armed from the pin or a register
+``readout``             core     counter reads and presets from ``axi_regs`` while no run is active
+``axi_regs``            cfg      AXI4-Lite slave, global registers, path to the lane register ports
+                                 and to ``readout``
+======================  =======  ===================================================================
+
+Word path and bank pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A word read from lane N's buffer at core edge K follows the table below. Lane
+3's partition lies under the notch while its memories sit at the east end of
+the north arm, so its words gain one band register. H is the edge at which
+``hist_bin`` registers the update (K+1, or K+2 for lane 3).
+
+==========  ===========================  ===================================================================
+Edge        Into                         Work
+==========  ===========================  ===================================================================
+K           partition output register    the buffer's oldest word is read and the read pointer advances
+K+1         band register                lane 3 only
+H           ``hist_bin`` register        bin and counter address of each slot, valid only for a valid,
+                                         windowed word
+H+1         bank address register        one request a cycle (update, clear, counter read or preset)
+H+2         memory read                  the macro takes the read address, and data follows 218 ps later
+H+3         read-data register           memory word, and the choice of the youngest write in flight to
+                                         the same word
+H+4         write register               saturating increment of the selected counter (or the preset
+                                         value, or zero for a clear), with the other counter carried
+H+5         memory write                 the macro writes the word, masked to the changed half
+==========  ===========================  ===================================================================
+
+Updates to one counter can follow back to back, because a clean eye puts most
+samples in a few bins. When a read is taken at H+2, three older writes may be
+missing from its data: the one in the write register, the one written at the
+previous edge and the one written at the read's own edge. The write register
+and two history registers keep these whole words, and the increment takes the
+youngest of them that matches the memory word in place of the memory's data.
+A write carries both counters of its word, which keeps the other half current
+too. The macro's read-during-write result is not used.
+
+The loop that must close in one core cycle (888.89 ps) runs from the write
+register through the forwarding multiplexer and the saturating increment back
+to the write register. The read-data register stays, because the macro's
+218 ps clock-to-output with the 10% derate of its typical-only view leaves no
+room for an increment in the read cycle. A counter read takes the forwarded
+value at H+4 without the increment, so a read right behind a preset returns
+the preset value.
+
+Run control
+~~~~~~~~~~~
+
+A run is armed by a rising edge of the ``arm`` pin or by a write to
+``CONTROL.arm``. ``arm_unit`` then clears all sixteen banks (128 cycles, one
+word of each bank a cycle), opens ``window_open`` for ``WINDOW_LENGTH``
+cycles, closes it, drains for ``DRAIN_CYCLES`` = 40 cycles and raises
+``done``. The window must be at least 2 cycles long, because a single
+888.9 ps pulse can fall between two lane edges and reach no lane. The drain
+has a fixed length and does not wait for a word from each lane, so a lane in
+reset or without valid words cannot hold ``done`` back. Its length is derived
+in `Drain length`_.
+
+These rules settle the cases where arms meet other activity:
+
+* The pin acts on its rising edge, so a pin held high starts one run.
+* An arm is taken only while no clear, window or drain is running. Otherwise
+  it is ignored, ``STATUS.busy`` shows why, and a register arm answers SLVERR.
+* An arm during the clear that follows a core reset is held, and the run
+  starts when that clear ends.
+* An arm that meets a counter read or preset in progress waits until the
+  access ends.
+* With ``CONTROL.keep_counts`` set, an arm skips the clear, so a counter
+  preset before the arm reaches the window. The saturation test needs this,
+  because counting to 2^32 - 1 at one count a cycle takes 3.8 s. The clear
+  after a core reset always runs.
+
+Throughput
+----------
+
+A lane delivers 4 symbols a lane cycle, 4.25 Gsym/s at 1.0625 GHz and
+17 Gsym/s over the four lanes, and none is dropped. A lane writes at most one
+word a lane cycle. The core side reads one a core cycle, and ``core_clk`` is
+5.9% faster than the fastest lane (1.125 GHz against 1.0625 GHz + 300 ppm),
+so the buffer drains faster than it fills. Each bank takes one update a
+cycle and cannot hold the buffer back. The only remaining risk is
+the pointer round trip, which makes the writer see reads late. Its worst case
+is 7 of 8 entries (see `Elastic buffer fill`_).
+
+Clocks and modes
+----------------
+
+===============  =========  ==========  ===================================================
+Clock            Level      Period      Relation
+===============  =========  ==========  ===================================================
+``laneN_clk``    top        941.18 ps   recovered by lane N's ADC, asynchronous to all other
+                                        clocks, edges move with the phase code
+``core_clk``     both       888.89 ps   from the synthesizer in the notch, asynchronous to
+                                        the lanes
+``cfg_clk``      top        1777.78 ps  same synthesizer, half of ``core_clk`` with rising
+                                        edges aligned, paths between the two are timed
+===============  =========  ==========  ===================================================
+
+Inside the partition the lane clock is ``lane_clk``. The lane clocks are
+within ±300 ppm of nominal. Their edges also move with
+the phase code by 3.68 ps a step and at most one step a lane cycle.
+
+There are two modes. ``func`` uses the periods above. ``shift`` runs every
+clock pin at 10 ns with ``scan_en`` and ``test_mode`` high. In both modes the
+setup uncertainty is 3% of the period (28.2 ps on the lane clocks, 26.7 ps on
+``core_clk``, 53.3 ps on ``cfg_clk`` and 300 ps in shift) and the hold
+uncertainty is 8 ps. Setup and hold are checked at the slow corner (SS,
+0.63 V, 100 C, maximum RC) and the fast corner (FF, 0.77 V, 0 C, minimum RC),
+with 5% OCV early and late on cells and nets. The memories have only a
+typical view and are derated by 10%. Power and IR drop are taken at the
+typical corner (TT, 0.7 V, 25 C).
+
+Clock trees are held to these targets:
+
+==================================  ==========================================================
+Clock                               Target
+==================================  ==========================================================
+each lane clock                     insertion at most 350 ps from the partition pin, aimed at
+                                    250 ps at SS to the phase-code flops, skew 80 ps
+``core_clk``                        insertion at most 600 ps from the top pin, skew 100 ps across
+                                    both levels
+``cfg_clk``                         insertion at most 600 ps, skew to ``core_clk`` 100 ps
+==================================  ==========================================================
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each crossing goes through ``sync_2ff`` or a handshake built on it. Paths into
+a first synchronizer flop are bounded by a maximum delay, not checked for hold,
+and stay under the limit of 800 ps.
+
+==================================  ======================  ===================================================
+Crossing                            Direction               Method and bound
+==================================  ======================  ===================================================
+elastic buffer pointers             lane to core, core to   Gray code, 400 ps launch to first flop, bits within
+                                    lane                    150 ps of each other
+``window_open``                     core to the four lanes  one flop in the band, matched branches, 800 ps,
+                                                            arrivals within 30 ps
+register port                       core to lane and back   level request and acknowledge, address, data and
+                                                            write flag held stable
+``lane_in_reset``, ``overflow``     lane to core            ``sync_2ff``
+reset pins                          to each domain          ``reset_sync``, 400 ps from the pin
+``core_clk`` and ``cfg_clk``        both ways               synchronous, timed paths
+==================================  ======================  ===================================================
+
+Floorplan
+---------
+
+The die is an L. The clock synthesizer owns the northeast notch, 35% of the
+width by 40% of the height. The four partitions stand in a row on the south
+edge in lane order from west to east, each under its own ADC. Lane 3 lies
+under the notch.
+
+The sixteen memories fill the north arm, grouped by lane in the same west to
+east order. Each group is two facing pairs. A memory's signal pins are all on
+its left edge in M4, so one memory of a pair is placed R0 and the other MY,
+pin edge to pin edge, and the four banks of the lane sit in the channel
+between them. This keeps each read-increment-write loop within a few microns.
+Memories are placed R0 or MY only, so their M4 pins keep the layer's
+direction. The memories' inputs need 50 ps of hold at every corner, and the
+channel keeps room for the buffers that this takes. Lane 3's group takes the east end of
+the arm, away from its partition, which is why lane 3 has a band register.
+
+``core_clk`` and ``cfg_clk`` enter at the notch's inner corner. The far
+partition (lane 0) is about 200 um from there, so ``core_clk`` gets a planned
+trunk along the band between the partition row and the arm. ``window_open``
+is launched from one flop in the band and reaches the four partitions through
+matched branches. The AXI, ``arm``, ``done``, scan and the core and
+configuration reset pins are on the west edge, next to ``axi_regs`` and
+``arm_unit``. Each lane's pins, its reset included, are on the south edge
+under its partition. Plain channels are at most 12 um wide.
+
+Inside the partition the ADC capture flops and the phase-code flops sit at
+the south edge next to their pins, while the elastic buffer and the register
+port sit at the north edge. The north edge carries 135 signal pins and the
+south edge 43. At four M5 tracks apart (0.192 um) the north pins need 26 um
+of the 71 um edge.
+
+Sizes
+~~~~~
+
+The first size comes from the cell estimates at about 0.12 um2 a cell. The
+height follows from the arm, which must hold two memories stacked (67.2 um)
+inside the notch's 40%, and the width from the partition row.
+
+=====================  =================================================  ==================
+Quantity               Derivation                                         Result
+=====================  =================================================  ==================
+partition cells        24,000 x 0.12 um2                                  2,880 um2
+partition core         2,880 um2 at 58%                                   about 71 x 70 um
+memories               16 x 8.36 x 33.6 um                                4,494 um2
+top cells              18,000 x 0.12 um2                                  about 2,200 um2
+width                  four partitions of 71 um and five channels of      about 342 um
+                       11.6 um
+height                 partition 70 um, band 38.6 um, arm 72.4 um         about 181 um
+notch                  (0.35 x 342 um) by (0.40 x 181 um)                 8,666 um2
+L                      342 x 181 um less the notch                        53,236 um2
+placed area            4 x 4,970 + 4,494 + 2,200 um2                      26,574 um2
+top utilization        over the L's core (about 51,100 um2 inside a       52%
+                       2 um margin)
+=====================  =================================================  ==================
+
+A memory group is about 28 um wide (two memories and a channel of about
+11 um for four banks), so the four groups take about 112 um of the arm's
+222 um. ``axi_regs``, ``arm_unit`` and ``readout`` fill its west end.
+
+These sizes are replaced by the first synthesis count, at the same
+0.12 um2 a cell unless the synthesized area says otherwise. The measured
+column below is filled when that synthesis has run.
+
+=====================  ==============  ==================  =================  ==============
+Level                  Estimate        First synthesis     Cell area          Core or box
+=====================  ==============  ==================  =================  ==============
+``eye_lane``           24,000 cells    not yet run
+``travertine_eye``     18,000 cells    not yet run
+=====================  ==============  ==================  =================  ==============
+
+Power grid
+~~~~~~~~~~
+
+A partition routes on M1 to M6 and carries its supply on M6. The top routes
+signals up to M7 and carries power above the partitions on M7 and higher,
+fed from bump points. We feed the top's grid at points rather than along all
+its straps, because a grid fed everywhere hides the drop. The static IR limit
+of 3% is shared between the levels, since their drops add. The partition
+takes 1.5% and the top 1.5%, with 2.0 mW counted for each memory.
+
+Budgets
+-------
+
+Elastic buffer fill
+~~~~~~~~~~~~~~~~~~~
+
+The writer decides at each lane edge from the fill that it sees, the write
+pointer less the synchronized read pointer. A word counts in that fill until
+the writer sees the read that removed it, one pointer round trip after it was
+written. We take the fastest writer (lane at +300 ppm, 940.90 ps) and the
+longest round trip.
+
+=============================================================  ===========
+Step                                                           Time
+=============================================================  ===========
+write-pointer register to the first ``core_clk`` synchronizer  400 ps
+two synchronizer flops with one cycle of sampling uncertainty  3 x 888.89
+empty flag falls, word read, read-pointer register             888.89
+read pointer to the first ``lane_clk`` synchronizer            400 ps
+two synchronizer flops with one cycle of sampling uncertainty  3 x 940.90
+round trip                                                     7,178 ps
+=============================================================  ===========
+
+A word written at a lane edge therefore counts in the fill at no more than
+the edges within the next 7,178 ps. Writes are at least one lane cycle apart,
+and 7,178 ps is 7.63 lane cycles, so the writer sees at most 7 earlier words
+when it writes, and the buffer does not refuse one. An eighth word would need
+8 x 940.90 = 7,527 ps, so the margin is 349 ps. Phase steps can shorten each
+lane cycle by 3.68 ps, which takes 18 ps of it, and the skew within the two
+domains (80 and 100 ps) takes at most 180 ps more, which leaves about
+150 ps. With both pointer buses at the 800 ps limit the round trip would
+grow by 800 ps and the buffer could overflow. That is why the pointer buses
+are bounded at 400 ps.
+
+Drain length
+~~~~~~~~~~~~
+
+The drain must last until the last windowed word of each lane has been
+written to its memory. We count from the core edge C0 at which the
+``window_open`` flop falls, with the slowest lane (941.46 ps at -300 ppm,
+945.14 ps with a phase step) and the largest count at each step.
+
+==========================================================  ==================  ============
+Step                                                        Adds                Reached by
+==========================================================  ==================  ============
+``window_open`` to the lane's first synchronizer flop       800 ps              800 ps
+synchronizer, up to the last windowed stamp                 3 lane cycles
+stamped at edge 8, written to the buffer at edge 9          1 lane cycle        4,581 ps
+write pointer to the first ``core_clk`` synchronizer        400 ps              4,981 ps
+first ``core_clk`` edge after that                                              C0 + 6
+second flop, one more edge for sampling uncertainty         2 edges             C0 + 8
+up to eight entries read, one an edge                       8 edges             C0 + 16
+band register (lane 3)                                      1 edge              C0 + 17
+``hist_bin`` register                                       1 edge              C0 + 18
+bank address, memory read, read data, write register        4 edges             C0 + 22
+memory write                                                1 edge              C0 + 23
+==========================================================  ==================  ============
+
+The last windowed update is in memory by edge C0 + 23. We set
+``DRAIN_CYCLES`` to 40, so ``done`` rises at C0 + 40 and the margin is 17
+cycles (15 ns). The margin covers the clock skews, a further pipeline
+register anywhere on the path should placement need one, and the count of
+eight entries, which is already pessimistic because the reader keeps the
+buffer nearly empty.
+
+Lane clock insertion and ADC hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase code is launched by the lane clock and must meet its 420 ps output
+delay at the lane clock pin, so the lane tree's insertion counts against it.
+At the 350 ps that the insertion limit allows it misses by 11 to 49 ps in the
+partition and by about 100 ps in flat timing with the top's port buffers. We
+therefore aim the lane tree at 250 ps at SS to the phase-code flops, with
+every lane register within the 80 ps skew.
+
+====================================================  ===================
+Item, SS with 5% OCV                                  ps
+====================================================  ===================
+budget, 941.18 - 28.2 - 420                           492.9
+lane tree to the phase-code flops, 250                262.5
+clock to output, 97 to 103                            102 to 108
+output drive to the partition pin, 33 to 63           35 to 66
+left for the top's port buffers and wires             56 to 94
+====================================================  ===================
+
+The top's clock input buffer and phase-code port buffer take about 50 ps, so
+only a few picoseconds remain at worst. The phase-code flops sit at the south
+edge and drive the pins with nothing in between, and the flat timing run is
+the check.
+
+The ADC inputs count from the same pin, with a minimum input delay of 50 ps.
+Data can therefore change 50 ps after the pin edge, while the capture flop's
+clock arrives at the fast-corner insertion. Each ADC input path needs a delay
+before its capture flop of about that insertion less 50 ps, plus the flop's
+hold time, 8 ps of uncertainty and OCV. With a fast-corner insertion of
+140 ps, for example, that is about 115 ps. The delay is planned in the input
+stage from the built tree's fast-corner insertion, not left to hold repair.
+At SS the same delay costs little, because the 430 ps maximum input delay
+leaves several hundred picoseconds of setup slack.
+
+Timing-recovery loop
+~~~~~~~~~~~~~~~~~~~~
+
+The loop from the ADC input register to the phase-code register is nine
+lane edges (see the cycle table), against the limit of 14 lane cycles. The
+five spare cycles are the only room for retiming, so the FFE trees are not
+deepened beyond three stages.
+
+Phase-code step
+~~~~~~~~~~~~~~~
+
+One code is 1/64 UI, 941.18 / 256 = 3.68 ps. The code moves at most one step a
+lane cycle, which tracks up to 3.68 / 941.18 = 3,900 ppm, thirteen times the
+300 ppm needed. A larger step would shorten one lane cycle by its whole size.
+Eight codes (29.4 ps) already exceed the 28.2 ps setup uncertainty. The only
+larger step is the return to code 0 at a lane reset, which happens while the
+lane is in reset (see `Resets`_).
+
+Window spread
+~~~~~~~~~~~~~
+
+``window_open`` reaches the four lanes within 30 ps of each other, and each
+lane's synchronizer adds up to one lane cycle of uncertainty. The four lanes
+therefore stamp their first windowed words within one lane cycle plus 30 ps
+of each other, and likewise their last ones. In the testbench the arrivals
+are simultaneous, and the spread is within one nominal lane cycle plus at
+most 20 ps, which the ±300 ppm offsets and one phase step a cycle add over
+the synchronizer's cycles. ``WINDOW_FIRST`` and ``WINDOW_LAST`` give the word
+indices, and the testbench converts them to stamp times with its own record
+of each lane's words.
+
+Resets
+------
+
+Each clock domain has an active-low reset pin (``laneN_rst_n``,
+``core_rst_n``, ``cfg_rst_n``). All flops use a synchronous reset, because
+ASAP7 has no scan flop with an asynchronous reset. A reset pin is therefore
+synchronized on assertion as well as on release, through ``reset_sync`` (two
+plain flops) in each domain that it reaches. An asynchronous assertion into
+synchronous-reset logic of a running domain can land inside a cycle so that
+some flops take the reset value and others their next state at one edge, and
+logic that is not reset (the register port's held values, the memories) then
+takes a mixture. Each reset pin is synchronized directly in each domain that
+it reaches, not through another domain's synchronized reset. In test mode
+``reset_sync`` passes the pin straight through, so the tester controls the
+resets.
+
+A crossing that has state on both sides (the elastic buffer, the register
+port's handshake) is reset when either of its two domains is reset, so that
+its two sides cannot disagree. The register port's held address, data and
+write flag are the exception, as described under `Register port`_. No port
+accepts a transfer while the logic behind it is in reset.
+
+A reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====================================================================================
+Reset               Effect
+==================  =====================================================================================
+``laneN_rst_n``     The lane's receiver, settings and word index return to their reset values, and its
+                    phase code returns to 0 in one step. Its words stop. Its elastic buffer empties on both
+                    sides, and words still in it are lost. Its register port answers ``reg_error`` to each
+                    request (SLVERR on AXI), and ``lane_in_reset`` and ``STATUS.lane_in_reset`` are high.
+                    The banks, run control and the other lanes go on, and a run in progress ends normally
+                    because the drain has a fixed length.
+``core_rst_n``      All banks, ``hist_bin``, the band register, ``arm_unit`` and ``readout`` are reset and
+                    ``done`` falls. In each partition the core side of both crossings is reset, and by the
+                    pair rule so is the lane side, which discards words while it lasts. The receivers keep
+                    running, tracking and adapting, and the lane registers keep their values. ``axi_regs``
+                    answers SLVERR at once to ``CONTROL``, lane registers and counters, and shows
+                    ``STATUS.core_in_reset``. After release all banks are cleared (128 cycles). Counter
+                    reads answer SLVERR and an arm is held until the clear ends.
+``cfg_rst_n``       The AXI4-Lite slave and the global registers return to their reset values, and a
+                    transaction in progress is lost. A run in progress goes on with the window length it
+                    started with, and bins use the reset values of ``BIN_CENTER`` and ``BIN_SHIFT`` from
+                    then on. A lane register access that was already accepted completes with its held
+                    values. After the reset ``axi_regs`` issues no new request until the previous
+                    handshake has returned to idle.
+==================  =====================================================================================
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset edge reaches a domain through its two-flop synchronizer within three
+cycles of that clock from the pin, counting one cycle of sampling
+uncertainty. A crossing's far side enters through a synchronizer of its own,
+which adds up to three cycles of its clock if it runs after the near side.
+Both sides must then be in reset together for at least two cycles of the
+slower clock, so that every synchronizer between them is flushed. That gives
+3 + 3 + 2 = 8 cycles of the slowest clock that the reset reaches.
+
+=================  ===================================================  =================  ==========
+Reset              Clocks reached                                       Slowest            Minimum
+=================  ===================================================  =================  ==========
+``laneN_rst_n``    ``laneN_clk``, ``core_clk``                          lane at -300 ppm,  7.53 ns
+                                                                        941.46 ps
+``core_rst_n``     ``core_clk``, the four lane clocks, and ``cfg_clk``  ``cfg_clk``,       14.22 ns
+                   through ``axi_regs``' view of the core reset         1777.78 ps
+``cfg_rst_n``      ``cfg_clk``                                          ``cfg_clk``        14.22 ns
+=================  ===================================================  =================  ==========
+
+The count leaves out two effects, and we checked that its margin covers
+them. The wire from a reset pin to a first synchronizer flop is bounded at
+400 ps at the top, and we allow as much again inside a partition. A lane
+reset also moves the phase code to 0 in one step, which can stretch one lane
+cycle by up to 128 codes (471 ps) while the lane is in reset. Because each
+pin is synchronized directly in each domain, the far side does not wait for
+the near side, and the release is delayed by at least one cycle as well. A
+lane reset then needs 3 lane cycles to assert, 800 ps of wire, 2 lane cycles
+of overlap and the 471 ps stretch, less one core cycle of release. That is
+5.09 ns against the 7.53 ns given. On the same count the core reset needs
+4.62 ns for the lane clocks. The ``cfg_clk`` figures are generous, because
+``cfg_clk`` samples the core reset on a timed path rather than through a
+synchronizer, and ``cfg_rst_n`` reaches no other clock. We keep the one rule
+for all three resets. Each clock that a reset reaches must run while it is
+asserted.
+
+Verification
+------------
+
+The specification and a bit-exact reference model come first. The top-level
+testbench is written from this document and the interface specification,
+checks the counters and lane registers against the model, and tests the
+partitions where they stand. It has the runs below, under 40 s together.
+Each run also asserts that consecutive phase codes of a lane out of
+reset differ by at most one step.
+
+=======================  ============================================================================
+Run                      Checks
+=======================  ============================================================================
+``workload``             sustained traffic on all lanes with adaptation on and a different main cursor
+                         in each lane, printing ``FIGURE symbols_per_lane_cycle`` (4) and
+                         ``FIGURE dropped_symbols`` (0), and giving the activity for power
+``ppm``                  lanes at ±300 ppm and random phase, timing each lane's first and last
+                         windowed word and printing the peak write-side fill (at most 7)
+``reset_each``           each reset alone in mid-traffic, with an access in the first cycle after it
+``reset_min``            resets at their minimum length, alone and together, from a random start and in
+                         each cycle of a transfer between clocks, with interrupted register writes
+                         leaving the old or the new value
+``saturation``           preset to 0xFFFFFFFD with ``keep_counts``, back-to-back updates to that counter
+                         and its neighbour
+``phase_step``           acquisition from random phase with high loop gains, steps of one code only
+``forwarding``           back-to-back and alternating-half updates to one memory word
+``drain``                a 2-cycle window, a lane held in reset through the window, ``adc_valid`` low at
+                         close, and arms while a run is active
+``cfg_core_reset``       core reset alone during AXI traffic, cfg reset at minimum length in the middle of
+                         a register handshake, each followed by an access
+``clear_after_reset``    counter read in the first cycle after core reset release and after the clear,
+                         arm during the clear, from a random start
+=======================  ============================================================================
+
+Sign-off runs the installed ``signoff`` command on each level's configuration
+in modes ``func`` and ``shift``, with setup and hold at the slow and fast
+corners. Short scripts of the project cover the rest:
+
+==============================  ======================================================================
+Script                          Holds the design to
+==============================  ======================================================================
+Gray bus report                 each pointer bus within 400 ps (limit 800 ps) and a bit spread under
+                                150 ps, ``window_open`` branches within 30 ps
+skew and insertion              lane skew 80 ps, lane insertion 350 ps and 250 ps to the phase-code
+                                flops, ``core_clk`` and ``cfg_clk`` insertion 600 ps and skew 100 ps
+utilization over the L          58% in the partitions and 52% at the top, channels at most 12 um
+SLVT share                      at most 35% of cells at each level
+flat timing                     setup and hold across both levels in both modes
+scan shift                      a pattern through each of the ten chains in shift mode
+four-state reset check          no control output unknown after the resets, in the simulator
+==============================  ======================================================================
+
+The findings of the plan's review, and the run that covers each, are listed
+in *Travertine-EYE design review*.

@@ -1,0 +1,155 @@
+Travertine-EYE design review
+============================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it step by
+step. Each row records a fault that they showed and the fix that went into
+the plan. Rows R1 to R9 come from the first review. Rows S1 to S6 are cases
+that a second review of the plan settled. The runs are those of the
+top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the lane tree at the 350 ps insertion limit, the phase code misses
+       its 420 ps output delay by 11 to 49 ps in the partition and by about
+       100 ps in flat timing.
+     - high
+     - The lane tree aims at 250 ps at SS to the phase-code flops, with every
+       lane register within 80 ps. The phase-code flops drive the pins from the
+       south edge. The ADC input delay is planned from the lower fast-corner
+       insertion.
+     - Sign-off setup slack of ``laneN_phase_code`` at both levels, the skew
+       and insertion script, flat timing.
+   * - R2
+     - Saturation cannot be reached in simulation, because 2^32 - 1 counts at
+       one a cycle take 3.8 s. A counter that wraps instead of saturating would
+       pass every run.
+     - high
+     - Counters can be preset over AXI4-Lite through ``readout`` and the
+       bank's write path while no run is active (see also S6).
+     - ``saturation``: preset to 0xFFFFFFFD, then back-to-back updates to that
+       counter and its neighbour through the forwarding path.
+   * - R3
+     - ``window_open`` sent from the west edge reaches lane 3 150 to 285 ps
+       after lane 0. With the synchronizer's cycle of uncertainty the lanes'
+       windows can open more than one lane cycle apart, and the word index
+       alone cannot show it.
+     - high
+     - ``window_open`` is launched from one flop in the band through matched
+       branches that arrive within 30 ps. Each lane records its first and last
+       windowed words for the testbench.
+     - ``ppm``, which times each lane's first and last windowed word. The Gray
+       bus report includes the ``window_open`` branches.
+   * - R4
+     - The writer sees reads one pointer round trip late. With registered
+       flags and pointer delays near the 800 ps limit, the 8-entry buffer
+       refuses words at +300 ppm.
+     - medium
+     - The depth stays 8. Full and empty come straight from the second
+       synchronizer stage, and the pointer buses are bounded at 400 ps. The
+       worst write-side fill is then 7 of 8.
+     - ``ppm``, which prints the peak write-side fill and fails on a refused
+       word. The Gray bus report checks the 400 ps bound.
+   * - R5
+     - Nothing bounds the phase-code step. An 8-code step takes 29.4 ps off
+       one lane cycle, more than the 28.2 ps setup uncertainty.
+     - medium
+     - The code moves at most one step a lane cycle, which still tracks
+       3,900 ppm. The return to 0 at a lane reset happens while the lane is in
+       reset.
+     - An assertion in every run, and ``phase_step`` for acquisition from
+       random phase.
+   * - R6
+     - Forwarding by memory word without carrying the other counter loses a
+       count when updates to the high, low and high halves of one word follow
+       each other.
+     - medium
+     - Every write in flight carries both counters of its word, and the
+       increment takes the youngest in-flight write to the same word. The
+       write on the read's own edge counts as in flight, so the macro's
+       read-during-write result is not used.
+     - ``forwarding``, with back-to-back updates to one counter and
+       alternating halves of one word, checked against the model.
+   * - R7
+     - The drain waits for a windowed word from each lane. A one-cycle window
+       can fall between two lane edges, and a lane in reset or with
+       ``adc_valid`` low sends none, so ``done`` never rises.
+     - high
+     - Windows under 2 cycles are refused with SLVERR. The drain has a fixed
+       length, ``DRAIN_CYCLES`` = 40 against the 23 cycles derived.
+     - ``drain``: a 2-cycle window, a lane held in reset through the window,
+       and ``adc_valid`` low at close, each reaching ``done`` with the model's
+       counts.
+   * - R8
+     - During a core reset alone, ``axi_regs`` forwards a lane register read
+       that nothing answers and that is performed after the reset. A short cfg
+       reset in mid-handshake lets the next access take the old acknowledge.
+     - medium
+     - ``axi_regs`` sees the core reset and answers SLVERR at once for core
+       and lane addresses. After any reset it issues no request until the
+       previous handshake is idle.
+     - ``cfg_core_reset``, with an access right after each reset.
+   * - R9
+     - After start-up or a core reset the memories hold random data, and a
+       counter read returns it as a count. A core reset in mid-window leaves a
+       partial histogram that reads as valid.
+     - medium
+     - Every core reset release starts the 128-cycle clear. Counter reads
+       answer SLVERR and arms are held until it ends.
+     - ``clear_after_reset``, from a random start, reading in the first cycle
+       after release and after the clear.
+   * - S1
+     - If LMS adapted the main tap or the first pre-cursor tap, the timing
+       loop's lock point could drift and the levels would leave the scale of
+       the fixed bin centers.
+     - medium
+     - ``c[m]`` and ``c[m-1]`` never adapt and hold their register values.
+     - ``workload`` with adaptation on, checked bit for bit against the model.
+   * - S2
+     - A reset asserted asynchronously into the synchronous-reset logic of a
+       running domain resets part of it at one edge, and unreset state takes a
+       mixture.
+     - high
+     - Each reset is synchronized on assertion and release in each domain it
+       reaches, directly from its pin. Minimum lengths are 7.53 ns for a lane
+       and 14.22 ns for core and cfg.
+     - ``reset_each``, ``reset_min`` and the four-state reset check.
+   * - S3
+     - A reset during a lane register write could leave a register with part
+       of the old and part of the new value.
+     - medium
+     - The held address, data and write flag are not reset and stay stable
+       until the lane side is idle, so the register ends with the complete old
+       or new value.
+     - ``reset_min``, with resets in each cycle of a register handshake.
+   * - S4
+     - With the main cursor away from 0, the FIR's indexing left open which
+       ADC position a labeled slot belongs to, so a bank could count the wrong
+       sample position.
+     - medium
+     - ``f[j]`` estimates the symbol at sample ``j - m``, and the slots are
+       rotated by ``m`` mod 4 so that bank q counts ADC position q.
+     - ``workload``, with a different main cursor in each lane.
+   * - S5
+     - An ``arm`` pin held high, an arm during a run and an arm during the
+       clear after reset had no defined outcome.
+     - medium
+     - Arm acts on a rising edge and only while no clear, window or drain
+       runs. Otherwise it is ignored and ``STATUS.busy`` is set. An arm during
+       the post-reset clear is held.
+     - ``drain`` and ``clear_after_reset``.
+   * - S6
+     - The clear at every arm wiped a preset counter before the window opened,
+       so the saturation test of R2 could not be run.
+     - high
+     - ``CONTROL.keep_counts`` lets an arm skip the clear. The clear after a
+       core reset always runs.
+     - ``saturation``.

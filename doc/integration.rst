@@ -1,0 +1,161 @@
+Travertine-EYE integration notes
+================================
+
+Travertine-EYE sits beside the four ADCs of the acquisition ASIC. Each lane
+connects to its own ADC on the block's south edge, the clock synthesizer
+drives ``core_clk`` and ``cfg_clk`` into the notch in the northeast corner,
+and the AXI4-Lite master, the run control pins, the core and configuration
+resets and the scan ports reach the west edge. Port names, widths and the
+registers are defined in *Travertine-EYE interface*. The figures below hold
+at the block's pins.
+
+Clocks
+------
+
+===============  ============  =============================================================
+Clock            Frequency     Source and relation
+===============  ============  =============================================================
+``laneN_clk``    1.0625 GHz    lane N's ADC, within ±300 ppm, asynchronous to all other clocks
+``core_clk``     1.125 GHz     the clock synthesizer
+``cfg_clk``      562.5 MHz     the same synthesizer, half of ``core_clk``, rising edges aligned
+===============  ============  =============================================================
+
+The block times the paths between ``core_clk`` and ``cfg_clk`` as
+synchronous, and its skew limit between the two is 100 ps including its own
+trees. The synthesizer must therefore deliver them with their rising edges
+aligned at the pins.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. A reset may be asserted and
+released at any time, because the block synchronizes both edges in every
+domain that the reset reaches. Every clock that a reset reaches must run
+while it is asserted, and the reset must be held at least as long as the
+table gives.
+
+=================  ============================================  ==========
+Reset              Clocks that must run                          Minimum
+=================  ============================================  ==========
+``laneN_rst_n``    ``laneN_clk``, ``core_clk``                   7.53 ns
+``core_rst_n``     ``core_clk``, ``cfg_clk``, the four lane      14.22 ns
+                   clocks
+``cfg_rst_n``      ``cfg_clk``                                   14.22 ns
+=================  ============================================  ==========
+
+The resets are independent. A lane reset affects only its own lane, and the
+other lanes and the histogram go on. After a core reset the block clears all
+counters for 128 ``core_clk`` cycles (114 ns), and counter reads answer SLVERR
+until the clear ends. The AXI4-Lite master should be reset with
+``cfg_rst_n``, because a transaction in progress is lost.
+
+ADC interface
+-------------
+
+The ADC interface is source-synchronous. ``laneN_adc_data`` and
+``laneN_adc_valid`` are captured on the rising edge of ``laneN_clk``, and
+``laneN_phase_code`` is launched on it. Both budgets count from the rising
+edge at the block's ``laneN_clk`` pin.
+
+==========================================  =========  ================================================
+Port                                        Direction  Timing at the pins
+==========================================  =========  ================================================
+``laneN_adc_data``, ``laneN_adc_valid``     in         a word launched at one edge is stable from
+                                                       430 ps after it until 50 ps after the next
+``laneN_phase_code``                        out        changes only after an edge and is stable
+                                                       420 ps before the next one
+==========================================  =========  ================================================
+
+Sample 0 of a word is in bits 7:0 and is first in time. A word with
+``adc_valid`` low passes the lane without effect, so the ADC may leave gaps.
+
+Phase code
+~~~~~~~~~~
+
+``laneN_phase_code`` is the interpolator phase of lane N, 64 codes per UI,
+so one code is 3.68 ps and the 256 codes span one lane cycle of four
+symbols. The code is rotational and wraps from 255 to 0 as one step. An
+increasing code must delay the lane clock edge, and with it every sampling
+instant, by one code a step. Out of reset the code changes by at most one
+step a lane cycle.
+
+A lane reset returns the code to 0 in one step while the lane is in reset.
+The interpolator should then move by the shorter way around, so the lane
+cycle in which it moves is stretched or shortened by at most 128 codes
+(471 ps). The code is 0 after the reset and the lane reacquires from there.
+
+Run control and registers
+-------------------------
+
+``arm`` and ``done`` are synchronous to ``core_clk``, with 400 ps of input and
+output delay outside the block. A run starts on a rising edge of ``arm`` or
+a write of 1 to ``CONTROL.arm``, and ``done`` stays high from its end until
+the next accepted arm or a core reset.
+
+The AXI4-Lite slave is synchronous to ``cfg_clk``, with 800 ps of input and
+output delay outside the block. It takes one transaction at a time and
+answers OKAY or SLVERR. The map, given in full in *Travertine-EYE interface*
+(section Top registers), has three regions.
+
+===================================  =========================================
+Byte address                         Contents
+===================================  =========================================
+0x0000 to 0x0014                     global registers, ``ID`` = 0x54455945
+0x1000 + 0x100 N + 4 r               register r of lane N
+0x4000 + 0x1000 N + 0x400 q + 4 c    counter c of lane N, bank q
+===================================  =========================================
+
+Scan
+----
+
+Scan uses ``scan_en``, ``test_mode``, ``scan_in[9:0]`` and ``scan_out[9:0]``
+on the west edge. In shift mode every clock pin runs at 10 ns with
+``scan_en`` and ``test_mode`` high, and the tester takes 3 ns of the period
+on each side of the block. ``test_mode`` must be held high in every test
+mode. The reset synchronizers then pass the reset pins straight through, so
+the tester controls the resets directly.
+
+=========  ==========================================
+Index      Chain
+=========  ==========================================
+0          top, ``core_clk``
+1          top, ``cfg_clk``
+2 + 2N     lane N, ``laneN_clk``
+3 + 2N     lane N, ``core_clk``
+=========  ==========================================
+
+Each chain stays in one clock domain. The chain lengths are those of the
+handed-off netlist.
+
+Power
+-----
+
+The block has one supply, ``VDD`` with ``VSS``. The top's grid runs on M7 and
+above over the partitions and is fed at bump points on its highest layer.
+Each partition carries its own grid up to M6. The static IR drop is held to
+3% inside the block, shared as 1.5% in the partitions and 1.5% at the top,
+with 2.0 mW taken for each of the sixteen memories. The chip's own drop up to
+the bump points is not part of that budget.
+
+Hand-off views
+--------------
+
+Both levels are delivered, the lane partition as the hard macro that the top
+places four times.
+
+==============  ============================================================================
+View            Contents
+==============  ============================================================================
+GDS             the top with the partitions merged in, and the partition alone
+LEF             abstracts of the top and of the partition
+Liberty         timing models of the top and of the partition at SS (0.63 V, 100 C), FF
+                (0.77 V, 0 C) and TT (0.7 V, 25 C)
+netlist         the final netlists of both levels, scan chains stitched
+SPEF            parasitics of both levels, maximum RC for SS and minimum RC for FF
+SDC             constraints of both levels for mode ``func`` and mode ``shift``
+==============  ============================================================================
+
+The memories are the kit's ``fakeregfile_128x64``, which has no drawn layout
+and only a typical timing view. A production memory of the same size and pins
+must take its place in the GDS. Every timing figure that involves the
+memories is an estimate, derated by 10%.
