@@ -7,4 +7,12 @@ module sync_2ff #(
   output logic [WIDTH-1:0] q
 );
 
+  // No reset and no other load on the first stage, so the crossing stays a plain chain.
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q      <= stage1;
+  end
+
 endmodule
