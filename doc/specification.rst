@@ -52,9 +52,12 @@ Unit                       Work
 ``lane_settings``          lane registers and the register port's handshake
 =========================  ===========================================================
 
-``FFE_TAPS`` is 5 in the plan and may be 3 to 7 without any change of
+``FFE_TAPS`` was 5 in the plan and may be 3 to 7 without any change of
 throughput. It is fixed after the first synthesis at the value that comes
-nearest the estimate of 24,000 cells a lane.
+nearest the estimate of 24,000 cells a lane. That value is 7: the first
+synthesis gave 12,175, 14,726 and 17,676 cells at 3, 5 and 7 taps, so even
+seven taps leave the lane well under the plan's estimate, and the lane's size
+in the floorplan follows the measured count (see Sizes).
 
 Lane cycle table
 ~~~~~~~~~~~~~~~~
@@ -183,9 +186,10 @@ Edge        Into                         Work
 ==========  ===========================  ===================================================================
 K           partition output register    the buffer's oldest word is read and the read pointer advances
 K+1         band register                lane 3 only
-H           ``hist_bin`` register        bin and counter address of each slot, valid only for a valid,
-                                         windowed word
-H+1         bank address register        one request a cycle (update, clear, counter read or preset)
+H           ``hist_bin`` register        the slot as it arrives from the partition row, valid only for a
+                                         valid, windowed word
+H+1         bank address register        bin and counter address, computed behind the ``hist_bin``
+                                         register; one request a cycle (update, clear, read or preset)
 H+2         memory read                  the macro takes the read address, and data follows 218 ps later
 H+3         read-data register           memory word, and the choice of the youngest write in flight to
                                          the same word

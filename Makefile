@@ -1,0 +1,87 @@
+# Travertine-EYE: RTL to GDS in ASAP7, two levels (eye_lane, travertine_eye)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD := build
+THREADS ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Sources, as the design descriptions list them
+json_list = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+TOP_RTL := $(call json_list,design.json,files)
+LANE_RTL := $(call json_list,designs/eye_lane.json,files)
+
+# Netlists and layouts
+LANE_SYNTH := $(BUILD)/eye_lane/synth
+TOP_SYNTH := $(BUILD)/travertine_eye/synth
+LANE_NETLIST := $(LANE_SYNTH)/eye_lane.v
+TOP_NETLIST := $(TOP_SYNTH)/travertine_eye.v
+LANE_SDC := constraints/eye_lane.sdc
+TOP_SDC := constraints/travertine_eye.sdc
+LANE_PLACED := $(BUILD)/eye_lane/global_place.def
+LANE_PLACED_NETLIST := $(BUILD)/eye_lane/global_place.v
+LANE_FINAL := $(BUILD)/eye_lane/final.def
+TOP_FINAL := $(BUILD)/travertine_eye/final.def
+
+# Content stamps
+# A stage reruns when the content of its inputs changes, not their dates:
+# $(call content_sum,FILES,WORDS) rewrites the target only when the sums or words differ.
+define content_sum
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: help
+help:
+	@echo "make synth-lane synth-top      netlists of both levels"
+	@echo "make floorplan-lane place-lane lane partition through global placement"
+	@echo "make route-lane abstract-lane  lane partition to GDS and its views"
+	@echo "make floorplan-top place-top route-top"
+	@echo "make equiv-lane                placed lane netlist against the RTL"
+	@echo "make early                     sign-off's early checks on both levels"
+	@echo "make quick                     sign-off's lock, design and bench checks"
+	@echo "make ci                        what CI runs"
+	@echo "make signoff                   every level from a clean build, then sign-off"
+
+# Synthesis
+.PHONY: synth-lane synth-top synth
+synth-lane: $(LANE_NETLIST)
+synth-top: $(TOP_NETLIST)
+synth: synth-lane synth-top
+
+# Layout stages, whose recipes come with the layout's make include
+# (layout-check holds the placed lane to the floorplan and scan targets).
+.PHONY: floorplan-lane place-lane route-lane abstract-lane floorplan-top place-top route-top layout-check
+
+# Sign-off
+SIGNOFF_LEVELS := eye_lane travertine_eye
+
+.PHONY: quick early signoff
+quick:
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff_$${level}_quick; \
+	done
+
+early: $(LANE_PLACED) $(TOP_NETLIST)
+	signoff run signoff/eye_lane.toml -j $(THREADS) --early $(LANE_PLACED)
+	signoff run signoff/travertine_eye.toml -j $(THREADS) --early $(TOP_NETLIST)
+
+signoff:
+	rm -rf $(BUILD)/eye_lane $(BUILD)/travertine_eye
+	$(MAKE) route-lane abstract-lane
+	signoff run signoff/eye_lane.toml -j $(THREADS)
+	$(MAKE) route-top
+	signoff run signoff/travertine_eye.toml -j $(THREADS)
+
+# CI
+.PHONY: ci
+ci: quick synth-lane layout-check equiv-lane synth-top early
+
+-include tools/*.mk

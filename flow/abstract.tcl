@@ -1,0 +1,22 @@
+# Partition views for the top: abstract LEF and one corner's timing model
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(RESULTS)/place.odb
+
+# The views are written without input drivers, because the timing model
+# would fold the clock port's driver into every arc and flatter the top's hold.
+rename set_driving_cell set_driving_cell_in_sdc
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC)
+rename set_driving_cell {}
+rename set_driving_cell_in_sdc set_driving_cell
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set abstract_dir $::env(RESULTS)/abstract
+file mkdir $abstract_dir
+write_timing_model -library_name eye_lane_$::env(CORNER) $abstract_dir/eye_lane_$::env(CORNER).lib
+if {$::env(CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/eye_lane.lef
+}

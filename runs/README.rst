@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the layout flow on the netlists of its day. Timing is
+at the slow corner (SS, 0.63 V, 100 C) with the 5% derates and the setup
+uncertainty of the constraints, ideal clocks and placement parasitics. The
+top is timed against the partition's own timing view, written from its
+placed database, so its figures are estimates. Overflow is the density
+overflow at the end of global placement. Nothing has been routed yet, so
+there is no DRC count.
+
+===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
+Run                          Level             Stage reached    WNS (ps)    TNS (ps)    Hold (ps)    Overflow    DRC    Area (um2)
+===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
+`eye_lane_place_1`_          eye_lane          placed           +3.6        0           +13.9        0.097       n/a    2,145
+`travertine_eye_place_1`_    travertine_eye    placed           +17.4       0           +22.4        0.096       n/a    24,880
+`layout_checks`_             both              checks only      n/a         n/a         n/a          n/a         n/a    n/a
+===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
+
+The top's area counts the four partitions and the sixteen memories.
+
+.. _eye_lane_place_1: eye_lane_place_1.rst
+.. _travertine_eye_place_1: travertine_eye_place_1.rst
+.. _layout_checks: layout_checks.rst
