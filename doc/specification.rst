@@ -376,16 +376,28 @@ A memory group is about 28 um wide (two memories and a channel of about
 11 um for four banks), so the four groups take about 112 um of the arm's
 222 um. ``axi_regs``, ``arm_unit`` and ``readout`` fill its west end.
 
-These sizes are replaced by the first synthesis count, at the same
-0.12 um2 a cell unless the synthesized area says otherwise. The measured
-column below is filled when that synthesis has run.
+These first sizes are replaced by the synthesis count. The synthesized cell
+area sets each core, with every flop counted at the area of its scan twin.
 
-=====================  ==============  ==================  =================  ==============
-Level                  Estimate        First synthesis     Cell area          Core or box
-=====================  ==============  ==================  =================  ==============
-``eye_lane``           24,000 cells    not yet run
-``travertine_eye``     18,000 cells    not yet run
-=====================  ==============  ==================  =================  ==============
+=====================  ==============  ==================  =================  ========================
+Level                  Estimate        Synthesis           Cell area          Core or die
+=====================  ==============  ==================  =================  ========================
+``eye_lane``           24,000 cells    16,190 cells        2,309 um2          core 65.77 x 65.88 um,
+                                                                              die 67.93 x 68.04 um
+``travertine_eye``     18,000 cells    21,269 cells        7,764 um2          die 292.25 x 205.20 um,
+                                                                              L of 51,574 um2
+=====================  ==============  ==================  =================  ========================
+
+Both levels stay far from the plan's estimates with ``FFE_TAPS`` at its
+largest accepted value, so the plan's sizes are corrected to the counts
+above. The lane needs fewer cells than estimated because its datapath is
+narrow (10-bit samples, 8-bit taps, sign-sign adaptation), and its largest
+part, the FFE, has 28 products of 8 x 10 bits. The top needs more, because the
+sixteen banks alone take about 18,500 cells. Each bank carries whole 64-bit
+words through its write register and two history registers, since the
+memory's read-during-write result is unusable for both halves of a word.
+Nothing was added or removed to reach a size. The synthesis run that gave
+these counts is recorded in the run table.
 
 Power grid
 ~~~~~~~~~~

@@ -14,6 +14,8 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 `eye_lane_place_1`_          eye_lane          placed           +3.6        0           +13.9        0.097       n/a    2,145
 `travertine_eye_place_1`_    travertine_eye    placed           +17.4       0           +22.4        0.096       n/a    24,880
+`place_2`_                   eye_lane          placed           +11.6       0           +20.0        0.095       n/a    2,574
+`place_2`_                   travertine_eye    placed           +28.9       0           +22.5        0.096       n/a    27,996
 `layout_checks`_             both              checks only      n/a         n/a         n/a          n/a         n/a    n/a
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
@@ -22,3 +24,4 @@ The top's area counts the four partitions and the sixteen memories.
 .. _eye_lane_place_1: eye_lane_place_1.rst
 .. _travertine_eye_place_1: travertine_eye_place_1.rst
 .. _layout_checks: layout_checks.rst
+.. _place_2: place_2.rst
