@@ -35,7 +35,7 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
      - high
      - Counters can be preset over AXI4-Lite through ``readout`` and the
        bank's write path while no run is active (see also S6).
-     - ``saturation``: preset to 0xFFFFFFFD, then back-to-back updates to that
+     - ``counters``: preset to 0xFFFFFFFD, then back-to-back updates to that
        counter and its neighbour through the forwarding path.
    * - R3
      - ``window_open`` sent from the west edge reaches lane 3 150 to 285 ps
@@ -65,7 +65,7 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
      - The code moves at most one step a lane cycle, which still tracks
        3,900 ppm. The return to 0 at a lane reset happens while the lane is in
        reset.
-     - An assertion in every run, and ``phase_step`` for acquisition from
+     - An assertion in every run, and ``ppm`` for acquisition from
        random phase.
    * - R6
      - Forwarding by memory word without carrying the other counter loses a
@@ -76,7 +76,7 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
        increment takes the youngest in-flight write to the same word. The
        write on the read's own edge counts as in flight, so the macro's
        read-during-write result is not used.
-     - ``forwarding``, with back-to-back updates to one counter and
+     - ``counters``, with back-to-back updates to one counter and
        alternating halves of one word, checked against the model.
    * - R7
      - The drain waits for a windowed word from each lane. A one-cycle window
@@ -85,7 +85,7 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
      - high
      - Windows under 2 cycles are refused with SLVERR. The drain has a fixed
        length, ``DRAIN_CYCLES`` = 40 against the 23 cycles derived.
-     - ``drain``: a 2-cycle window, a lane held in reset through the window,
+     - ``window``: a 2-cycle window, a lane held in reset through the window,
        and ``adc_valid`` low at close, each reaching ``done`` with the model's
        counts.
    * - R8
@@ -96,7 +96,7 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
      - ``axi_regs`` sees the core reset and answers SLVERR at once for core
        and lane addresses. After any reset it issues no request until the
        previous handshake is idle.
-     - ``cfg_core_reset``, with an access right after each reset.
+     - ``reset_each``, with an access in the first cycle after each reset, and ``reset_min``, with a minimum cfg reset in mid-handshake.
    * - R9
      - After start-up or a core reset the memories hold random data, and a
        counter read returns it as a count. A core reset in mid-window leaves a
@@ -104,7 +104,7 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
      - medium
      - Every core reset release starts the 128-cycle clear. Counter reads
        answer SLVERR and arms are held until it ends.
-     - ``clear_after_reset``, from a random start, reading in the first cycle
+     - ``reset_each`` and ``control``, from a random start, reading in the first cycle
        after release and after the clear.
    * - S1
      - If LMS adapted the main tap or the first pre-cursor tap, the timing
@@ -145,11 +145,11 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
      - Arm acts on a rising edge and only while no clear, window or drain
        runs. Otherwise it is ignored and ``STATUS.busy`` is set. An arm during
        the post-reset clear is held.
-     - ``drain`` and ``clear_after_reset``.
+     - ``control`` (arm while busy, arm pin held high, arm during the post-reset clear) and ``window``.
    * - S6
      - The clear at every arm wiped a preset counter before the window opened,
        so the saturation test of R2 could not be run.
      - high
      - ``CONTROL.keep_counts`` lets an arm skip the clear. The clear after a
        core reset always runs.
-     - ``saturation``.
+     - ``counters`` (the saturation case).

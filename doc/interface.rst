@@ -215,7 +215,8 @@ r      Name                  Access  Reset        Contents
 12     ``LEVEL_INNER``       RW      32           bits 7:0 ``level_inner``, 1 to 127
 13     ``LEVEL_OUTER``       RW      96           bits 7:0 ``level_outer``, 1 to 127
 14     ``PHASE``             RO                   bits 7:0 ``phase_code``
-15     ``WORD_INDEX``        RO                   valid words since the lane reset, low 32 bits
+15     ``WORD_INDEX``        RO                   valid words since the lane reset, low 32 bits (the first
+                                                  valid word after a lane reset has index 0)
 16     ``WINDOW_FIRST``      RO                   word index of the first windowed word of the last window
 17     ``WINDOW_LAST``       RO                   word index of the last windowed word of the last window
 18     ``LANE_STATUS``       RO                   bit 0 a window has been seen since the lane reset; bits 11:8
@@ -363,7 +364,8 @@ accumulator is 16 bits, saturates, and feeds its value as its top eight bits
 The main tap ``c[m]`` and the first pre-cursor tap ``c[m-1]`` (where ``m`` is 1
 or more) never adapt: they hold their register values. This keeps one stable
 phase for the timing loop and one amplitude scale for the histogram centers.
-The levels are held within 1 to 127 after each update.
+A level that an update would take below 1 is set to 1 (its accumulator to
+256), and the 16-bit saturation holds it at 127 at most.
 
 Timing recovery
 ~~~~~~~~~~~~~~~

@@ -87,7 +87,8 @@ Edge   Into                      Work and state
                                  the sign sums of the adaptation and the labeled word (slots rotated by
                                  ``m``). ``ted_last`` (z and a of sample 3) takes a valid word.
 8      S8 ``lane_loop``          ``pd`` of the S7 word. ``integ`` and every adaptation accumulator that is
-                                 not frozen are updated from a valid S7 word. ``lane_window`` stamps the
+                                 not frozen are updated from a valid S7 word, with ``mu``, the freeze
+                                 bits and ``m`` as they stand in this cycle. ``lane_window`` stamps the
                                  window bit, from the synchronized ``window_open``, on the labeled word and
                                  counts it in the word index.
 9      S9 ``lane_loop``          ``phase_acc`` is updated from a valid S8 word, and ``phase_code`` moves
@@ -642,22 +643,24 @@ Run                      Checks
 ``workload``             sustained traffic on all lanes with adaptation on and a different main cursor
                          in each lane, printing ``FIGURE symbols_per_lane_cycle`` (4) and
                          ``FIGURE dropped_symbols`` (0), and giving the activity for power
-``ppm``                  lanes at ±300 ppm and random phase, timing each lane's first and last
-                         windowed word and printing the peak write-side fill (at most 7)
-``reset_each``           each reset alone in mid-traffic, with an access in the first cycle after it
+``ppm``                  lanes at ±300 ppm and random phase (two seeds), timing each lane's first and
+                         last windowed word, printing the peak write-side fill (at most 7), and
+                         acquisition from random phase in steps of one code
+``reset_each``           each reset alone in mid-traffic, with an access in the first cycle after it,
+                         including a counter read during the clear after a core reset (SLVERR) and
+                         after it (zero)
 ``reset_min``            resets at their minimum length, alone and together, from a random start and in
                          each cycle of a transfer between clocks, with interrupted register writes
                          leaving the old or the new value
-``saturation``           preset to 0xFFFFFFFD with ``keep_counts``, back-to-back updates to that counter
-                         and its neighbour
-``phase_step``           acquisition from random phase with high loop gains, steps of one code only
-``forwarding``           back-to-back and alternating-half updates to one memory word
-``drain``                a 2-cycle window, a lane held in reset through the window, ``adc_valid`` low at
-                         close, and arms while a run is active
-``cfg_core_reset``       core reset alone during AXI traffic, cfg reset at minimum length in the middle of
-                         a register handshake, each followed by an access
-``clear_after_reset``    counter read in the first cycle after core reset release and after the clear,
-                         arm during the clear, from a random start
+``counters``             alternating low and high updates to one memory word and back-to-back updates
+                         to one counter (forwarding), preset to 0xFFFFFFFD with ``keep_counts`` and
+                         back-to-back updates to that counter and its neighbour (saturation), and
+                         counter accesses while busy
+``window``               a 2-cycle window, length 1 and 0 refused, a lane held in reset through the
+                         window, ``adc_valid`` low at close, and a lane without valid words
+``control``              register map and reset values, a write and a read in one cycle, range
+                         refusals, arms while a run is active, the arm pin held high, and arms held
+                         during the clear after a core reset
 =======================  ============================================================================
 
 Sign-off runs the installed ``signoff`` command on each level's configuration
