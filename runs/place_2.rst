@@ -31,6 +31,21 @@ top ``core_clk``       888.89       +28.9       yes (-44)
 ``laneN_clk``          941.18       +276.8      yes (-47)
 =====================  ===========  ==========  =================
 
+The top's worst ``core_clk`` path is a bank's increment loop, from the
+oldest history register through the forwarding choice and the saturating
+increment into the write register (excerpt of the placed report):
+
+.. code-block:: text
+
+   0.0 ^ u_bank_lane1_pos3.s5_word[8]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+  92.3 v u_bank_lane1_pos3.s5_word[8]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+ 149.3 v rebuffer4098/Y (BUFx2_ASAP7_75t_R)
+ ...   (20 cells: forwarding select, OR tree of the increment's carry)
+ 787.6 ^ u_bank_lane1_pos3.s4_word[30]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+ 816.4   data required time (888.9 less 26.7 uncertainty and 45.8 setup)
+  28.9   slack (MET)
+
+
 Worst hold slack with ideal clocks was +20.0 ps in the partition and
 +22.5 ps at the top. The partition's report lists the crossings first, since
 their bounds leave the least room: the held register address, through the
