@@ -42,7 +42,7 @@ placement parasitics.
 | Starting utilization | 58% partition, 52% top | 58% and 52% over the L at the floorplan; 59.2% and 53.8% after placement and repair | floorplan check, b16931b |
 | Insertion delay, skew | lane 350 ps and 80 ps; core and cfg 600 ps and 100 ps | not measured: no clock tree yet | |
 | Gray pointer buses | 800 ps launch to first synchronizer flop, 150 ps spread | constrained at 400 ps; not reported after routing yet | |
-| SLVT share | 35% at most | 0% (RVT and LVT only) | synthesis, b16931b |
+| SLVT share | 35% at most | 0% after synthesis; 3.7% (lane) and 4.8% (top) of placed cells, taps counted | `runs/place_2.rst`, b16931b |
 | Static IR drop | 3% (1.5% a level) | not measured | |
 
 ## What is open
