@@ -46,7 +46,7 @@ help:
 	@echo "make floorplan-top place-top route-top"
 	@echo "make equiv-lane                placed lane netlist against the RTL"
 	@echo "make early                     sign-off's early checks on both levels"
-	@echo "make quick                     sign-off's lock, design, bench and mutant checks"
+	@echo "make quick                     sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make ci                        what CI runs"
 	@echo "make signoff                   every level from a clean build, then sign-off"
 
@@ -66,7 +66,7 @@ SIGNOFF_LEVELS := eye_lane travertine_eye
 .PHONY: quick early signoff
 quick:
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff_$${level}_quick; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_$${level}_quick; \
 	done
 
 early: $(LANE_PLACED) $(TOP_NETLIST)

@@ -60,12 +60,14 @@ The test command is
 
     make ci
 
-which `.ci/run` calls. It runs the sign-off command's lock, design, bench
-and mutant checks at both levels, synthesis, the lane partition through
+which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
+coverage and mutant checks at both levels, synthesis, the lane partition through
 global placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies, and the floorplan and
 scan targets), the equivalence of the placed lane netlist with the RTL, and
-the sign-off command's early checks at both levels. `make signoff` rebuilds
+the sign-off command's early checks at both levels. A clean run of `.ci/run`
+at commit 368d97a, before coverage joined, passed in 16 min 52 s; coverage
+adds about a minute a level. `make signoff` rebuilds
 every level from a clean checkout and runs the whole sign-off.
 
 The build needs the installed sign-off command `signoff` (the project's
