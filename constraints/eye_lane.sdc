@@ -102,14 +102,19 @@ foreach clock {lane_clk core_clk} {
 # test bypass is built glitch-free, so the raw reset stays a timing path to
 # every flop even while test_mode is held low. The input delays give the
 # timer a start for these paths, on core_clk because the bypass also reaches
-# lane_in_reset. In shift mode the tester drives the resets like any input.
+# lane_in_reset. In shift mode the tester drives the resets like any input,
+# through the synchronizers' test bypass, so they keep their 3 ns budget
+# there and get no bound.
 set resets [get_ports {lane_rst_n core_rst_n}]
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max [expr {$shift ? 3000 : 0}] $resets
 set_input_delay {*}$outside -min 0 $resets
 set reset_ends [concat [all_registers -data_pins] [get_pins *.u_icg/ENA]]
-set_max_delay 800 -ignore_clock_latency -from $resets -to $reset_ends
-set_false_path -hold -from $resets -to $reset_ends
+if {!$shift} {
+    # Asynchronous reset ports: bounded, hold not checked
+    set_max_delay 800 -ignore_clock_latency -from $resets -to $reset_ends
+    set_false_path -hold -from $resets -to $reset_ends
+}
 
 # Window
 # window_open changes on core_clk at the top and is synchronized to lane_clk

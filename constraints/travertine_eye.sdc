@@ -117,7 +117,9 @@ foreach clock $chain_clocks {
 # covers the whole reset tree, because the synchronizer's test bypass is built
 # glitch-free, so the raw reset stays a timing path to every flop even while
 # test_mode is held low. The input delays give the timer a start for these
-# paths. In shift mode the tester drives the resets like any input.
+# paths. In shift mode the tester drives the resets like any input, through
+# the synchronizers' test bypass, so they keep their 3 ns budget there and get
+# no bound.
 set reset_ports [get_ports {lane*_rst_n core_rst_n cfg_rst_n}]
 set budget [expr {$shift ? 3000 : 0}]
 set outside [at_mean_arrival core_clk]
@@ -127,14 +129,21 @@ set outside [at_mean_arrival cfg_clk]
 set_input_delay {*}$outside -max $budget [get_ports cfg_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports cfg_rst_n]
 set reset_ends [concat [all_registers -data_pins] [get_pins u_bank_*.u_memory.u_macro/*_in*] [get_pins *.u_icg/ENA]]
-set_max_delay 800 -ignore_clock_latency -from $reset_ports -to $reset_ends
-set_false_path -hold -from $reset_ports -to $reset_ends
+if {!$shift} {
+    # Asynchronous reset ports: bounded, hold not checked
+    set_max_delay 800 -ignore_clock_latency -from $reset_ports -to $reset_ends
+    set_false_path -hold -from $reset_ports -to $reset_ends
+}
 
 # Lane partitions
 # The partitions synchronize their resets and the window themselves, so
 # these pins have no clock. The wire to them is bounded instead.
-set_max_delay 400 -ignore_clock_latency -to [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
+if {!$shift} {
+    # Reset wires to the partitions' synchronizers, asynchronous in the functional mode
+    set_max_delay 400 -ignore_clock_latency -to [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
+    set_false_path -hold -to [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
+}
 # window_open reaches all four lanes from one flop; the partition takes 200 ps
 # of the 800 ps crossing bound.
 set_max_delay 600 -ignore_clock_latency -to [get_pins u_lane*/window_open]
-set_false_path -hold -to [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n u_lane*/window_open}]
+set_false_path -hold -to [get_pins u_lane*/window_open]
