@@ -1,4 +1,4 @@
-# Floorplan, scan swap and placement of both levels with laypnr; pictures with openroad
+# Layout of both levels with laypnr; GDS with KLayout, pictures with openroad
 
 PNR ?= laypnr
 PNR_THREADS ?= 4
@@ -22,6 +22,11 @@ LANE_MODEL_FAST := $(LANE_BUILD)/abstract/eye_lane_fast.lib
 LANE_MODEL_TYPICAL := $(LANE_BUILD)/abstract/eye_lane_typical.lib
 
 FLOW_SCRIPTS := flow/libraries.tcl flow/scan_twins.tcl
+CORNER_SCRIPTS := flow/corners.tcl
+
+KLAYOUT ?= klayout
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # One laypnr session: $(1) level folder, $(2) script, $(3) log name, $(4) variables
 define pnr_run
@@ -41,12 +46,22 @@ define floorplan_check
 	@tail -n 1 $(1)/logs/check_floorplan_$(3).log
 endef
 
+# Scan chains of a saved lane database: $(1) level folder, $(2) stage
+define scan_check
+	@mkdir -p $(1)/logs
+	@echo "eye_lane_scan_check $(2) -> $(1)/logs/scan_check_$(2).log"
+	@env DB=$(abspath $(1))/$(2).odb $(PNR) -exit flow/eye_lane_scan_check.tcl \
+	  > $(1)/logs/scan_check_$(2).log.new 2>&1 || { tail -n 30 $(1)/logs/scan_check_$(2).log.new; exit 1; }
+	@mv $(1)/logs/scan_check_$(2).log.new $(1)/logs/scan_check_$(2).log
+	@tail -n 1 $(1)/logs/scan_check_$(2).log
+endef
+
 LANE_VARS = NETLIST=$(abspath $(LANE_NETLIST)) SDC=$(abspath $(LANE_SDC))
 TOP_VARS = NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
   MACRO_LEFS="$(MEMORY_LEF) $(abspath $(LANE_ABSTRACT))" \
   MACRO_LIBS="$(MEMORY_LIB) $(abspath $(LANE_MODEL_SLOW))"
 
-.PHONY: floorplan-lane place-lane abstract-lane ci-place-lane layout-check
+.PHONY: floorplan-lane place-lane route-lane abstract-lane ci-place-lane layout-check
 .PHONY: floorplan-top place-top place-images check-floorplan
 
 # Lane partition
@@ -61,8 +76,12 @@ $(LANE_BUILD)/global_place.odb: $(LANE_BUILD)/scan.odb flow/global_place.tcl
 
 $(LANE_BUILD)/global_place.def: $(LANE_BUILD)/global_place.odb
 
-$(LANE_BUILD)/place.odb: $(LANE_BUILD)/global_place.odb flow/detail_place.tcl
-	$(call pnr_run,$(LANE_BUILD),detail_place.tcl,detail_place,$(LANE_VARS))
+# Scan chains are stitched by location once the flops have their places.
+$(LANE_BUILD)/stitch.odb: $(LANE_BUILD)/global_place.odb flow/eye_lane_scan_stitch.tcl
+	$(call pnr_run,$(LANE_BUILD),eye_lane_scan_stitch.tcl,stitch,$(LANE_VARS))
+
+$(LANE_BUILD)/place.odb: $(LANE_BUILD)/stitch.odb flow/detail_place.tcl
+	$(call pnr_run,$(LANE_BUILD),detail_place.tcl,detail_place,$(LANE_VARS) START=stitch)
 
 $(LANE_BUILD)/reports/place.rpt: $(LANE_BUILD)/place.odb flow/report.tcl
 	$(call pnr_run,$(LANE_BUILD),report.tcl,report_place,$(LANE_VARS) STAGE=place)
@@ -70,24 +89,57 @@ $(LANE_BUILD)/reports/place.rpt: $(LANE_BUILD)/place.odb flow/report.tcl
 floorplan-lane: $(LANE_BUILD)/floorplan.odb
 place-lane: $(LANE_BUILD)/reports/place.rpt
 
+# Clock tree, global route, detailed route and the final database
+$(LANE_BUILD)/tree.odb: $(LANE_BUILD)/place.odb flow/eye_lane_clock_tree.tcl $(CORNER_SCRIPTS)
+	$(call pnr_run,$(LANE_BUILD),eye_lane_clock_tree.tcl,clock_tree,$(LANE_VARS))
+
+$(LANE_BUILD)/global_route.odb: $(LANE_BUILD)/tree.odb flow/eye_lane_global_route.tcl
+	$(call pnr_run,$(LANE_BUILD),eye_lane_global_route.tcl,global_route,$(LANE_VARS))
+
+$(LANE_BUILD)/shift_hold.odb: $(LANE_BUILD)/global_route.odb flow/eye_lane_shift_hold.tcl
+	$(call pnr_run,$(LANE_BUILD),eye_lane_shift_hold.tcl,shift_hold,$(LANE_VARS))
+
+$(LANE_BUILD)/route.odb: $(LANE_BUILD)/shift_hold.odb flow/eye_lane_detail_route.tcl
+	$(call pnr_run,$(LANE_BUILD),eye_lane_detail_route.tcl,detail_route,$(LANE_VARS))
+
+$(LANE_BUILD)/final.odb $(LANE_BUILD)/final.def $(LANE_BUILD)/final.v $(LANE_BUILD)/final.spef &: \
+  $(LANE_BUILD)/route.odb flow/eye_lane_final.tcl
+	$(call pnr_run,$(LANE_BUILD),eye_lane_final.tcl,final,$(LANE_VARS))
+
+# The merge runs in the DEF's folder, because a technology file's LEF paths
+# count from there and a merge elsewhere loses the vias.
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def flow/gds_merge.py
+	@echo "klayout gds_merge.py -> $(LANE_BUILD)/logs/gds.log"
+	@cd $(LANE_BUILD) && $(KLAYOUT) -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(CELL_LEFS)" -rd cell_gds="$(CELL_GDS)" -rd design=eye_lane \
+	  -rd in_def=$(abspath $(LANE_BUILD))/final.def -rd out_gds=$(abspath $@) \
+	  -r $(CURDIR)/flow/gds_merge.py > logs/gds.log 2>&1 || { tail -n 20 logs/gds.log; exit 1; }
+
+$(LANE_BUILD)/logs/scan_check_final.log: $(LANE_BUILD)/final.odb flow/eye_lane_scan_check.tcl
+	$(call scan_check,$(LANE_BUILD),final)
+
+route-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/logs/scan_check_final.log
+
 # Abstract and one timing view a corner, each in a session of its own
-$(LANE_ABSTRACT): $(LANE_BUILD)/place.odb flow/abstract.tcl
+$(LANE_ABSTRACT): $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef flow/abstract.tcl
 	$(call pnr_run,$(LANE_BUILD),abstract.tcl,abstract_slow,$(LANE_VARS) CORNER=slow)
 
 $(LANE_MODEL_SLOW): $(LANE_ABSTRACT)
 
-$(LANE_MODEL_FAST): $(LANE_BUILD)/place.odb flow/abstract.tcl
+$(LANE_MODEL_FAST): $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef flow/abstract.tcl
 	$(call pnr_run,$(LANE_BUILD),abstract.tcl,abstract_fast,$(LANE_VARS) CORNER=fast)
 
-$(LANE_MODEL_TYPICAL): $(LANE_BUILD)/place.odb flow/abstract.tcl
+$(LANE_MODEL_TYPICAL): $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef flow/abstract.tcl
 	$(call pnr_run,$(LANE_BUILD),abstract.tcl,abstract_typical,$(LANE_VARS) CORNER=typical)
 
 abstract-lane: $(LANE_ABSTRACT) $(LANE_MODEL_SLOW) $(LANE_MODEL_FAST) $(LANE_MODEL_TYPICAL)
 
-# CI: the lane partition through global placement, then its checks
-ci-place-lane layout-check: $(LANE_BUILD)/global_place.odb scripts/check_floorplan.tcl flow/place_checks.tcl
+# CI: the lane partition through global placement and stitching, then its checks
+ci-place-lane layout-check: $(LANE_BUILD)/global_place.odb $(LANE_BUILD)/stitch.odb scripts/check_floorplan.tcl \
+  flow/place_checks.tcl flow/eye_lane_scan_check.tcl
 	$(call pnr_run,$(LANE_BUILD),place_checks.tcl,place_checks,$(LANE_VARS) STAGE=global_place)
 	$(call floorplan_check,$(LANE_BUILD),eye_lane,global_place)
+	$(call scan_check,$(LANE_BUILD),stitch)
 
 # Top
 $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(LANE_ABSTRACT) $(LANE_MODEL_SLOW) \
@@ -130,3 +182,9 @@ doc/images/travertine_eye_placed.png: $(TOP_BUILD)/place.odb flow/image.tcl
 	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 
 place-images: doc/images/eye_lane_placed.png doc/images/travertine_eye_placed.png
+
+doc/images/eye_lane_routed.png: $(LANE_BUILD)/final.def flow/image.tcl
+	@mkdir -p doc/images $(LANE_BUILD)/logs
+	env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(abspath $(LANE_BUILD)) STAGE=final \
+	  IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/image.tcl > $(LANE_BUILD)/logs/image_routed.log 2>&1
