@@ -1,18 +1,20 @@
 # Partition views for the top: abstract LEF and one corner's timing model
 
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(RESULTS)/place.odb
+read_db $::env(RESULTS)/final.odb
 
 # The views are written without input drivers, because the timing model
 # would fold the clock port's driver into every arc and flatter the top's hold.
 rename set_driving_cell set_driving_cell_in_sdc
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename set_driving_cell_in_sdc set_driving_cell
+set_propagated_clock [all_clocks]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Parasitics of the routed wires
+read_spef $::env(RESULTS)/final.spef
 
 set abstract_dir $::env(RESULTS)/abstract
 file mkdir $abstract_dir

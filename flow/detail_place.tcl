@@ -1,7 +1,13 @@
 # Electrical repair and legal placement
 
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(RESULTS)/global_place.odb
+
+# The lane starts from its stitched database, the top from global placement.
+set start global_place
+if {[info exists ::env(START)]} {
+  set start $::env(START)
+}
+read_db $::env(RESULTS)/$start.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}

@@ -3,11 +3,11 @@ Runs
 
 Each row is one run of the layout flow on the netlists of its day. Timing is
 at the slow corner (SS, 0.63 V, 100 C) with the 5% derates and the setup
-uncertainty of the constraints, ideal clocks and placement parasitics. The
-top is timed against the partition's own timing view, written from its
-placed database, so its figures are estimates. Overflow is the density
-overflow at the end of global placement. Nothing has been routed yet, so
-there is no DRC count.
+uncertainty of the constraints, and placed rows with ideal clocks and
+placement parasitics. The top is timed against the partition's own timing
+view, written from its placed database, so its figures are estimates. For a
+placed row, overflow is the density overflow at the end of global placement,
+and there is no DRC count.
 
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 Run                          Level             Stage reached    WNS (ps)    TNS (ps)    Hold (ps)    Overflow    DRC    Area (um2)
@@ -17,11 +17,22 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `place_2`_                   eye_lane          placed           +11.6       0           +20.0        0.095       n/a    2,574
 `place_2`_                   travertine_eye    placed           +28.9       0           +22.5        0.096       n/a    27,996
 `layout_checks`_             both              checks only      n/a         n/a         n/a          n/a         n/a    n/a
+`eye_lane_route_1`_          eye_lane          routed, GDS      +44.3       0           +11.0        0           0      2,640
+`travertine_eye_buffers`_    travertine_eye    placed           +92.4       0           +21.9        0.097       n/a    27,556
+`travertine_eye_route_1`_    travertine_eye    routed, GDS      +38.0       0           +6.1         0           0      28,192
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
-The top's area counts the four partitions and the sixteen memories.
+The top's area counts the four partitions and the sixteen memories. Routed
+rows are timed with propagated clocks and extracted parasitics, setup at
+the slow corner and hold at the fast one (FF, minimum RC), and their
+overflow is that of global routing. The whole sign-off runs of the lane are
+in `eye_lane_signoff_1`_.
 
 .. _eye_lane_place_1: eye_lane_place_1.rst
 .. _travertine_eye_place_1: travertine_eye_place_1.rst
 .. _layout_checks: layout_checks.rst
 .. _place_2: place_2.rst
+.. _eye_lane_route_1: eye_lane_route_1.rst
+.. _eye_lane_signoff_1: eye_lane_signoff_1.rst
+.. _travertine_eye_buffers: travertine_eye_buffers.rst
+.. _travertine_eye_route_1: travertine_eye_route_1.rst

@@ -71,6 +71,17 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]",
+  "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+  "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
+  "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "the lane's registers are 12 bits wide at most, and the register port keeps the top's full 32-bit write data"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -121,4 +132,4 @@ reason = "the tester drives the resets directly in test mode, clear of every clo
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement"
+reason = "the layout swaps every flop for its scan twin after the floorplan and stitches two chains by location after the first global placement; scan_en and test_mode are held low for the functional comparison"
