@@ -19,6 +19,9 @@ module reset_sync (
   );
 
   // Test controller drives the reset directly
-  assign rst = test_mode ? ~rst_n_in : ~rst_n_sync;
+  // An OR with a gated port, not a multiplexer: synthesis builds a multiplexer
+  // glitch-free, with a consensus term that keeps the raw port a live path
+  // in the functional mode, where case analysis must cut it.
+  assign rst = ~rst_n_sync | (test_mode & ~rst_n_in);
 
 endmodule
