@@ -73,12 +73,16 @@ early: $(LANE_PLACED) $(TOP_NETLIST)
 	signoff run signoff/eye_lane.toml -j $(THREADS) --early $(LANE_PLACED)
 	signoff run signoff/travertine_eye.toml -j $(THREADS) --early $(TOP_NETLIST)
 
+# Every step runs, and the target fails at the end if any of them failed.
 signoff:
 	rm -rf $(BUILD)/eye_lane $(BUILD)/travertine_eye
 	$(MAKE) route-lane abstract-lane
-	signoff run signoff/eye_lane.toml -j $(THREADS)
-	$(MAKE) route-top
-	signoff run signoff/travertine_eye.toml -j $(THREADS)
+	status=0; \
+	signoff run signoff/eye_lane.toml -j $(THREADS) || status=1; \
+	$(MAKE) route-top || status=1; \
+	signoff run signoff/travertine_eye.toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # CI
 .PHONY: ci
@@ -89,3 +93,4 @@ doc/images/travertine_eye_small.png: doc/images/travertine_eye_placed.png
 	convert $< -resize 480x $@
 
 -include tools/*.mk
+-include scripts/checks.mk
