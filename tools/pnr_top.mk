@@ -1,0 +1,57 @@
+# Top from scan swap to GDS with laypnr; GDS merge with KLayout, picture with openroad
+
+PNR_ROUTE_THREADS ?= 4
+LANE_GDS := $(LANE_BUILD)/final.gds
+
+TOP_CORNER_VARS = $(TOP_VARS) LANE_MODEL_SLOW=$(abspath $(LANE_MODEL_SLOW)) LANE_MODEL_FAST=$(abspath $(LANE_MODEL_FAST)) \
+  LANE_REPORT=$(abspath $(LANE_BUILD))/reports/final.rpt
+TOP_CORNER_SCRIPTS := flow/travertine_eye_corners.tcl
+
+.PHONY: stitch-top clock-top repair-top route-top gds-top
+
+$(TOP_BUILD)/gpl.odb: $(TOP_BUILD)/scan.odb flow/travertine_eye_global_place.tcl
+	$(call pnr_run,$(TOP_BUILD),travertine_eye_global_place.tcl,gpl,$(TOP_VARS))
+
+$(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/gpl.odb flow/travertine_eye_stitch.tcl
+	$(call pnr_run,$(TOP_BUILD),travertine_eye_stitch.tcl,stitch,$(TOP_VARS))
+
+$(TOP_BUILD)/clock.odb: $(TOP_BUILD)/stitch.odb flow/travertine_eye_clock.tcl $(TOP_CORNER_SCRIPTS) $(LANE_MODEL_FAST)
+	$(call pnr_run,$(TOP_BUILD),travertine_eye_clock.tcl,clock,$(TOP_CORNER_VARS))
+
+$(TOP_BUILD)/repair.odb: $(TOP_BUILD)/clock.odb flow/travertine_eye_repair.tcl $(TOP_CORNER_SCRIPTS)
+	$(call pnr_run,$(TOP_BUILD),travertine_eye_repair.tcl,repair,$(TOP_CORNER_VARS))
+
+$(TOP_BUILD)/shift_hold.odb: $(TOP_BUILD)/repair.odb flow/travertine_eye_shift_hold.tcl $(TOP_CORNER_SCRIPTS)
+	$(call pnr_run,$(TOP_BUILD),travertine_eye_shift_hold.tcl,shift_hold,$(TOP_CORNER_VARS))
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/shift_hold.odb flow/travertine_eye_route.tcl $(TOP_CORNER_SCRIPTS)
+	$(call pnr_run,$(TOP_BUILD),travertine_eye_route.tcl,route,$(TOP_CORNER_VARS) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS))
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/travertine_eye_final.tcl $(TOP_CORNER_SCRIPTS)
+	$(call pnr_run,$(TOP_BUILD),travertine_eye_final.tcl,final,$(TOP_CORNER_VARS))
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb
+
+# The platform's technology file finds its LEFs from the DEF's folder, so
+# the merge runs there. The partition's own GDS is merged with the kit's.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/travertine_eye_gds.py $(LANE_GDS)
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "klayout travertine_eye_gds.py -> $(TOP_BUILD)/logs/gds.log"
+	@cd $(TOP_BUILD) && $(KLAYOUT) -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lef_files="$(CELL_LEFS) $(MEMORY_LEF) $(abspath $(LANE_ABSTRACT))" \
+	  -rd cell_gds="$(CELL_GDS) $(abspath $(LANE_GDS))" -rd design=travertine_eye \
+	  -rd in_def=$(abspath $(TOP_BUILD))/final.def -rd out_gds=$(abspath $@) \
+	  -r $(CURDIR)/flow/travertine_eye_gds.py > logs/gds.log 2>&1 || { tail -n 20 logs/gds.log; exit 1; }
+
+doc/images/travertine_eye_routed.png: $(TOP_BUILD)/final.def flow/image.tcl
+	@mkdir -p doc/images $(TOP_BUILD)/logs
+	env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(abspath $(TOP_BUILD)) STAGE=final \
+	  IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  MACRO_LEFS="$(MEMORY_LEF) $(abspath $(LANE_ABSTRACT))" \
+	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/image.tcl > $(TOP_BUILD)/logs/image_final.log 2>&1
+
+stitch-top: $(TOP_BUILD)/stitch.odb
+clock-top: $(TOP_BUILD)/clock.odb
+repair-top: $(TOP_BUILD)/repair.odb
+gds-top: $(TOP_BUILD)/final.gds
+route-top: $(TOP_BUILD)/final.gds doc/images/travertine_eye_routed.png
