@@ -130,8 +130,9 @@ set_input_delay {*}$outside -max $budget [get_ports cfg_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports cfg_rst_n]
 set reset_ends [concat [all_registers -data_pins] [get_pins u_bank_*.u_memory.u_macro/*_in*] [get_pins *.u_icg/ENA]]
 if {!$shift} {
-    # Asynchronous reset ports: bounded, hold not checked
+    # Asynchronous reset ports, bounded to their synchronizers
     set_max_delay 800 -ignore_clock_latency -from $reset_ports -to $reset_ends
+    # Asynchronous reset ports have no hold check
     set_false_path -hold -from $reset_ports -to $reset_ends
 }
 
@@ -141,9 +142,11 @@ if {!$shift} {
 if {!$shift} {
     # Reset wires to the partitions' synchronizers, asynchronous in the functional mode
     set_max_delay 400 -ignore_clock_latency -to [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
+    # The same reset wires have no hold check
     set_false_path -hold -to [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
 }
 # window_open reaches all four lanes from one flop; the partition takes 200 ps
 # of the 800 ps crossing bound.
 set_max_delay 600 -ignore_clock_latency -to [get_pins u_lane*/window_open]
+# window_open is synchronized inside each partition, so its hold is not checked
 set_false_path -hold -to [get_pins u_lane*/window_open]

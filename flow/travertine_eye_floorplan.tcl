@@ -58,7 +58,10 @@ set notch_width_share 0.35
 set notch_height_share 0.40
 
 set used_area [expr {4 * $lane_width * $lane_height + 16 * $memory_width * $memory_height + $cell_area}]
-set die_width [snap [expr {2 * $margin + 4 * $lane_width + 3 * $lane_gap}] $site_width]
+# The partitions' pins are on M5 and M4, so each partition stands on a
+# multiple of both pitches (0.048 um) and of the site (0.054 um).
+set lane_step [snap [expr {$lane_width + $lane_gap}] 0.432]
+set die_width [snap [expr {2 * $margin + 3 * $lane_step + $lane_width}] $site_width]
 set height_for_area [expr {$used_area / $utilization / ((1 - $notch_width_share * $notch_height_share) * $die_width)}]
 set height_for_arm [expr {(2 * $memory_height + 2 * $halo + $margin) / $notch_height_share}]
 set die_height [snap [expr {max($height_for_area, $height_for_arm)}] $row_height]
@@ -84,7 +87,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # out of it: no rows, a hard placement blockage and an obstruction on every
 # metal. Its edges are the L's inner edges.
 # The row right under the notch goes too, since its upper rail would lie
-# in the obstruction.
+# in the obstruction. Rows stop four sites short of the notch, because a
+# rail that ends on the obstruction's edge breaks the M2 end-of-line rule.
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] < [to_dbu $notch_y]} {
@@ -95,7 +99,7 @@ foreach row [$block getRows] {
   set origin [$row getOrigin]
   set orient [$row getOrient]
   set spacing [$row getSpacing]
-  set sites [expr {([to_dbu $notch_x] - [lindex $origin 0]) / $spacing}]
+  set sites [expr {([to_dbu [expr {$notch_x - 0.216}]] - [lindex $origin 0]) / $spacing}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
 }
@@ -107,15 +111,19 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 
 # Partitions
 # Lanes 0 to 3 stand west to east on the south edge, each under its ADC.
-# The gaps between them are routing only, too narrow for tapped rows.
+# Rows under them hold the buffers of the lane ports, since every
+# port that switches needs one. The gaps between them are routing only,
+# too narrow for tapped rows.
+set port_rows 8
+set lane_y [expr {$margin + $port_rows * $row_height}]
 for {set lane 0} {$lane < 4} {incr lane} {
-  set x [expr {$margin + $lane * ($lane_width + $lane_gap)}]
-  place_macro -macro_name u_lane$lane -location [list $x $margin] -orientation R0 -exact
+  set x [expr {$margin + $lane * $lane_step}]
+  place_macro -macro_name u_lane$lane -location [list $x $lane_y] -orientation R0 -exact
   [$block findInst u_lane$lane] setPlacementStatus FIRM
   if {$lane < 3} {
     set gap_x [expr {$x + $lane_width}]
-    odb::dbBlockage_create $block [to_dbu $gap_x] [to_dbu $margin] \
-      [to_dbu [expr {$gap_x + $lane_gap}]] [to_dbu [expr {$margin + $lane_height}]]
+    odb::dbBlockage_create $block [to_dbu $gap_x] [to_dbu [expr {$lane_y - $halo}]] \
+      [to_dbu [expr {$x + $lane_step}]] [to_dbu [expr {$lane_y + $lane_height + $halo}]]
   }
 }
 
@@ -130,8 +138,59 @@ set arm_west $margin
 set arm_east [expr {$notch_x - $halo}]
 set share [expr {($arm_east - $arm_west) / 4}]
 set stack_top [expr {$die_height - $margin}]
-set stack_bottom [expr {$stack_top - 2 * $memory_height}]
+# The memories' pins are on M4, so each memory stands on multiples of the
+# M4 and M5 pitches (0.048 um), and in x of the site too.
+set stack_bottom [expr {floor(($stack_top - 2 * $memory_height) / 0.048 + 1e-9) * 0.048}]
 set memory_pattern {u_bank_lane([0-3])_pos([0-3])\.}
+
+# Lane of each bank cell
+# Synthesis keeps module names only on registers and instantiated cells;
+# the gates between them come unnamed. Left out of the fences, they were
+# placed beside the memory columns, and their wires crossed the memories on
+# M6 alone, which overflowed. A gate joins a lane when every labeled cell
+# that it reaches through its nets belongs to that lane's banks and bins,
+# and the labels spread over four rounds. Nets of over 40 pins (scan
+# enable, resets, clocks) are passed by.
+set bank_lane {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regexp {^u_(bank|bin)_lane([0-3])_pos[0-3]\.} [$inst getName] -> kind lane]} {
+    dict set bank_lane $inst $lane
+  } elseif {![string match _* [$inst getName]]} {
+    dict set bank_lane $inst other
+  }
+}
+for {set round 0} {$round < 4} {incr round} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $bank_lane $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set labels {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[dict exists $bank_lane $neighbour]} {
+          dict set labels [dict get $bank_lane $neighbour] 1
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        dict set labels other 1
+      }
+    }
+    if {[dict size $labels] == 1 && [lindex [dict keys $labels] 0] ne "other"} {
+      dict set found $inst [lindex [dict keys $labels] 0]
+    }
+  }
+  set bank_lane [dict merge $bank_lane $found]
+  puts "Bank gates labeled in round $round: [dict size $found]"
+}
 set memories {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64" &&
@@ -140,8 +199,12 @@ foreach inst [$block getInsts] {
   }
 }
 dict for {lane positions} $memories {
-  set group_x [snap [expr {$arm_west + $lane * $share + ($share - $group_width) / 2}] $site_width]
-  set right_x [snap [expr {$group_x + $memory_width + $channel}] $site_width]
+  set group_x [snap [expr {$arm_west + $lane * $share + ($share - $group_width) / 2}] 0.432]
+  # The R0 memory's pins lie on its west edge. With an M5 track through
+  # them, every pin took its via on that one track, and the vias and wires
+  # of neighbouring pins broke the spacing rules. 32 nm off the track, the
+  # pins are reached as those of the MY memory are.
+  set right_x [expr {[snap [expr {$group_x + $memory_width + $channel}] 0.432] + 0.032}]
   dict for {position inst} $positions {
     set y [expr {$position % 2 ? $stack_bottom + $memory_height : $stack_bottom}]
     if {$position < 2} {
@@ -158,8 +221,7 @@ dict for {lane positions} $memories {
   set bank_insts {}
   set bank_area 0.0
   foreach inst [$block getInsts] {
-    if {[regexp "^u_(bank|bin)_lane${lane}_pos\[0-3\]\\." [$inst getName]] &&
-        ![[$inst getMaster] isBlock]} {
+    if {[dict exists $bank_lane $inst] && [dict get $bank_lane $inst] eq $lane} {
       lappend bank_insts $inst
       set master [$inst getMaster]
       set twin [scan_twin [$master getName]]
@@ -203,14 +265,16 @@ for {set lane 0} {$lane < 4} {incr lane} {
       continue
     }
     set box [$iterm getBBox]
-    if {[$box yMin] > [to_dbu [expr {$margin + 1}]]} {
+    if {[$box yMin] > [to_dbu [expr {$lane_y + 1}]]} {
       continue
     }
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     place_pin -pin_name [$port getName] -layer M5 -location [list $x 0] -force_to_die_boundary
   }
 }
-set clock_y [expr {$notch_y - 0.5}]
+# The clock pins are on M4, so they sit on its tracks (0.012 um plus
+# multiples of 0.048 um).
+set clock_y [expr {0.012 + floor(($notch_y - 0.5 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name core_clk -layer M4 -location [list [expr {$notch_x + 2.0}] $clock_y]
 place_pin -pin_name cfg_clk -layer M4 -location [list [expr {$notch_x + 4.0}] $clock_y]
 
@@ -255,6 +319,32 @@ foreach row [$block getRows] {
 puts "Taps added in short rows: $added_taps"
 
 source $::env(FLOW_DIR)/travertine_eye_grid.tcl
+
+# Rows in the gaps between partitions
+# The partitions, their halos and their gaps take the core's whole width,
+# and the placement checker wants a row at every height between the lowest
+# and the highest. Each gap gets its rows back once the grid stands, so they
+# carry no rails or taps, and its blockage keeps cells out of them.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == [to_dbu $margin]} {
+    set site [$row getSite]
+    set first_orient [$row getOrient]
+  }
+}
+set other_orient [expr {$first_orient eq "R0" ? "MX" : "R0"}]
+set gap_rows 0
+for {set lane 0} {$lane < 3} {incr lane} {
+  set gap_west [snap [expr {$margin + $lane * $lane_step + $lane_width}] $site_width]
+  set sites [expr {int(floor(($margin + ($lane + 1) * $lane_step - $gap_west) / $site_width + 1e-9))}]
+  for {set row 0} {$row < round(($lane_height + 2 * $halo) / $row_height)} {incr row} {
+    set y [expr {$lane_y - $halo + $row * $row_height}]
+    set index [expr {round(($y - $margin) / $row_height)}]
+    odb::dbRow_create $block GAP_${lane}_$row $site [to_dbu $gap_west] [to_dbu $y] \
+      [expr {$index % 2 ? $other_orient : $first_orient}] HORIZONTAL $sites [$site getWidth]
+    incr gap_rows
+  }
+}
+puts "Rows in the gaps between partitions: $gap_rows"
 
 write_db $::env(RESULTS)/floorplan.odb
 write_def $::env(RESULTS)/floorplan.def

@@ -20,8 +20,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 4.320 -offset 1.080
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 1.080
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 8.640 -offset 2.160
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 10.900 -pitch 25.000 -offset 5.000
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 10.900 -pitch 25.000 -offset 5.000
+# M8 and M9 carry no signals, so their straps stand 6.25 um apart for each
+# rail. At 25 um the current spreading from each bump along the thin M9
+# dropped 14.7%, and at 12.5 um 3.3%.
+add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.525 -pitch 6.250 -offset 5.000
+add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.525 -pitch 6.250 -offset 5.000
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -44,10 +47,25 @@ add_pdn_connect -grid memories -layers {M5 M6}
 pdngen
 
 # Bump points
-# Drop is judged from points on every other M9 strap of each rail, 50 um
-# apart, as bumps would feed it, not from every strap end.
+# Drop is judged from bumps 50 um apart along x and y on each rail, as
+# the package would feed the grid, not from every strap end. The memories
+# and their banks in the arm draw the most current, so the lattice is
+# centred on the arm's width and its top row stands 15 um under the die's
+# north edge. A bump is a 16 um pad over the M9 strap nearest to it, so it
+# feeds that strap at nine points 2 um apart.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set bump_pitch 50.0
+set anchor_x [expr {($margin + $notch_x) / 2 - $bump_pitch / 2}]
+set anchor_y [expr {$die_height - 15.0}]
+set bump_xs {}
+for {set x [expr {$anchor_x - floor($anchor_x / $bump_pitch) * $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+  lappend bump_xs $x
+}
+set bump_ys {}
+for {set y [expr {$anchor_y - floor($anchor_y / $bump_pitch) * $bump_pitch}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+  lappend bump_ys $y
+}
 set sources [open $::env(RESULTS)/power_sources.toml w]
 foreach net_name {VDD VSS} {
   set straps {}
@@ -59,13 +77,23 @@ foreach net_name {VDD VSS} {
     }
   }
   set points {}
-  foreach strap [lsort -integer -index 0 $straps] {
-    if {[incr count($net_name)] % 2 == 0} {
-      continue
-    }
-    lassign $strap x low high
-    for {set y [expr {$low + 25 * $dbu}]} {$y < $high} {incr y [expr {50 * $dbu}]} {
-      lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  foreach bump_x $bump_xs {
+    set nearest [lindex [lsort -real -index 0 [lmap strap $straps {
+      list [expr {abs([lindex $strap 0] / double($dbu) - $bump_x)}] [lindex $strap 0]
+    }]] 0 1]
+    foreach strap $straps {
+      lassign $strap x low high
+      if {$x != $nearest} {
+        continue
+      }
+      foreach bump_y $bump_ys {
+        for {set step -4} {$step <= 4} {incr step} {
+          set point_y [expr {round(($bump_y + 2.0 * $step) * $dbu)}]
+          if {$point_y > $low && $point_y < $high} {
+            lappend points [format {["M9", %.3f, %.3f]} [expr {$x / double($dbu)}] [expr {$point_y / double($dbu)}]]
+          }
+        }
+      }
     }
   }
   puts $sources "sources.$net_name = \[[join $points {, }]\]"

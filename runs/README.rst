@@ -19,14 +19,14 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `layout_checks`_             both              checks only      n/a         n/a         n/a          n/a         n/a    n/a
 `eye_lane_route_1`_          eye_lane          routed, GDS      +44.3       0           +11.0        0           0      2,640
 `travertine_eye_buffers`_    travertine_eye    placed           +92.4       0           +21.9        0.097       n/a    27,556
-`travertine_eye_route_1`_    travertine_eye    routed, GDS      +38.0       0           +6.1         0           0      28,192
+`travertine_eye_route_1`_    travertine_eye    routed, GDS      +17.4       0           +15.0        0           0      27,948
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
 The top's area counts the four partitions and the sixteen memories. Routed
 rows are timed with propagated clocks and extracted parasitics, setup at
 the slow corner and hold at the fast one (FF, minimum RC), and their
 overflow is that of global routing. The whole sign-off runs of the lane are
-in `eye_lane_signoff_1`_.
+in `eye_lane_signoff_1`_, and those of the top in `travertine_eye_signoff_1`_.
 
 .. _eye_lane_place_1: eye_lane_place_1.rst
 .. _travertine_eye_place_1: travertine_eye_place_1.rst
@@ -36,3 +36,4 @@ in `eye_lane_signoff_1`_.
 .. _eye_lane_signoff_1: eye_lane_signoff_1.rst
 .. _travertine_eye_buffers: travertine_eye_buffers.rst
 .. _travertine_eye_route_1: travertine_eye_route_1.rst
+.. _travertine_eye_signoff_1: travertine_eye_signoff_1.rst
