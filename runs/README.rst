@@ -20,6 +20,7 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `eye_lane_route_1`_          eye_lane          routed, GDS      +44.3       0           +11.0        0           0      2,640
 `travertine_eye_buffers`_    travertine_eye    placed           +92.4       0           +21.9        0.097       n/a    27,556
 `travertine_eye_route_1`_    travertine_eye    routed, GDS      +17.4       0           +15.0        0           0      27,948
+`eye_lane_signoff_2`_        eye_lane          signed off       +34.6       0           +11.4        0           0      2,572
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
 The top's area counts the four partitions and the sixteen memories. Routed
@@ -37,3 +38,4 @@ in `eye_lane_signoff_1`_, and those of the top in `travertine_eye_signoff_1`_.
 .. _travertine_eye_buffers: travertine_eye_buffers.rst
 .. _travertine_eye_route_1: travertine_eye_route_1.rst
 .. _travertine_eye_signoff_1: travertine_eye_signoff_1.rst
+.. _eye_lane_signoff_2: eye_lane_signoff_2.rst
