@@ -113,40 +113,45 @@ foreach clock $chain_clocks {
 
 # Resets
 # Every reset port is asynchronous and released through a synchronizer, so it
-# has no clock. A bound replaces the timing, and hold is not checked. The bound
-# covers the whole reset tree, because the synchronizer's test bypass is built
-# glitch-free, so the raw reset stays a timing path to every flop even while
-# test_mode is held low. The input delays give the timer a start for these
-# paths. In shift mode the tester drives the resets like any input, through
-# the synchronizers' test bypass, so they keep their 3 ns budget there and get
-# no bound.
+# has no clock. A bound replaces the timing, and hold is not checked. The
+# input delays only give the timer a start for these paths, so they count from
+# the clock's source and not from its mean arrival at the registers, which
+# would take the tree's insertion out of the wire's bound. In shift mode the
+# tester drives the resets like any input, through the synchronizers' test
+# bypass, so they keep their 3 ns budget there and get no bound.
 set reset_ports [get_ports {lane*_rst_n core_rst_n cfg_rst_n}]
-set budget [expr {$shift ? 3000 : 0}]
-set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max $budget [get_ports {lane*_rst_n core_rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {lane*_rst_n core_rst_n}]
-set outside [at_mean_arrival cfg_clk]
-set_input_delay {*}$outside -max $budget [get_ports cfg_rst_n]
-set_input_delay {*}$outside -min 0 [get_ports cfg_rst_n]
+if {$shift} {
+    set outside [at_mean_arrival core_clk]
+    set_input_delay {*}$outside -max 3000 [get_ports {lane*_rst_n core_rst_n}]
+    set_input_delay {*}$outside -min 0 [get_ports {lane*_rst_n core_rst_n}]
+    set outside [at_mean_arrival cfg_clk]
+    set_input_delay {*}$outside -max 3000 [get_ports cfg_rst_n]
+    set_input_delay {*}$outside -min 0 [get_ports cfg_rst_n]
+} else {
+    set_input_delay 0 -clock core_clk [get_ports {lane*_rst_n core_rst_n}]
+    set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
+}
 set reset_ends [concat [all_registers -data_pins] [get_pins u_bank_*.u_memory.u_macro/*_in*] [get_pins *.u_icg/ENA]]
 if {!$shift} {
-    # Asynchronous reset ports, bounded to their synchronizers
+    # Asynchronous reset ports, bounded to their synchronizers at the top
     set_max_delay 800 -ignore_clock_latency -from $reset_ports -to $reset_ends
     # Asynchronous reset ports have no hold check
     set_false_path -hold -from $reset_ports -to $reset_ends
 }
 
 # Lane partitions
-# The partitions synchronize their resets and the window themselves, so
-# these pins have no clock. The wire to them is bounded instead.
+# The partitions synchronize their resets and the window themselves. The
+# partition's timing view carries each of these pins on to a check inside, so
+# the bound is set through the pin and covers the whole crossing, from the
+# top's port or flop to the partition's first synchronizer flop.
 if {!$shift} {
-    # Reset wires to the partitions' synchronizers, asynchronous in the functional mode
-    set_max_delay 400 -ignore_clock_latency -to [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
-    # The same reset wires have no hold check
-    set_false_path -hold -to [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
+    # Reset crossings into the partitions, asynchronous in the functional mode
+    set_max_delay 800 -ignore_clock_latency -through [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
+    # The same reset crossings have no hold check
+    set_false_path -hold -through [get_pins {u_lane*/lane_rst_n u_lane*/core_rst_n}]
 }
-# window_open reaches all four lanes from one flop; the partition takes 200 ps
-# of the 800 ps crossing bound.
-set_max_delay 600 -ignore_clock_latency -to [get_pins u_lane*/window_open]
+# window_open reaches all four lanes from one flop, and crosses to lane_clk
+# inside each partition within the 800 ps crossing bound.
+set_max_delay 800 -ignore_clock_latency -through [get_pins u_lane*/window_open]
 # window_open is synchronized inside each partition, so its hold is not checked
-set_false_path -hold -to [get_pins u_lane*/window_open]
+set_false_path -hold -through [get_pins u_lane*/window_open]

@@ -11,7 +11,7 @@ set lines {}
 # Early and late arrival at a pin from a clock's rising edge
 # The result is {rise_early rise_late fall_early fall_late} in ps. A clock
 # pin has no falling arrival from the rising edge, so it asks for rise only.
-proc arrival {pin clock {edges {rise fall}}} {
+proc arrival {pin clock {edges {rise fall}} {late_only 0}} {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   set pattern "\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)"
   if {![regexp $pattern $text -> rise_early rise_late fall_early fall_late]} {
@@ -19,6 +19,11 @@ proc arrival {pin clock {edges {rise fall}}} {
   }
   set values [list $rise_early $rise_late $fall_early $fall_late]
   set needed [expr {$edges eq "rise" ? [lrange $values 0 1] : $values}]
+  # A path with its hold check cut has no early arrival, and only the late
+  # one is then read.
+  if {$late_only} {
+    set needed [expr {$edges eq "rise" ? [list $rise_late] : [list $rise_late $fall_late]}]
+  }
   foreach value $needed {
     if {![string is double -strict $value]} {
       error "arrival '$value' from $clock at [get_full_name $pin] is not a number"
@@ -112,7 +117,7 @@ if {$level eq "travertine_eye"} {
   set falls {}
   foreach lane {0 1 2 3} {
     set first [only_cell u_lane$lane/u_window.u_window_sync.stage1*]
-    lassign [arrival [pin_of $first D] core_clk] rise_early rise_late fall_early fall_late
+    lassign [arrival [pin_of $first D] core_clk {rise fall} 1] rise_early rise_late fall_early fall_late
     set delay [expr {max($rise_late, $fall_late) - $clock_arrival}]
     set slack [max_slack $source $first]
     lappend rises $rise_late

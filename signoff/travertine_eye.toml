@@ -130,13 +130,6 @@ lef = "build/eye_lane/abstract/eye_lane.lef"
 gds = "build/eye_lane/final.gds"
 lib = { slow = "build/eye_lane/abstract/eye_lane_slow.lib", typical = "build/eye_lane/abstract/eye_lane_typical.lib", fast = "build/eye_lane/abstract/eye_lane_fast.lib" }
 
-# The resets are asynchronous. Their input delays only start the timer's
-# paths, which the constraints' bounds then time.
-[[timing.port]]
-name = ["lane*_rst_n", "core_rst_n", "cfg_rst_n"]
-modes = ["func"]
-input_ns = [0.0, 0.0]
-
 # The tester takes 30% of the period outside, in every mode.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
