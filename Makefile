@@ -88,8 +88,8 @@ signoff:
 .PHONY: ci
 ci: quick synth-lane layout-check equiv-lane synth-top early
 
-# Small picture for the README, scaled from the placed top
-doc/images/travertine_eye_small.png: doc/images/travertine_eye_placed.png
+# Small picture for the README, scaled from the routed top
+doc/images/travertine_eye_small.png: doc/images/travertine_eye_routed.png
 	convert $< -resize 480x $@
 
 -include tools/*.mk

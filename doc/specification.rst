@@ -400,6 +400,33 @@ memory's read-during-write result is unusable for both halves of a word.
 Nothing was added or removed to reach a size. The synthesis run that gave
 these counts is recorded in the run table.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 7d40ac8. From then on an RTL change needs a
+reason from a report, a review or a failing test. The outline follows from
+the frozen netlists and the starting utilizations, with every flop counted at
+the area of its scan twin.
+
+=====================  ===========================================================  =======================
+Quantity               Derivation                                                   Result
+=====================  ===========================================================  =======================
+partition cells        15,695 cells after the scan swap                             2,462.9 um2
+partition core         2,462.9 um2 at 58%, rows and sites rounded                   65.18 x 65.34 um
+partition die          core and one pin margin of 1.08 um a side                    67.34 x 67.50 um
+top placed area        4 partitions of 4,545.3 um2, 16 memories of 280.9 um2,       26,499 um2
+                       top cells
+L                      placed area at 52%                                           50,960 um2
+width                  partition row in lane order with 5.4 um channels, plus the   290.68 um
+                       west pin margin
+height                 L area over 0.86 of the width (the notch takes 0.35 x 0.40)  203.85 um
+notch                  0.35 of the width by 0.40 of the height, northeast corner    from (188.95, 122.31) um
+=====================  ===========================================================  =======================
+
+Over the L's core, with the notch and the core margin out (49,234 um2), the
+same cells read 52.9% before the scan swap and 53.8% after it, so the top
+starts 1.8 points over its target. That miss is listed as open.
+
 Power grid
 ~~~~~~~~~~
 
@@ -554,8 +581,11 @@ some flops take the reset value and others their next state at one edge, and
 logic that is not reset (the register port's held values, the memories) then
 takes a mixture. Each reset pin is synchronized directly in each domain that
 it reaches, not through another domain's synchronized reset. In test mode
-``reset_sync`` passes the pin straight through, so the tester controls the
-resets.
+the pin also reaches the domain's reset directly, so the tester controls the
+resets. That bypass is an OR of the synchronized reset with the pin gated by
+``test_mode``, not a multiplexer: synthesis builds a multiplexer glitch-free,
+with a consensus term that would keep the raw pin a live path in the
+functional mode, where case analysis on ``test_mode`` must cut it.
 
 A crossing that has state on both sides (the elastic buffer, the register
 port's handshake) is reset when either of its two domains is reset, so that

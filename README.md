@@ -12,47 +12,66 @@ ADC's interpolator. Labeled samples cross into the core clock through an
 a 128x64 two-port memory of 256 saturating 32-bit counters, and serves them
 over AXI4-Lite.
 
-![Placed top level](doc/images/travertine_eye_small.png)
+![Routed top level](doc/images/travertine_eye_small.png)
 
-The placed top: four lane partitions on the south edge, the sixteen memories
+The routed top: four lane partitions on the south edge, the sixteen memories
 in the north arm as facing pairs by lane, and the clock synthesizer's notch
 in the northeast corner.
 
-**Status: not signed off.** Both levels are synthesized, floorplanned, scan
-swapped and placed, and meet placed timing at the slow corner. Clock trees,
-routing, GDS and the whole sign-off run are the next work.
+**Status.** The lane partition is signed off (SIGNOFF PASS, commit 7d40ac8,
+run `runs/eye_lane_signoff_2.rst`). The top is routed to GDS with no DRC
+markers and meets timing in both modes at both corners, but it is **not
+signed off**: its static IR drop of 1.90% exceeds its 1.5% share, and the
+project's utilization check reads 53.8% at the start against 52%. Both stand
+in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given. Placed timing is at
-SS 0.63 V 100 C with ideal clocks, 5% OCV, 3% setup uncertainty and
-placement parasitics.
+Each figure names the run that gave it. Layout figures come from routed,
+extracted layouts of the RTL at commit 7d40ac8 and the constraints at
+e840ca7, unless the row says otherwise. Figures that rest on the memory's
+typical-only model are estimates.
 
-| Target | Specification | Result | Run, commit |
+| Target | Specification | Result | Run |
 |---|---|---|---|
-| Lane clock period | 941.18 ps | placed WNS +11.6 ps | `runs/place_2.rst`, b16931b |
-| Core clock period, top | 888.89 ps | placed WNS +28.9 ps | `runs/place_2.rst`, b16931b |
-| Core clock period, lane | 888.89 ps | placed WNS +72.1 ps | `runs/place_2.rst`, b16931b |
-| Configuration clock period | 1777.78 ps | placed WNS +111.2 ps | `runs/place_2.rst`, b16931b |
-| Throughput | 4.0 symbols per lane cycle, 0 dropped | 4.0000, 0 (bench `workload`) | sign-off bench check, 401a591 |
-| Elastic buffer write-side fill | 7 of 8 at most | peak 4 in RTL simulation (bench `ppm`) | sign-off bench check, 401a591 |
-| Window open and close spread | one lane cycle (941 ps) | 726 ps open, 775 ps close (bench `ppm`) | sign-off bench check, 401a591 |
-| Cells, lane | 24,000 planned, 48,000 ceiling | 16,190 at `FFE_TAPS` = 7 | synthesis, b16931b |
-| Cells, top's own logic | 18,000 planned, 36,000 ceiling | 21,269 | synthesis, b16931b |
-| Starting utilization | 58% partition, 52% top | 58% and 52% over the L at the floorplan; 59.2% and 53.8% after placement and repair | floorplan check, b16931b |
-| Insertion delay, skew | lane 350 ps and 80 ps; core and cfg 600 ps and 100 ps | not measured: no clock tree yet | |
-| Gray pointer buses | 800 ps launch to first synchronizer flop, 150 ps spread | constrained at 400 ps; not reported after routing yet | |
-| SLVT share | 35% at most | 0% after synthesis; 3.7% (lane) and 4.8% (top) of placed cells, taps counted | `runs/place_2.rst`, b16931b |
-| Static IR drop | 3% (1.5% a level) | not measured | |
+| Lane partition sign-off | SIGNOFF PASS | PASS, 26 checks | `runs/eye_lane_signoff_2.rst` |
+| Top sign-off | SIGNOFF PASS | not signed off: IR drop open | `runs/travertine_eye_signoff_2.rst` |
+| Lane clock, 941.18 ps | slack at least 0, every mode and corner | setup +34.6 ps, hold +11.4 ps (lane sign-off) | `runs/eye_lane_signoff_2.rst` |
+| Core and configuration clocks, 888.89 and 1777.78 ps | slack at least 0 | flat across both levels: core setup +36.0 ps, hold +11.7 ps; cfg +142.0 ps, +19.8 ps | own flat timing, `runs/own_checks.rst` |
+| Throughput | 4.0 symbols per lane cycle, 0 dropped | 4.0, 0 (bench `workload`) | lane sign-off bench check |
+| Elastic buffer write-side fill | 7 of 8 at most | peak 4 in RTL simulation (bench `ppm`) | lane sign-off bench check |
+| Window open and close spread | one lane cycle (941 ps) | 726 ps and 775 ps (bench `ppm`) | lane sign-off bench check |
+| Gray pointer buses | 800 ps to the first synchronizer flop, 150 ps spread | at most 135.9 ps, spread at most 18.6 ps (SS) | own Gray bus report |
+| `window_open` branches | 30 ps spread | 11.8 ps (SS) | own Gray bus report |
+| Lane clock insertion and skew | 350 ps from the pin, 250 ps to the phase-code flops, 80 ps skew | 186.8 ps, 184.6 ps, 7.7 ps | own clock report |
+| Core and cfg clock insertion and skew | 600 ps, 100 ps across both levels and between the two | core 407.8 ps, cfg 409.6 ps, skew 69.1 ps and 70.1 ps | own clock report |
+| Static IR drop | 1.5% a level (3% in all) | lane 0.30%; top 1.90% VDD, 1.91% VSS: open | lane sign-off; top sign-off |
+| SLVT share | 35% at most | lane 9.3%, top 6.7% | own SLVT check |
+| Starting utilization | 58% partition, 52% top | 57.8% partition; top 52.9% before and 53.8% after the scan swap: open | own utilization check |
+| Cells, lane | 24,000 planned, 48,000 ceiling | 15,695 at `FFE_TAPS` = 7 | lane sign-off size check |
+| Cells, top's own logic | 18,000 planned, 36,000 ceiling | 21,356 | synthesis at 7d40ac8 |
+| Coverage | 90% of lines and branches | 96.9% and 94.9% | sign-off coverage check |
+| Scan | every chain shifts | all 10 chains at their lengths | own scan shift simulation |
+| Four-state reset | no control output unknown after reset | 0 unknown samples, RTL and final netlist | own four-state check |
+
+## RTL freeze
+
+The RTL is frozen at commit 7d40ac8. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit. At the
+freeze the outline is set by the starting utilizations, as the
+specification derives under Sizes:
+
+* Lane partition: die 67.34 x 67.50 um (core 65.18 x 65.34 um) at 58%.
+* Top: bounding box 290.68 x 203.85 um, the notch from (188.95, 122.31) um
+  to the northeast corner, an L of 50,960 um2 at 52%.
 
 ## What is open
 
-The open items stand in `signoff/pending`, one row each with its figure. In
-short: the layout after placement (scan stitching, clock trees, routing, GDS,
-partition views from the routed partition) and the whole sign-off run at both
-levels; the project's own scripts for the Gray bus report, skew and
-insertion, flat timing, scan shift and the four-state reset check; coverage
-and RTL freeze.
+The open items stand in `signoff/pending`, one row each with its figure:
+the top's IR drop (1.90% against 1.5% after three grid and bump plans, from
+14.7%), and the top's starting utilization (53.8% with scan flops against
+52%). The top's whole sign-off run is recorded with its verdict in
+`runs/travertine_eye_signoff_2.rst`.
 
 ## Building and testing
 
@@ -61,14 +80,15 @@ The test command is
     make ci
 
 which `.ci/run` calls. It runs the sign-off command's lock, design, bench,
-coverage and mutant checks at both levels, synthesis, the lane partition through
-global placement with its checks (unconstrained endpoints, constraints that
-match nothing, illegal macros, unconnected supplies, and the floorplan and
-scan targets), the equivalence of the placed lane netlist with the RTL, and
-the sign-off command's early checks at both levels. A clean run of `.ci/run`
-at commit 368d97a, before coverage joined, passed in 16 min 52 s; coverage
-adds about a minute a level. `make signoff` rebuilds
-every level from a clean checkout and runs the whole sign-off.
+coverage and mutant checks at both levels, synthesis, the lane partition
+through global placement with its checks (unconstrained endpoints,
+constraints that match nothing, illegal macros, unconnected supplies, and
+the floorplan and scan targets), the equivalence of the placed lane netlist
+with the RTL, and the sign-off command's early checks at both levels. A clean
+run of `.ci/run` at commit 368d97a, before coverage joined, passed in 16 min
+52 s; coverage adds about a minute a level. `make signoff` rebuilds every
+level from a clean checkout to GDS, runs the whole sign-off at both levels
+and the project's own checks (`make own-checks`).
 
 The build needs the installed sign-off command `signoff` (the project's
 sign-off: only SIGNOFF PASS signs a level off), OpenROAD, Yosys, Verilator,
@@ -87,3 +107,4 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
   the test or run that covers each.
 * [Integration notes](doc/integration.rst).
 * [Runs](runs/README.rst): the table of layout runs and their records.
+* [Own checks](runs/own_checks.rst): the project's scripts and their results.
