@@ -220,3 +220,35 @@ What was not checked
 * The utilization script does not measure the 12 um channel limit.
 * The four-state netlist run uses cell models built from Liberty, not the
   kit's own, and the simulation is without delays.
+
+Second run, on the frozen RTL
+-----------------------------
+
+``make own-checks`` ran again on the lane partition rebuilt at 7d40ac8 and
+the top rebuilt at e840ca7, whose functional reset delays count from the
+port. The Gray report first stopped on the ``window_open`` branches, whose
+hold check the top's constraints now cut through the partition pins, so
+they have no early arrival; the script now reads only late arrivals there.
+
+===========================  =========================================================================  ========
+Script                       Result                                                                     Verdict
+===========================  =========================================================================  ========
+Gray bus report              buses at most 135.9 ps (SS), bit spread at most 18.6 ps;                   PASS
+                             ``window_open`` spread 11.8 ps rise, 10.1 ps fall
+clock report                 lane 186.8 ps from the pin, 184.6 ps to the phase-code flops,              PASS
+                             7.7 ps skew; ``core_clk`` 407.8 ps, ``cfg_clk`` 409.6 ps, skew
+                             69.1 ps across both levels and 70.1 ps between the two
+flat timing                  func SS: ``core_clk`` +36.0, ``cfg_clk`` +142.0, lanes +27.7 ps;           PASS
+                             func FF hold: +11.7, +19.8, +11.8 ps; shift passes at both corners
+utilization                  lane 57.8% at the start; top 52.9% before and 53.8% after the              FAIL
+                             scan swap over the L's core of 49,234 um2
+SLVT share                   lane 9.3%, top 6.7%                                                        PASS
+scan shift                   all ten chains return their patterns at their lengths                      PASS
+four-state reset check       0 unknown samples in three RTL seeds and one netlist seed                  PASS
+===========================  =========================================================================  ========
+
+The earlier flat-timing miss (``core_rst_n`` to the partitions' reset
+synchronizers, -45.6 ps) came from the reset input delay referring to the
+core clock's mean arrival, which took 368.5 ps of the 800 ps bound before the
+wire began. With the delay counted from the clock's source, the same wires
+pass.
