@@ -17,3 +17,21 @@ eye_lane,setup_slack_ns,0.034643
 eye_lane,synth_cells,15695
 eye_lane,timed_endpoints,10962
 eye_lane,wire_length_um,73850.2
+travertine_eye,bench_dropped_symbols,0
+travertine_eye,bench_peak_write_fill,4
+travertine_eye,bench_symbols_per_lane_cycle,4
+travertine_eye,bench_window_close_spread_ps,775.1
+travertine_eye,bench_window_open_spread_ps,725.7
+travertine_eye,cell_area_um2,5179.33
+travertine_eye,core_area_um2,57137.8
+travertine_eye,die_area_um2,59255.5
+travertine_eye,excepted_endpoints,52
+travertine_eye,exceptions,8
+travertine_eye,hold_slack_ns,0.013747
+travertine_eye,max_delays_ns,0.8
+travertine_eye,period_ns,0.88889
+travertine_eye,power_mw,191.264
+travertine_eye,setup_slack_ns,0.031157
+travertine_eye,synth_cells,21336
+travertine_eye,timed_endpoints,30238
+travertine_eye,wire_length_um,380699
