@@ -71,7 +71,10 @@ The open items stand in `signoff/pending`, one row each with its figure:
 the top's IR drop (1.90% against 1.5% after three grid and bump plans, from
 14.7%), and the top's starting utilization (53.8% with scan flops against
 52%). The top's whole sign-off run is recorded with its verdict in
-`runs/travertine_eye_signoff_2.rst`.
+`runs/travertine_eye_signoff_2.rst`. Six mutant survivors still need better
+tests (`runs/mutants.rst`), though the mutant bars pass at both levels.
+`make signoff` has not yet been run as one command from a clean checkout;
+each of its steps was run on its own.
 
 ## Building and testing
 
