@@ -88,8 +88,8 @@ through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies, and
 the floorplan and scan targets), the equivalence of the placed lane netlist
 with the RTL, and the sign-off command's early checks at both levels. A clean
-run of `.ci/run` at commit 368d97a, before coverage joined, passed in 16 min
-52 s; coverage adds about a minute a level. `make signoff` rebuilds every
+run of `.ci/run` at commit 6668c82, with an empty HOME, passed in 15 min
+55 s. `make signoff` rebuilds every
 level from a clean checkout to GDS, runs the whole sign-off at both levels
 and the project's own checks (`make own-checks`).
 
