@@ -22,6 +22,7 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `travertine_eye_route_1`_    travertine_eye    routed, GDS      +17.4       0           +15.0        0           0      27,948
 `eye_lane_signoff_2`_        eye_lane          signed off       +34.6       0           +11.4        0           0      2,572
 `travertine_eye_signoff_2`_  travertine_eye    routed, GDS      +31.2       0           +13.7        0           0      28,036
+`travertine_eye_signoff_3`_  travertine_eye    sign-off open    +31.2       0           +13.7        0           0      28,036
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
 The top's area counts the four partitions and the sixteen memories. Routed
@@ -41,3 +42,4 @@ in `eye_lane_signoff_1`_, and those of the top in `travertine_eye_signoff_1`_.
 .. _travertine_eye_signoff_1: travertine_eye_signoff_1.rst
 .. _eye_lane_signoff_2: eye_lane_signoff_2.rst
 .. _travertine_eye_signoff_2: travertine_eye_signoff_2.rst
+.. _travertine_eye_signoff_3: travertine_eye_signoff_3.rst

@@ -21,9 +21,10 @@ in the northeast corner.
 **Status.** The lane partition is signed off (SIGNOFF PASS, commit 7d40ac8,
 run `runs/eye_lane_signoff_2.rst`). The top is routed to GDS with no DRC
 markers and meets timing in both modes at both corners, but it is **not
-signed off**: its static IR drop of 1.90% exceeds its 1.5% share, and the
-project's utilization check reads 53.8% at the start against 52%. Both stand
-in `signoff/pending`.
+signed off**: its whole sign-off run gives SIGNOFF OPEN (29 checks passed,
+`runs/travertine_eye_signoff_3.rst`) because its static IR drop of 1.90%
+exceeds its 1.5% share, and the project's utilization check reads 53.8% at
+the start against 52%. Both stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -35,7 +36,7 @@ typical-only model are estimates.
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Lane partition sign-off | SIGNOFF PASS | PASS, 26 checks | `runs/eye_lane_signoff_2.rst` |
-| Top sign-off | SIGNOFF PASS | not signed off: IR drop open | `runs/travertine_eye_signoff_2.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, IR drop open | `runs/travertine_eye_signoff_3.rst` |
 | Lane clock, 941.18 ps | slack at least 0, every mode and corner | setup +34.6 ps, hold +11.4 ps (lane sign-off) | `runs/eye_lane_signoff_2.rst` |
 | Core and configuration clocks, 888.89 and 1777.78 ps | slack at least 0 | flat across both levels: core setup +36.0 ps, hold +11.7 ps; cfg +142.0 ps, +19.8 ps | own flat timing, `runs/own_checks.rst` |
 | Throughput | 4.0 symbols per lane cycle, 0 dropped | 4.0, 0 (bench `workload`) | lane sign-off bench check |
@@ -70,8 +71,8 @@ specification derives under Sizes:
 The open items stand in `signoff/pending`, one row each with its figure:
 the top's IR drop (1.90% against 1.5% after three grid and bump plans, from
 14.7%), and the top's starting utilization (53.8% with scan flops against
-52%). The top's whole sign-off run is recorded with its verdict in
-`runs/travertine_eye_signoff_2.rst`. Six mutant survivors still need better
+52%). The top's whole sign-off runs are recorded with their verdicts in
+`runs/travertine_eye_signoff_2.rst` and `runs/travertine_eye_signoff_3.rst`. Six mutant survivors still need better
 tests (`runs/mutants.rst`), though the mutant bars pass at both levels.
 `make signoff` has not yet been run as one command from a clean checkout;
 each of its steps was run on its own.
