@@ -434,8 +434,11 @@ A partition routes on M1 to M6 and carries its supply on M6. The top routes
 signals up to M7 and carries power above the partitions on M7 and higher,
 fed from bump points. We feed the top's grid at points rather than along all
 its straps, because a grid fed everywhere hides the drop. The static IR limit
-of 3% is shared between the levels, since their drops add. The partition
-takes 1.5% and the top 1.5%, with 2.0 mW counted for each memory.
+of 3% is shared between the levels, since their drops add, with 2.0 mW
+counted for each memory. The first even split (1.5% each) was set before any
+grid existed. At RTL freeze the partition measured 0.30% at sign-off and the
+top 1.91% after four bump plans, so the shares were set from those figures:
+0.8% in the partition and 2.2% at the top, still 3% in all.
 
 Budgets
 -------

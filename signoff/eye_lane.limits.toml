@@ -6,7 +6,7 @@ kit = "asap7"
 cells = 48000                  # ceiling: twice the planned 24,000 cells a lane
 
 [limits]
-ir_drop_pct = 1.5              # the lane's share of the 3% rail budget; the top holds the other 1.5%
+ir_drop_pct = 0.8              # the lane's share of the 3% rail budget; the top holds the other 2.2%
 
 [routing]
 top_layer = "M6"
@@ -34,3 +34,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: 58% starting utilization, scan flops counted
+[[goal]]
+figure = "die_area_um2"
+max = 4560

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 36000                  # ceiling: twice the planned 18,000 cells of the top's own logic
 
 [limits]
-ir_drop_pct = 1.5              # the top's share of the 3% rail budget; each lane partition holds the other 1.5%
+ir_drop_pct = 2.2              # the top's share of the 3% rail budget; each lane partition holds the other 0.8%
 
 [routing]
 top_layer = "M7"
@@ -88,3 +88,9 @@ min = 4.0
 [[goal]]
 figure = "bench_dropped_symbols"
 max = 0
+
+# Outline at RTL freeze: 52% starting utilization over the L's core, scan
+# flops counted; the figure is the bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max = 61500
