@@ -47,9 +47,11 @@ set memory_height [microns [$memory_master getHeight]]
 
 # Die size
 # The width is set by the row of four partitions. The height is the larger
-# of what 52% utilization over the L needs and what the north arm needs for
-# two memories on top of each other. The notch takes 35% of the width by 40%
-# of the height, so the L holds 86% of the bounding box.
+# of what 52% utilization over the L's core needs and what the north arm
+# needs for two memories on top of each other. The L's core is the core
+# less the notch, which takes 35% of the width by 40% of the height from the
+# die's corner, so the height is solved on the core and then raised row by
+# row until the snapped notch leaves enough.
 set margin 2.160
 set lane_gap 5.400
 set halo 1.080
@@ -62,18 +64,34 @@ set used_area [expr {4 * $lane_width * $lane_height + 16 * $memory_width * $memo
 # multiple of both pitches (0.048 um) and of the site (0.054 um).
 set lane_step [snap [expr {$lane_width + $lane_gap}] 0.432]
 set die_width [snap [expr {2 * $margin + 3 * $lane_step + $lane_width}] $site_width]
-set height_for_area [expr {$used_area / $utilization / ((1 - $notch_width_share * $notch_height_share) * $die_width)}]
+set notch_x [snap [expr {(1 - $notch_width_share) * $die_width}] $site_width]
+
+proc l_core_area {die_width die_height notch_x notch_y margin} {
+  set core [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+  return [expr {$core - ($die_width - $margin - $notch_x) * ($die_height - $margin - $notch_y)}]
+}
+
+set core_width [expr {$die_width - 2 * $margin}]
+set notch_core_width [expr {$die_width - $margin - $notch_x}]
+set height_for_area [expr {($used_area / $utilization + 2 * $margin * $core_width - $margin * $notch_core_width) /
+  ($core_width - $notch_height_share * $notch_core_width)}]
 set height_for_arm [expr {(2 * $memory_height + 2 * $halo + $margin) / $notch_height_share}]
 set die_height [snap [expr {max($height_for_area, $height_for_arm)}] $row_height]
+while 1 {
+  set notch_y [snap [expr {(1 - $notch_height_share) * $die_height}] $row_height]
+  set l_core [l_core_area $die_width $die_height $notch_x $notch_y $margin]
+  if {$used_area / $l_core <= $utilization} {
+    break
+  }
+  set die_height [expr {$die_height + $row_height}]
+}
 
-set notch_x [snap [expr {(1 - $notch_width_share) * $die_width}] $site_width]
-set notch_y [snap [expr {(1 - $notch_height_share) * $die_height}] $row_height]
 set l_area [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]
-puts [format "Die %.3f x %.3f um, notch from (%.3f, %.3f), L %.0f um2" \
-  $die_width $die_height $notch_x $notch_y $l_area]
-puts [format "Partitions %.0f, memories %.0f, cells %.0f um2: %.1f%% of the L" \
+puts [format "Die %.3f x %.3f um (%.0f um2), notch from (%.3f, %.3f), L %.0f um2, L's core %.0f um2" \
+  $die_width $die_height [expr {$die_width * $die_height}] $notch_x $notch_y $l_area $l_core]
+puts [format "Partitions %.0f, memories %.0f, cells %.0f um2: %.1f%% of the L's core" \
   [expr {4 * $lane_width * $lane_height}] [expr {16 * $memory_width * $memory_height}] \
-  $cell_area [expr {100 * $used_area / $l_area}]]
+  $cell_area [expr {100 * $used_area / $l_core}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -217,7 +235,9 @@ dict for {lane positions} $memories {
 
   # Bank logic fence
   # The channel between the pin edges, and below the group as many rows as
-  # the four banks still need at 60% density.
+  # the four banks still need at 50% density. At 60% the fences left most
+  # of the band above the partitions empty, while global routing crowded at
+  # their lower edges and the increment loop lost 34 ps to detours.
   set bank_insts {}
   set bank_area 0.0
   foreach inst [$block getInsts] {
@@ -237,7 +257,7 @@ dict for {lane positions} $memories {
   set channel_area [expr {($channel_east - $channel_west) * ($stack_top - $channel_bottom)}]
   set below_west [expr {$group_x - $halo}]
   set below_east [expr {$right_x + $memory_width + $halo}]
-  set below_height [snap [expr {max(0.0, $bank_area / 0.6 - $channel_area) / ($below_east - $below_west)}] $row_height]
+  set below_height [snap [expr {max(0.0, $bank_area / 0.5 - $channel_area) / ($below_east - $below_west)}] $row_height]
   set region [odb::dbRegion_create $block banks_lane$lane]
   odb::dbBox_create $region [to_dbu $channel_west] [to_dbu $channel_bottom] [to_dbu $channel_east] [to_dbu $stack_top]
   if {$below_height > 0} {

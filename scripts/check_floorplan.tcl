@@ -89,10 +89,12 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-if {$design eq "eye_lane"} {
-  set area [expr {[um [$core dx]] * [um [$core dy]]}]
-} else {
-  set area [expr {[um [$die dx]] * [um [$die dy]] - [um [$notch dx]] * [um [$notch dy]]}]
+# At the top the area is the L's core, the core less its overlap with the notch.
+set area [expr {[um [$core dx]] * [um [$core dy]]}]
+if {$design eq "travertine_eye"} {
+  set overlap_x [expr {min([$core xMax], [$notch xMax]) - max([$core xMin], [$notch xMin])}]
+  set overlap_y [expr {min([$core yMax], [$notch yMax]) - max([$core yMin], [$notch yMin])}]
+  set area [expr {$area - [um $overlap_x] * [um $overlap_y]}]
 }
 set utilization [expr {100.0 * $cell_area / $area}]
 set low [expr {$target_utilization + [lindex $utilization_band 0]}]
