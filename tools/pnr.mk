@@ -143,7 +143,7 @@ ci-place-lane layout-check: $(LANE_BUILD)/global_place.odb $(LANE_BUILD)/stitch.
 
 # Top
 $(TOP_BUILD)/floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(LANE_ABSTRACT) $(LANE_MODEL_SLOW) \
-  flow/travertine_eye_floorplan.tcl flow/travertine_eye_grid.tcl $(FLOW_SCRIPTS)
+  flow/travertine_eye_floorplan.tcl flow/travertine_eye_grid.tcl flow/travertine_eye_bumps.tcl $(FLOW_SCRIPTS)
 	$(call pnr_run,$(TOP_BUILD),travertine_eye_floorplan.tcl,floorplan,$(TOP_VARS))
 
 $(TOP_BUILD)/scan.odb: $(TOP_BUILD)/floorplan.odb flow/scan_swap.tcl

@@ -55,3 +55,10 @@ clock-top: $(TOP_BUILD)/clock.odb
 repair-top: $(TOP_BUILD)/repair.odb
 gds-top: $(TOP_BUILD)/final.gds
 route-top: $(TOP_BUILD)/final.gds doc/images/travertine_eye_routed.png
+
+# Worst bank paths of a saved stage (BANK_STAGE: gpl, stitch, clock, repair, route)
+BANK_STAGE ?= repair
+.PHONY: bank-paths
+bank-paths:
+	$(call pnr_run,$(TOP_BUILD),travertine_eye_bank_paths.tcl,bank_paths_$(BANK_STAGE),$(TOP_CORNER_VARS) STAGE=$(BANK_STAGE))
+	@head -n 6 $(TOP_BUILD)/reports/bank_paths_$(BANK_STAGE).rpt
