@@ -140,20 +140,45 @@ the bump points is not part of that budget.
 Hand-off views
 --------------
 
-Both levels are delivered, the lane partition as the hard macro that the top
-places four times.
+Both levels are delivered, the lane partition as the hard macro that the
+top places four times. ``make views`` writes the views from each level's
+final database into ``build/views/eye_lane`` and
+``build/views/travertine_eye``. In the table, ``LEVEL`` stands for
+``eye_lane`` or ``travertine_eye``, and ``CORNER`` for ``SS``, ``TT`` or
+``FF``.
 
-==============  ============================================================================
-View            Contents
-==============  ============================================================================
-GDS             the top with the partitions merged in, and the partition alone
-LEF             abstracts of the top and of the partition
-Liberty         timing models of the top and of the partition at SS (0.63 V, 100 C), FF
-                (0.77 V, 0 C) and TT (0.7 V, 25 C)
-netlist         the final netlists of both levels, scan chains stitched
-SPEF            parasitics of both levels, maximum RC for SS and minimum RC for FF
-SDC             constraints of both levels for mode ``func`` and mode ``shift``
-==============  ============================================================================
+==================================  ==============================================================
+File                                Use
+==================================  ==============================================================
+``LEVEL.gds``                       layout; the top's holds the four partitions
+``LEVEL.lef``                       abstract for placement and routing at the next level
+``LEVEL_CORNER.lib``                timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
+                                    FF (0.77 V, 0 C)
+``LEVEL.v``                         netlist for simulation and timing, without fillers, taps
+                                    and decaps
+``LEVEL_physical.v``                netlist with every cell and its supply pins, for LVS
+``LEVEL_CORNER.spef``               parasitics of the routed nets, for flat timing
+``LEVEL_func.sdc``                  constraints of the functional mode
+``LEVEL_shift.sdc``                 constraints of the shift mode
+==================================  ==============================================================
+
+Each timing model is written in a session of its own from the functional
+constraints without their driving cells, because a model would otherwise
+fold the clock port's driver into every arc. The top's models are built on
+the partition's models of the same corner, which the top was also signed
+off with. ``make views-check`` times the top once on the partition's models
+and once flat, and fails where a model reads more than 10 ps better than
+the flat netlist.
+
+The kit has one set of extraction rules, so the three SPEF files hold one
+extraction, which serves as maximum RC at SS and minimum RC at FF, as it
+does in sign-off. The SDC files were read onto the final layout and written
+out again by the timer. Each stands alone, with its mode's clocks and case
+analysis set and every port budget counted from a register at the mean
+clock arrival, but it names cells of these netlists only.
+
+The top's LEF is a rectangle blocked on every layer, so it covers the notch
+too.
 
 The memories are the kit's ``fakeregfile_128x64``, which has no drawn layout
 and only a typical timing view. A production memory of the same size and pins
