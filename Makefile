@@ -49,6 +49,8 @@ help:
 	@echo "make quick                     sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make ci                        what CI runs"
 	@echo "make signoff                   every level from a clean build, then sign-off"
+	@echo "make views                     hand-off views of both levels in build/views"
+	@echo "make views-check               top timed on the partition's Liberty against flat"
 
 # Synthesis
 .PHONY: synth-lane synth-top synth
@@ -63,7 +65,7 @@ synth: synth-lane synth-top
 # Sign-off
 SIGNOFF_LEVELS := eye_lane travertine_eye
 
-.PHONY: quick early signoff
+.PHONY: quick early signoff views views-check
 quick:
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_$${level}_quick; \
@@ -74,19 +76,43 @@ early: $(LANE_PLACED) $(TOP_NETLIST)
 	signoff run signoff/travertine_eye.toml -j $(THREADS) --early $(TOP_NETLIST)
 
 # Every step runs, and the target fails at the end if any of them failed.
+# Its summary, with each verdict and each own check's last line, goes to
+# build/signoff_summary.txt.
+SUMMARY := $(BUILD)/signoff_summary.txt
+signoff_step = { $(1) 2>&1 | tee $(BUILD)/logs/signoff_$(2).log; } || status=1; \
+  echo "$(2): $$(tail -n 1 $(BUILD)/logs/signoff_$(2).log)" >> $(SUMMARY);
+
 signoff:
-	rm -rf $(BUILD)/eye_lane $(BUILD)/travertine_eye
-	$(MAKE) route-lane abstract-lane
+	rm -rf $(BUILD)/eye_lane $(BUILD)/travertine_eye $(BUILD)/signoff $(BUILD)/checks $(BUILD)/views
+	mkdir -p $(BUILD)/logs
+	{ echo "make signoff at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), THREADS=$(THREADS)"; \
+	  echo "start $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"; } > $(SUMMARY)
 	status=0; \
-	signoff run signoff/eye_lane.toml -j $(THREADS) || status=1; \
-	$(MAKE) route-top || status=1; \
-	signoff run signoff/travertine_eye.toml -j $(THREADS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(call signoff_step,$(MAKE) route-lane abstract-lane,layout_eye_lane) \
+	$(call signoff_step,signoff run signoff/eye_lane.toml -j $(THREADS),eye_lane) \
+	$(call signoff_step,$(MAKE) route-top,layout_travertine_eye) \
+	$(call signoff_step,python3 scripts/power_sources.py signoff/travertine_eye.toml $(TOP_BUILD)/power_sources.toml,power_sources) \
+	$(call signoff_step,signoff run signoff/travertine_eye.toml -j $(THREADS),travertine_eye) \
+	$(call signoff_step,$(MAKE) -k own-checks,own_checks) \
+	$(call signoff_step,$(MAKE) views views-check,views) \
+	grep -h -E '^(PASS|FAIL) ' $(BUILD)/logs/signoff_own_checks.log >> $(SUMMARY) || status=1; \
+	echo "end $$(date -u '+%Y-%m-%d %H:%M:%S') UTC, status $$status" >> $(SUMMARY); \
+	cat $(SUMMARY); \
 	exit $$status
 
 # CI
 .PHONY: ci
 ci: quick synth-lane layout-check equiv-lane synth-top early
+
+# Drop maps of the top's rails from its last whole sign-off run
+TOP_SIGNOFF := $(BUILD)/signoff/travertine_eye
+DROP_MAPS := doc/images/travertine_eye_drop_vdd.png doc/images/travertine_eye_drop_vss.png
+.PHONY: drop-maps
+drop-maps: $(DROP_MAPS)
+doc/images/travertine_eye_drop_vdd.png: $(TOP_SIGNOFF)/ir/VDD.voltage.csv scripts/drop_map.py signoff/travertine_eye.toml
+	python3 scripts/drop_map.py $< --rail VDD --sources signoff/travertine_eye.toml --out $@
+doc/images/travertine_eye_drop_vss.png: $(TOP_SIGNOFF)/ir/VSS.voltage.csv scripts/drop_map.py signoff/travertine_eye.toml
+	python3 scripts/drop_map.py $< --rail VSS --sources signoff/travertine_eye.toml --out $@
 
 # Small picture for the README, scaled from the routed top
 doc/images/travertine_eye_small.png: doc/images/travertine_eye_routed.png
