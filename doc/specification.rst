@@ -414,18 +414,23 @@ Quantity               Derivation                                               
 partition cells        15,695 cells after the scan swap                             2,462.9 um2
 partition core         2,462.9 um2 at 58%, rows and sites rounded                   65.18 x 65.34 um
 partition die          core and one pin margin of 1.08 um a side                    67.34 x 67.50 um
-top placed area        4 partitions of 4,545.3 um2, 16 memories of 280.9 um2,       26,499 um2
-                       top cells
-L                      placed area at 52%                                           50,960 um2
+top placed area        4 partitions of 4,545.3 um2, 16 memories of 280.9 um2,       26,493 um2
+                       top cells at their scan twins' size
+L's core               placed area at 52%                                           50,948 um2 or more
 width                  partition row in lane order with 5.4 um channels, plus the   290.68 um
                        west pin margin
-height                 L area over 0.86 of the width (the notch takes 0.35 x 0.40)  203.85 um
-notch                  0.35 of the width by 0.40 of the height, northeast corner    from (188.95, 122.31) um
+height                 solved for the L's core: the core inside a 2.16 um margin    210.87 um
+                       less its overlap with the notch, then raised a row at a
+                       time until the snapped notch leaves 52%
+notch                  0.35 of the width by 0.40 of the height, northeast corner    from (188.95, 126.63) um
+die                    bounding box of the L                                        61,296 um2
 =====================  ===========================================================  =======================
 
-Over the L's core, with the notch and the core margin out (49,234 um2), the
-same cells read 52.9% before the scan swap and 53.8% after it, so the top
-starts 1.8 points over its target. That miss is listed as open.
+The first derivation at freeze solved the height from the die's L and gave
+290.68 x 203.85 um, so the L's core (49,234 um2) started at 53.8%. Solved on
+the core, the top starts at 52.0% (50,975 um2), and the lane at 57.8%. Both
+dies are inside their area goals (4,545 um2 against 4,560, 61,296 against
+61,500).
 
 Power grid
 ~~~~~~~~~~
@@ -439,6 +444,24 @@ counted for each memory. The first even split (1.5% each) was set before any
 grid existed. At RTL freeze the partition measured 0.30% at sign-off and the
 top 1.91% after four bump plans, so the shares were set from those figures:
 0.8% in the partition and 2.2% at the top, still 3% in all.
+
+The arm draws about three quarters of the power (141 of 191 mW at TT in the
+memories, banks and bins) on a quarter of the L, so the bumps are denser
+there. VDD and VSS bumps alternate in a checkerboard, and each is a 16 um
+pad over the nearest M9 strap of its rail.
+
+=====================  ==========================================================
+Region                 Bumps
+=====================  ==========================================================
+arm                    eight columns, two over each memory group (23.2 um apart),
+                       in rows 35 um apart from the north edge down
+partition row          every other column (46.4 um apart), same rows
+=====================  ==========================================================
+
+Each rail's bumps stand about 42 um apart in the arm and 58 um over the
+partitions. A first lattice of 50 um on each rail, with the two rails'
+pads on top of each other, left its worst drop in the gaps between memory
+groups and along the north edge, about 25 um from the nearest bump.
 
 Budgets
 -------

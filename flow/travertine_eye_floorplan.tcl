@@ -237,7 +237,8 @@ dict for {lane positions} $memories {
   # The channel between the pin edges, and below the group as many rows as
   # the four banks still need at 50% density. At 60% the fences left most
   # of the band above the partitions empty, while global routing crowded at
-  # their lower edges and the increment loop lost 34 ps to detours.
+  # their lower edges (75 congestion reports against 42) and the routed
+  # increment loop had 34 ps less slack.
   set bank_insts {}
   set bank_area 0.0
   foreach inst [$block getInsts] {

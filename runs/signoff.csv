@@ -22,9 +22,9 @@ travertine_eye,bench_peak_write_fill,4
 travertine_eye,bench_symbols_per_lane_cycle,4
 travertine_eye,bench_window_close_spread_ps,775.1
 travertine_eye,bench_window_open_spread_ps,725.7
-travertine_eye,cell_area_um2,5179.33
-travertine_eye,core_area_um2,57137.8
-travertine_eye,die_area_um2,59255.5
+travertine_eye,cell_area_um2,5122.68
+travertine_eye,core_area_um2,59148.1
+travertine_eye,die_area_um2,61296.1
 travertine_eye,excepted_endpoints,52
 travertine_eye,exceptions,8
 travertine_eye,hold_slack_ns,0.013747
