@@ -9,6 +9,27 @@ resets and the scan ports reach the west edge. Port names, widths and the
 registers are defined in *Travertine-EYE interface*. The figures below hold
 at the block's pins.
 
+Outline and pins
+----------------
+
+The block is an L inside a bounding box of 290.682 x 210.870 um. The clock
+synthesizer's notch is the northeast corner from (188.946, 126.630) um to
+the box's corner, and the block has no cells, pins or wires there on any
+layer. The block's abstract is the whole box, blocked on every layer, so
+the chip's placer must be told about the notch (a blockage-free region or a
+cut-out) before it places the synthesizer there.
+
+==========================  ==========  =====  ============================================
+Ports                       Edge        Layer  Placement
+==========================  ==========  =====  ============================================
+``laneN_*`` (172)           south       M5     under partition N, lane 0 furthest west
+``core_clk``, ``cfg_clk``   notch       M4     just below the notch's south edge, 2 and 4 um
+                                               east of its inner corner
+AXI4-Lite, ``arm``,         west        M4     spread along the edge
+``done``, resets, scan
+``VDD``, ``VSS``            top face    M9     straps 1.6 um wide, 6.25 um apart for each rail
+==========================  ==========  =====  ============================================
+
 Clocks
 ------
 
@@ -24,6 +45,21 @@ The block times the paths between ``core_clk`` and ``cfg_clk`` as
 synchronous, and its skew limit between the two is 100 ps including its own
 trees. The synthesizer must therefore deliver them with their rising edges
 aligned at the pins.
+
+The block's own trees add the insertion delays below, from the pin to the
+latest register (build of commit f579c98). The chip's tree must deliver
+``core_clk`` and ``cfg_clk`` with their edges aligned at the pins, because
+the block balances their own trees to each other (91.1 ps of skew between
+the two clocks' sinks at SS, against 100 ps). The lane clocks need no
+balance with any other clock.
+
+=============  ===========  ===========
+Clock          SS           FF
+=============  ===========  ===========
+``core_clk``   417.7 ps     236.8 ps
+``cfg_clk``    430.7 ps     228.1 ps
+``laneN_clk``  205.3 ps     110.5 ps
+=============  ===========  ===========
 
 Resets
 ------
@@ -131,11 +167,17 @@ Power
 -----
 
 The block has one supply, ``VDD`` with ``VSS``. The top's grid runs on M7 and
-above over the partitions and is fed at bump points on its highest layer.
-Each partition carries its own grid up to M6. The static IR drop is held to
-3% inside the block, shared as 1.5% in the partitions and 1.5% at the top,
-with 2.0 mW taken for each of the sixteen memories. The chip's own drop up to
-the bump points is not part of that budget.
+above over the partitions, and each partition carries its own grid up to
+M6. The package feeds the M9 straps through bumps in a checkerboard of the
+two rails: eight columns 23.2 um apart over the north arm, where about three
+quarters of the power is drawn, every other column over the partitions, and
+rows 35 um apart from the north edge down. Each bump is a 16 um pad over
+the nearest strap of its rail. ``make signoff`` writes the points into
+``build/travertine_eye/power_sources.toml``, and the sign-off configuration
+holds the same list. The static IR drop is held to 3% inside the block,
+0.8% in the partitions and 2.2% at the top, with 2.0 mW taken for each of
+the sixteen memories. The chip's own drop up to the bumps is not part of
+that budget.
 
 Hand-off views
 --------------

@@ -23,12 +23,18 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `eye_lane_signoff_2`_        eye_lane          signed off       +34.6       0           +11.4        0           0      2,572
 `travertine_eye_signoff_2`_  travertine_eye    routed, GDS      +31.2       0           +13.7        0           0      28,036
 `travertine_eye_signoff_3`_  travertine_eye    sign-off open    +31.2       0           +13.7        0           0      28,036
+`travertine_eye_outline`_    travertine_eye    routed, trial    +32.1       0           +11.9        0           0      28,030
+`travertine_eye_outline`_    travertine_eye    routed, GDS      +47.8       0           +12.8        0           0      27,984
+`travertine_eye_signoff_4`_  travertine_eye    sign-off fail    +44.9       0           +13.3        0           0      27,984
+`make_signoff_1`_            eye_lane          signed off       +34.6       0           +11.4        0           0      2,572
+`make_signoff_1`_            travertine_eye    signed off       +44.9       0           +13.3        0           0      27,984
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
 The top's area counts the four partitions and the sixteen memories. Routed
 rows are timed with propagated clocks and extracted parasitics, setup at
 the slow corner and hold at the fast one (FF, minimum RC), and their
-overflow is that of global routing. The whole sign-off runs of the lane are
+overflow is that of global routing. The trial row of the outline record
+has the bank fences at 60%, the row after it at 50%, as kept. The whole sign-off runs of the lane are
 in `eye_lane_signoff_1`_, and those of the top in `travertine_eye_signoff_1`_.
 
 .. _eye_lane_place_1: eye_lane_place_1.rst
@@ -43,3 +49,6 @@ in `eye_lane_signoff_1`_, and those of the top in `travertine_eye_signoff_1`_.
 .. _eye_lane_signoff_2: eye_lane_signoff_2.rst
 .. _travertine_eye_signoff_2: travertine_eye_signoff_2.rst
 .. _travertine_eye_signoff_3: travertine_eye_signoff_3.rst
+.. _travertine_eye_outline: travertine_eye_outline.rst
+.. _travertine_eye_signoff_4: travertine_eye_signoff_4.rst
+.. _make_signoff_1: make_signoff_1.rst
