@@ -68,7 +68,9 @@
       "+test=reset_min",
       "+test=counters",
       "+test=window",
-      "+test=control"
+      "+test=control",
+      "+test=saturation",
+      "+test=reset_timing"
     ]
   },
   "spec": "doc/specification.rst",

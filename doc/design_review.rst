@@ -96,7 +96,10 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
      - ``axi_regs`` sees the core reset and answers SLVERR at once for core
        and lane addresses. After any reset it issues no request until the
        previous handshake is idle.
-     - ``reset_each``, with an access in the first cycle after each reset, and ``reset_min``, with a minimum cfg reset in mid-handshake.
+     - ``reset_each``, with an access in the first cycle after each reset,
+       ``reset_min``, with a minimum cfg reset in mid-handshake, and
+       ``reset_timing``, which holds the first access after a lane, core or
+       cfg reset in each cycle of a write to the port's latency bound.
    * - R9
      - After start-up or a core reset the memories hold random data, and a
        counter read returns it as a count. A core reset in mid-window leaves a
@@ -121,7 +124,9 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
      - Each reset is synchronized on assertion and release in each domain it
        reaches, directly from its pin. Minimum lengths are 7.53 ns for a lane
        and 14.22 ns for core and cfg.
-     - ``reset_each``, ``reset_min`` and the four-state reset check.
+     - ``reset_each``, ``reset_min``, ``reset_timing`` (the edge at which
+       each reset acts, also through the test-mode bypass) and the
+       four-state reset check.
    * - S3
      - A reset during a lane register write could leave a register with part
        of the old and part of the new value.

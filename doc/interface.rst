@@ -151,6 +151,16 @@ cycle. ``reg_rdata`` is valid while ``reg_ack`` is high after a read.
   idle on both sides, also after a reset of either side. The requester sees
   this as a later ``reg_ack``.
 
+An access that finds the handshake idle is answered within three
+``lane_clk`` cycles and three ``core_clk`` cycles of the ``core_clk`` edge at
+which the partition takes ``reg_req``. The request passes two synchronizer
+flops and is performed at the next lane edge, and the acknowledge passes two
+flops back and raises ``reg_ack`` at the next core edge. A core or lane reset
+returns both sides of the handshake to idle, so the first access after it
+gets the same bound. Only an access whose requester withdrew ``reg_req``
+before the answer keeps the handshake busy, and for no longer than that
+bound.
+
 Top registers
 -------------
 
@@ -159,6 +169,18 @@ and data) and a read are both presented in the same cycle, the write is
 served first, so the read returns the written value. Every address is a byte
 address, and the two low bits are ignored. An address that no row below names
 reads 0 and ignores writes, with OKAY.
+
+A lane register access raises ``bvalid`` or ``rvalid`` at most 5 ``cfg_clk``
+cycles after the edge that raised ``awready`` or ``arready``, also when it is
+the first access after a reset of at least its minimum length. The slave
+raises ``reg_req`` one ``cfg_clk`` cycle after the address handshake, the
+partition takes it at the next core edge and answers within the bound of its
+register port, and the slave sees ``reg_ack`` at the next ``cfg_clk`` edge.
+That adds up to 8 core cycles and 3 lane cycles, 9.95 ns with the slowest
+lane, while 6 ``cfg_clk`` cycles take 10.67 ns. A refused access is answered
+sooner. A cfg reset can withdraw an access, but even at its minimum length of
+14.22 ns it outlasts the withdrawn handshake, so the next access finds the
+port idle.
 
 Global registers, in ``cfg_clk`` flops:
 

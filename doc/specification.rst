@@ -613,6 +613,16 @@ resets. That bypass is an OR of the synchronized reset with the pin gated by
 with a consensus term that would keep the raw pin a live path in the
 functional mode, where case analysis on ``test_mode`` must cut it.
 
+In the functional mode a pin that falls between two edges of a domain's
+clock is taken by the first synchronizer flop at the next edge and by the
+second at the edge after, so the domain's flops take their reset values at
+the third edge. Until then the domain runs normally. For example, a lane's
+phase code still follows its loop at the first two lane edges after
+``laneN_rst_n`` falls and is 0 after the third, and ``done`` falls at the
+third core edge after ``core_rst_n``. In test mode the bypass resets the
+domain at the first edge. Release goes through the synchronizer in both
+modes.
+
 A crossing that has state on both sides (the elastic buffer, the register
 port's handshake) is reset when either of its two domains is reset, so that
 its two sides cannot disagree. The register port's held address, data and
@@ -691,7 +701,8 @@ testbench is written from this document and the interface specification,
 checks the counters and lane registers against the model, and tests the
 partitions where they stand. It has the runs below, under 40 s together.
 Each run also asserts that consecutive phase codes of a lane out of
-reset differ by at most one step.
+reset differ by at most one step, and that every lane register access is
+answered within the 5 ``cfg_clk`` cycles that the interface allows.
 
 =======================  ============================================================================
 Run                      Checks
@@ -717,7 +728,23 @@ Run                      Checks
 ``control``              register map and reset values, a write and a read in one cycle, range
                          refusals, arms while a run is active, the arm pin held high, and arms held
                          during the clear after a core reset
+``saturation``           every DFE candidate of every sample held between -511 and -505 after the
+                         symbol that selects it, seen through the timing detector, and the inner
+                         level driven into its 16-bit saturation and then counted down to 0x7F00
+``reset_timing``         each reset pin timed against its domain's edges (the third edge in the
+                         functional mode, the first in test mode), and the first lane register
+                         access after a lane, core or cfg reset that cut a write, in each cycle of
+                         the write, answered within 5 ``cfg_clk`` cycles
 =======================  ============================================================================
+
+Two parts of the state are not reached in these runs. ``WORD_INDEX``,
+``WINDOW_FIRST`` and ``WINDOW_LAST`` count valid words since the lane reset,
+and no run makes 2^17 words in a lane, so their bits 17 to 31 stay 0. Bit 27
+alone would take 2^27 words, 0.126 s of lane time. The rule that a withdrawn
+lane register access is finished without an answer is not exercised either,
+because a new request can meet the withdrawn handshake only after a cfg
+reset shorter than its minimum (see the register port in
+*Travertine-EYE interface*).
 
 Sign-off runs the installed ``signoff`` command on each level's configuration
 in modes ``func`` and ``shift``, with setup and hold at the slow and fast

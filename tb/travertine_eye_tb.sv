@@ -11,6 +11,7 @@ module travertine_eye_tb;
 
   localparam real LANE_PERIOD_NS = 0.94118;
   localparam real CORE_PERIOD_NS = 0.88889;
+  localparam real CFG_PERIOD_NS = 2.0 * CORE_PERIOD_NS;
   localparam real STEP_NS = LANE_PERIOD_NS / 256.0;
 
   // Minimum reset lengths, 8 cycles of the slowest clock that each reset reaches
@@ -21,6 +22,9 @@ module travertine_eye_tb;
   // Valid words wait this many lane cycles after a lane reset, because the model cannot know the
   // edge at which the lane's reset synchronizer lets go.
   localparam int GUARD_CYCLES = 8;
+
+  // Lane register access from its address handshake to its response, in cfg_clk cycles
+  localparam int PORT_LATENCY_CYCLES = 5;
 
   localparam int RESP_OKAY = 0;
   localparam int RESP_SLVERR = 2;
@@ -158,6 +162,9 @@ module travertine_eye_tb;
   int          index_history[4][256];
   int          phase_mismatches[4];
   int          phase_steps[4];
+  int          reset_delay[4];
+  bit          pattern_mode[4];
+  bit [31:0]   pattern_words[4][$];
 
   // Register mirror of the cfg_clk side
   int          window_length;
@@ -177,6 +184,8 @@ module travertine_eye_tb;
   bit [1:0]    sample_rresp;
   bit          sample_done;
   bit          axi_busy = 0;
+  real         axi_accepted_ns;
+  int          axi_latency;
   longint      core_cycle = 0;
   longint      keep_run_cycles;
   longint      run_start;
@@ -289,13 +298,18 @@ module travertine_eye_tb;
         rise = next_rise;
         lane_clk[n] = 1;
         lane_cycle[n]++;
-        if (!lane_rst_n[n]) begin
+        // Where a test times the pin against this clock, the lane sees a falling pin only after
+        // reset_delay edges, through its synchronizer.
+        if (!lane_rst_n[n] && reset_edges[n] >= reset_delay[n]) begin
           models[n].reset();
           guard[n] = GUARD_CYCLES;
           phase_exempt[n] = 1;
           reset_edges[n]++;
         end else begin
-          reset_edges[n] = 0;
+          if (lane_rst_n[n])
+            reset_edges[n] = 0;
+          else
+            reset_edges[n]++;
           models[n].step(adc_data[n], adc_valid[n], rise);
           phase_exempt[n] = 0;
           if (guard[n] > 0)
@@ -310,7 +324,10 @@ module travertine_eye_tb;
         valid = traffic_on[n] && guard[n] == 0 && (random_below(100) < valid_percent[n]);
         if (burst_period[n] > 0)
           valid = valid && (lane_cycle[n] % burst_period[n] < burst_length[n]);
-        if (flat_mode[n]) begin
+        if (pattern_mode[n]) begin
+          valid = traffic_on[n] && guard[n] == 0 && pattern_words[n].size() > 0;
+          word = valid ? pattern_words[n].pop_front() : 32'h0;
+        end else if (flat_mode[n]) begin
           int value;
           value = flat_value[n][flat_alternate[n] ? toggle : 0];
           toggle = !toggle;
@@ -376,6 +393,13 @@ module travertine_eye_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // Lane register answers, OKAY or SLVERR, against the port's bound
+  function automatic void check_port_latency(int address, int response);
+    if (address >= 'h1000 && address < 'h2000 && response >= 0 && axi_latency > PORT_LATENCY_CYCLES)
+      fail($sformatf("lane register access to 0x%04h answered %0d after %0d cfg cycles, limit %0d", address,
+                     response, axi_latency, PORT_LATENCY_CYCLES));
+  endfunction
+
   task automatic axi_acquire();
     if (axi_busy)
       step_name = {step_name, ", AXI wait"};
@@ -411,12 +435,15 @@ module travertine_eye_tb;
         response = RESP_ABORTED;
         break;
       end
-      if (s_axi_awvalid && sample_awready)
+      if (s_axi_awvalid && sample_awready) begin
         address_done = 1;
+        axi_accepted_ns = $realtime;
+      end
       if (s_axi_wvalid && sample_wready)
         data_done = 1;
       if (sample_bvalid && s_axi_bready) begin
         response = sample_bresp;
+        axi_latency = int'(($realtime - axi_accepted_ns) / CFG_PERIOD_NS);
         break;
       end
       waited++;
@@ -434,6 +461,7 @@ module travertine_eye_tb;
     s_axi_bready = 0;
     if (response == RESP_TIMEOUT)
       fail($sformatf("AXI write to 0x%04h got no response", address));
+    check_port_latency(address, response);
     axi_busy = 0;
   endtask
 
@@ -460,6 +488,7 @@ module travertine_eye_tb;
         break;
       end
       if (s_axi_arvalid && sample_arready) begin
+        axi_accepted_ns = $realtime;
         #0.1;
         s_axi_arvalid = 0;
         @(posedge cfg_clk);
@@ -471,6 +500,7 @@ module travertine_eye_tb;
       if (sample_rvalid && s_axi_rready) begin
         response = sample_rresp;
         data = sample_rdata;
+        axi_latency = int'(($realtime - axi_accepted_ns) / CFG_PERIOD_NS);
         break;
       end
       waited++;
@@ -482,6 +512,7 @@ module travertine_eye_tb;
     s_axi_rready = 0;
     if (response == RESP_TIMEOUT)
       fail($sformatf("AXI read of 0x%04h got no response", address));
+    check_port_latency(address, response);
     axi_busy = 0;
   endtask
 
@@ -1685,6 +1716,331 @@ module travertine_eye_tb;
     group_end("lane without valid words");
   endtask
 
+  // Listed ADC words, one a lane cycle
+  task automatic drive_words(int lane, bit [31:0] word, int count);
+    for (int i = 0; i < count; i++)
+      pattern_words[lane].push_back(word);
+  endtask
+
+  task automatic wait_words(int lane);
+    while (pattern_words[lane].size() != 0)
+      @(posedge lane_clk[lane]);
+    repeat (12) @(posedge lane_clk[lane]);
+  endtask
+
+  // Equalizer with a gain of almost four (taps 127, 64 and 64) and the loop free with kp 15
+  task automatic setup_climb(int lane);
+    quiesce(lane);
+    pattern_mode[lane] = 1;
+    lane_write(lane, REG_CTLE_GAIN, 0);
+    lane_write(lane, REG_FFE_CURSOR, 1);
+    for (int k = 0; k < FFE_TAPS; k++)
+      lane_write(lane, REG_FFE_TAP0 + k, (k == 1) ? 127 : ((k == 2 || k == 3) ? 64 : 0));
+    lane_write(lane, REG_DFE_H1, 0);
+    lane_write(lane, REG_ADAPT, 8'h07);
+    lane_write(lane, REG_LOOP_GAIN, 12'h00F);
+    traffic_on[lane] = 1;
+  endtask
+
+  // The last DFE inputs of these three words are -506, -508 and -510, so the timing detector
+  // gives +1, +1 and -1 and the phase code climbs.
+  task automatic drive_sawtooth(int lane, int periods);
+    drive_words(lane, 32'h8080_8080, 3);
+    for (int i = 0; i < periods; i++) begin
+      drive_words(lane, 32'h8080_8282, 1);
+      drive_words(lane, 32'h8080_8181, 1);
+      drive_words(lane, 32'h8080_8080, 1);
+    end
+  endtask
+
+  // Each word below, repeated, settles into a decision pattern with two DFE candidates between
+  // -511 and -505 after the symbols that select them, while the timing detector's sum stays at or
+  // near 0. A clamp that also took values just above -512 would change that sum, and the phase
+  // code would leave the model's. The ten words cover all four candidates of all four samples.
+  // Only the detector sees these values, because the label saturates at -128 and the slice is the
+  // lowest symbol either way.
+  task automatic clamp_lane(int lane);
+    bit [31:0] words[10] = '{32'hC087_3A81, 32'h3A81_C087, 32'h8387_CDF4, 32'hCDF4_8387, 32'h839D_BC0F,
+                             32'h8136_9EA3, 32'h807B_8983, 32'h8380_7B89, 32'h8983_807B, 32'h7B89_8380};
+    int h1[10] = '{127, 127, 127, 127, 96, 96, -8, -8, -8, -8};
+    int second[10] = '{127, 127, 127, 127, 64, 64, 127, 127, 127, 127};
+    int third[10] = '{1, 1, 1, 1, 64, 64, 1, 1, 1, 1};
+    int steps;
+    quiesce(lane);
+    pattern_mode[lane] = 1;
+    lane_write(lane, REG_CTLE_GAIN, 0);
+    lane_write(lane, REG_FFE_CURSOR, 1);
+    for (int k = 0; k < FFE_TAPS; k++)
+      lane_write(lane, REG_FFE_TAP0 + k, (k == 1) ? 127 : 0);
+    lane_write(lane, REG_ADAPT, 8'h07);
+    lane_write(lane, REG_LOOP_GAIN, 12'h00F);
+    steps = phase_steps[lane];
+    for (int i = 0; i < 10; i++) begin
+      lane_write(lane, REG_FFE_TAP0 + 2, second[i]);
+      lane_write(lane, REG_FFE_TAP0 + 3, third[i]);
+      lane_write(lane, REG_DFE_H1, h1[i] & 8'hFF);
+      traffic_on[lane] = 1;
+      drive_words(lane, words[i], 24);
+      wait_words(lane);
+      traffic_on[lane] = 0;
+    end
+    if (phase_steps[lane] - steps < 20)
+      fail($sformatf("bench: lane %0d phase code moved only %0d steps in the clamp words", lane,
+                     phase_steps[lane] - steps));
+  endtask
+
+  // Two back-to-back words at the inner level both raise it, because the second one's errors are
+  // taken before the first one's update. From 125 with mu 7 that passes the 16-bit limit. Words
+  // with one inner sample below the level then count it down by one a word to 0x7F00, where an
+  // upper limit of 0x7FFE would leave it at 126.
+  task automatic inner_lane(int lane);
+    int words;
+    set_cursor(lane, 1);
+    quiesce(lane);
+    pattern_mode[lane] = 1;
+    lane_write(lane, REG_DFE_H1, 0);
+    lane_write(lane, REG_ADAPT, 8'h7F);
+    lane_write(lane, REG_LEVEL_OUTER, 127);
+    lane_write(lane, REG_LEVEL_INNER, 125);
+    traffic_on[lane] = 1;
+    drive_words(lane, {4{8'd125}}, 3);
+    wait_words(lane);
+    traffic_on[lane] = 0;
+    lane_write(lane, REG_ADAPT, 8'h7B);
+    traffic_on[lane] = 1;
+    drive_words(lane, {4{8'd125}}, 2);
+    wait_words(lane);
+    traffic_on[lane] = 0;
+    if (models[lane].acc_inner != 32767)
+      fail($sformatf("bench: lane %0d inner accumulator at %0d, not saturated", lane, models[lane].acc_inner));
+    lane_check(lane, REG_LEVEL_INNER, "inner level at saturation");
+
+    lane_write(lane, REG_ADAPT, 8'h0B);
+    traffic_on[lane] = 1;
+    words = 0;
+    while ((models[lane].acc_inner & 255) != 0 && words < 300) begin
+      drive_words(lane, 32'h7F7F_7F00, 1);
+      wait_words(lane);
+      words++;
+    end
+    traffic_on[lane] = 0;
+    if (models[lane].acc_inner != 32512)
+      fail($sformatf("bench: lane %0d inner accumulator at %0d after %0d words", lane, models[lane].acc_inner,
+                     words));
+    lane_check(lane, REG_LEVEL_INNER, "inner level below saturation");
+    lane_check(lane, REG_LEVEL_OUTER, "outer level");
+  endtask
+
+  // Equalized values at their limits
+  task automatic test_saturation();
+    setup_lanes(0.0, 150.0, -150.0, 300.0);
+    for (int n = 0; n < 4; n++) begin
+      traffic_on[n] = 0;
+      pattern_mode[n] = 1;
+    end
+    power_on();
+
+    group_begin();
+    $display("CASE each DFE candidate of each sample just above its lower clamp, seen by the timing detector");
+    fork
+      clamp_lane(0);
+      clamp_lane(1);
+      clamp_lane(2);
+      clamp_lane(3);
+    join
+    quiesce_all();
+    for (int lane = 0; lane < 4; lane++)
+      check_adaptive(lane);
+    group_end("DFE lower clamp");
+
+    group_begin();
+    $display("CASE inner level into its upper saturation, then counted down to 0x7F00");
+    fork
+      inner_lane(0);
+      inner_lane(1);
+      inner_lane(2);
+      inner_lane(3);
+    join
+    for (int lane = 0; lane < 4; lane++)
+      check_adaptive(lane);
+    group_end("inner level saturation");
+    report_phase();
+  endtask
+
+  // Lane reset pin a quarter cycle after a lane edge, with the phase code climbing
+  task automatic lane_reset_edges(int lane, bit bypass);
+    int code;
+    int start_code;
+    setup_climb(lane);
+    drive_sawtooth(lane, 40);
+    repeat (70) @(posedge lane_clk[lane]);
+    start_code = models[lane].phase_code;
+    if (start_code == 0)
+      fail($sformatf("bench: lane %0d phase code still 0 before its reset", lane));
+    reset_delay[lane] = bypass ? 0 : 2;
+    #(0.25 * lane_period[lane]);
+    lane_rst_n[lane] = 0;
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      @(posedge lane_clk[lane]);
+      #0.2;
+      code = phase_code[lane];
+      if (edge_number <= reset_delay[lane]) begin
+        if (code != models[lane].phase_code || code == 0)
+          fail($sformatf("lane %0d phase code %0d at edge %0d after its reset pin fell, model %0d (running)", lane,
+                         code, edge_number, models[lane].phase_code));
+      end else if (code != 0) begin
+        fail($sformatf("lane %0d phase code %0d at edge %0d after its reset pin fell, expected 0%s", lane, code,
+                       edge_number, bypass ? " in test mode" : ""));
+      end
+    end
+    #(LANE_RESET_NS);
+    lane_rst_n[lane] = 1;
+    reset_delay[lane] = 0;
+    pattern_words[lane].delete();
+    traffic_on[lane] = 0;
+    repeat (GUARD_CYCLES + 4) @(posedge lane_clk[lane]);
+    $display("NOTE lane %0d reset from phase code %0d%s", lane, start_code, bypass ? " in test mode" : "");
+  endtask
+
+  // Core reset pin a quarter cycle after a core edge, with done high
+  task automatic core_reset_edges(bit bypass);
+    bit finished;
+    int delay;
+    set_window_length(2);
+    run_window(0, 0, finished);
+    delay = bypass ? 0 : 2;
+    @(posedge core_clk);
+    #(0.25 * CORE_PERIOD_NS);
+    core_rst_n = 0;
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      @(posedge core_clk);
+      #0.1;
+      if (done != (edge_number <= delay))
+        fail($sformatf("done %0d at core edge %0d after the core reset pin fell%s", done, edge_number,
+                       bypass ? " in test mode" : ""));
+    end
+    #(CORE_RESET_NS);
+    core_rst_n = 1;
+    histogram.clear();
+    wait_idle(3000);
+  endtask
+
+  // A lane register write cut by a reset at the given core cycle, then accesses from the first
+  // cycle after the reset until one is performed
+  task automatic latency_after_reset(int lane, int kind, int offset, ref int worst);
+    int old_value;
+    int new_value;
+    int response;
+    int data;
+    int tries;
+    old_value = models[lane].loop_gain;
+    new_value = old_value ^ 12'hA0A;
+    fork
+      axi_write(lane_address(lane, REG_LOOP_GAIN), new_value, response);
+      begin
+        repeat (offset) @(posedge core_clk);
+        #0.2;
+        case (kind)
+          0: begin
+            lane_rst_n[lane] = 0;
+            #(LANE_RESET_NS);
+            lane_rst_n[lane] = 1;
+          end
+          1: begin
+            core_rst_n = 0;
+            #(CORE_RESET_NS);
+            core_rst_n = 1;
+          end
+          default: begin
+            cfg_rst_n = 0;
+            #(CFG_RESET_NS);
+            cfg_rst_n = 1;
+          end
+        endcase
+      end
+    join
+    if (kind == 2)
+      cfg_mirror_reset();
+
+    tries = 0;
+    do begin
+      axi_read(lane_address(lane, REG_CTLE_GAIN), data, response);
+      tries++;
+      if (response == RESP_OKAY && axi_latency > worst)
+        worst = axi_latency;
+    end while (response != RESP_OKAY && tries < 200);
+    if (response != RESP_OKAY) begin
+      fail($sformatf("reset kind %0d offset %0d: lane %0d register port does not answer", kind, offset, lane));
+      return;
+    end
+    if (data[2:0] != models[lane].read_register(REG_CTLE_GAIN))
+      fail($sformatf("reset kind %0d offset %0d: lane %0d CTLE_GAIN read %0d, model %0d", kind, offset, lane,
+                     data[2:0], models[lane].read_register(REG_CTLE_GAIN)));
+    axi_read(lane_address(lane, REG_LOOP_GAIN), data, response);
+    data &= 12'hF0F;
+    if (kind == 0)
+      old_value = 12'h408;
+    if (response != RESP_OKAY || (data != old_value && data != (new_value & 12'hF0F)))
+      fail($sformatf("reset kind %0d offset %0d: lane %0d LOOP_GAIN 0x%03h (answer %0d), old 0x%03h, new 0x%03h",
+                     kind, offset, lane, data, response, old_value, new_value & 12'hF0F));
+    models[lane].loop_gain = data;
+    if (kind == 1) begin
+      histogram.clear();
+      wait_idle(3000);
+    end
+  endtask
+
+  // Reset edges at the ports, the register port after each reset, and the test-mode bypass
+  task automatic test_reset_timing();
+    int handshake;
+    int worst[3];
+    longint start;
+    int response;
+    string kinds[3];
+    kinds = '{"lane", "core", "cfg"};
+    setup_lanes(0.0, -300.0, 300.0, 150.0);
+    for (int n = 0; n < 4; n++) begin
+      traffic_on[n] = 0;
+      pattern_mode[n] = 1;
+    end
+    power_on();
+
+    group_begin();
+    $display("CASE reset pins seen at the third edge of their domain's clock");
+    for (int lane = 0; lane < 4; lane++)
+      lane_reset_edges(lane, 0);
+    core_reset_edges(0);
+    group_end("reset assertion edges");
+
+    group_begin();
+    $display("CASE lane register access after each reset cut a write, in every cycle of the write");
+    start = core_cycle;
+    axi_write(lane_address(0, REG_CTLE_GAIN), 3, response);
+    handshake = int'(core_cycle - start);
+    models[0].write_register(REG_CTLE_GAIN, 3);
+    $display("NOTE a lane register write takes %0d core cycles, %0d cfg cycles from its address", handshake,
+             axi_latency);
+    worst = '{0, 0, 0};
+    for (int lane = 0; lane < 4; lane++)
+      for (int kind = 0; kind < 3; kind++)
+        for (int offset = 0; offset <= handshake + 2; offset++)
+          latency_after_reset(lane, kind, offset, worst[kind]);
+    for (int kind = 0; kind < 3; kind++)
+      $display("NOTE slowest first access after a %s reset: %0d cfg cycles, limit %0d", kinds[kind], worst[kind],
+               PORT_LATENCY_CYCLES);
+    group_end("register port after resets");
+
+    group_begin();
+    $display("CASE test mode, reset pins reach their domains at the first edge");
+    test_mode = 1;
+    for (int lane = 0; lane < 4; lane++)
+      lane_reset_edges(lane, 1);
+    core_reset_edges(1);
+    test_mode = 0;
+    group_end("test-mode reset bypass");
+    report_phase();
+  endtask
+
   // Registers and run control
   task automatic test_control();
     bit finished;
@@ -1994,6 +2350,8 @@ module travertine_eye_tb;
       phase_mismatches[n] = 0;
       phase_steps[n] = 0;
       window_counted[n] = 0;
+      reset_delay[n] = 0;
+      pattern_mode[n] = 0;
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2034,6 +2392,14 @@ module travertine_eye_tb;
       "control": begin
         watchdog_ns = 400000.0;
         test_control();
+      end
+      "saturation": begin
+        watchdog_ns = 400000.0;
+        test_saturation();
+      end
+      "reset_timing": begin
+        watchdog_ns = 400000.0;
+        test_reset_timing();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
