@@ -107,3 +107,7 @@ verification section:
 
 Release timing after a reset is not checked at the ports. The bench still
 waits eight lane cycles after a lane reset before it sends valid words.
+
+At commit 5ef8911 the sign-off command's lock, design, bench, coverage and
+mutant checks passed again at both levels (``--only`` runs, 4 threads). The
+lane's draw left only ``window_last[27]`` surviving, and the top's none.

@@ -88,8 +88,10 @@ Its views are built by `make views`. Still open at the release:
   optimistic for shift. The row stands in `signoff/pending`.
 * The sign-off command's release bars (`signoff run --release`): see
   `runs/make_signoff_1.rst` for what was run.
-* Mutant survivors: four at each level still need better tests
-  (`runs/mutants.rst`); the mutant bars pass.
+* Mutant survivors: the release's bench left four at each level. Two bench
+  runs that landed after it (`saturation`, `reset_timing`, commit 5ef8911)
+  kill five of the six; bit 27 of the word index needs 2^27 words and stays
+  a listed weakness (`runs/mutants.rst`).
 * Layout stages rerun on file dates, synthesis on content. A folder that
   links to another's partition build can remake it, as happened once
   (`runs/travertine_eye_signoff_4.rst`); `make signoff` starts clean.
