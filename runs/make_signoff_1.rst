@@ -73,6 +73,29 @@ Flat timing of the top with the partitions' own netlists and parasitics
    shift  SS        5475.3 / 41.8       237.4 / 32.7          76.9 / 30.2
    shift  FF        6077.8 / 15.6       324.0 / 11.7         319.7 / 11.8
 
+Worst path of each clock, flat across both levels (``build/checks/flat_timing_*.paths``;
+the four lanes alike, lane 0 shown; ``path`` marks a bounded crossing):
+
+.. code-block:: text
+
+   func, SS, setup
+     cfg_clk    u_lane0/u_settings.reg_ack -> u_axi_regs.s_axi_rdata[21]                 +90.1
+     core_clk   arm (port) -> u_arm_unit.remaining[23]                                   +46.9
+     lane0_clk  u_lane0/u_ted.last_value[1] -> u_lane0/u_ted.backward_sum[13]            +27.7
+     path       u_lane0/u_settings.held_address[0] -> u_lane0/u_adapt.h1_triple[8]       +76.9
+     path       u_lane0/u_buffer.wr_gray[0] -> u_lane0/u_buffer.u_wr_gray_sync.stage1[0] +237.4
+   func, FF, hold
+     cfg_clk    u_axi_regs.bin_center[18] -> u_axi_regs.lane_req[3]                      +14.8
+     core_clk   u_lane0/u_settings.reg_rdata[9] -> u_lane0/u_settings.reg_rdata[0]       +11.7
+     lane0_clk  u_lane0/u_ffe.out_sample[24] -> u_lane0/u_ffe.product_lower[3][6][7]     +11.8
+   shift, SS, setup (10 ns)
+     core_clk   core_rst_n (port) -> u_lane3/u_settings.reg_rdata[23]                    +5824.1
+     lane0_clk  lane0_rst_n (port) -> u_lane0/u_adapt.threshold[5]                       +5596.8
+   shift, FF, hold
+     cfg_clk    s_axi_wdata[17] (port) -> u_axi_regs.data[17]                            +15.6
+     core_clk   u_lane0/u_settings.reg_rdata[9] -> u_lane0/u_settings.reg_rdata[0]       +11.7
+     lane0_clk  u_lane0/u_ffe.out_sample[24] -> u_lane0/u_ffe.product_lower[3][6][7]     +11.8
+
 Gray pointer buses at the top (every partition alike), and the
 ``window_open`` branches:
 
