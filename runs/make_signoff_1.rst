@@ -134,8 +134,17 @@ within 10 ps at both corners. The row stands in ``signoff/pending``.
    core_clk           5855.2       5824.1           42.1         42.1  FAIL: setup 31.1 ps better on Liberty
    lane0_clk           380.4        236.5           65.0        122.7  FAIL: setup 144.0 ps better on Liberty
 
-Not run here
+Release bars
 ------------
 
-The sign-off's release bars (``signoff run --release``) ran after this run,
-on its build; their result is recorded below when they end.
+After this run, ``signoff run --release`` ran once on each level of the same
+build in the clone (4 threads, its own output folders), with the pending
+list of f579c98, which was empty:
+
+.. code-block:: text
+
+   SIGNOFF PASS eye_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS travertine_eye: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The views check's row was added to the pending list after these runs, so
+the release bars have not read it.

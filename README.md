@@ -86,8 +86,9 @@ Its views are built by `make views`. Still open at the release:
   read up to 144 ps better than flat timing on setup there. Flat timing of
   shift mode passes at both corners, so the layout meets; the models are
   optimistic for shift. The row stands in `signoff/pending`.
-* The sign-off command's release bars (`signoff run --release`): see
-  `runs/make_signoff_1.rst` for what was run.
+* The sign-off command's release bars (`signoff run --release`) passed at
+  both levels on the same build, with the pending list of f579c98, which
+  was empty; the views check's row was added after them.
 * Mutant survivors: the release's bench left four at each level. Two bench
   runs that landed after it (`saturation`, `reset_timing`, commit 5ef8911)
   kill five of the six; bit 27 of the word index needs 2^27 words and stays
