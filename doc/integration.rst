@@ -15,9 +15,9 @@ Outline and pins
 The block is an L inside a bounding box of 290.682 x 210.870 um. The clock
 synthesizer's notch is the northeast corner from (188.946, 126.630) um to
 the box's corner, and the block has no cells, pins or wires there on any
-layer. The block's abstract is the whole box, blocked on every layer, so
-the chip's placer must be told about the notch (a blockage-free region or a
-cut-out) before it places the synthesizer there.
+layer. The block's abstract follows the L (see `Hand-off views`_), but its
+SIZE is still the whole box, so a chip placer that keeps other cells out of
+a macro's SIZE must be allowed to place the synthesizer in the notch.
 
 ==========================  ==========  =====  ============================================
 Ports                       Edge        Layer  Placement
@@ -219,8 +219,13 @@ out again by the timer. Each stands alone, with its mode's clocks and case
 analysis set and every port budget counted from a register at the mean
 clock arrival, but it names cells of these netlists only.
 
-The top's LEF is a rectangle blocked on every layer, so it covers the notch
-too.
+The top's LEF has the bounding box as its SIZE, while its obstructions and
+pins lie inside the L on every layer and the notch holds no shape. The
+layout tool writes the obstructions over the whole box, and they are cut
+back to the L when the view is written. ``make views-check`` reads the LEF
+back against the die and the notch of the final layout. It fails if any
+shape enters the notch, if the SIZE is not the die, or if part of the L on
+a metal layer from M1 to M9 is covered by neither an obstruction nor a pin.
 
 The memories are the kit's ``fakeregfile_128x64``, which has no drawn layout
 and only a typical timing view. A production memory of the same size and pins
