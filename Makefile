@@ -29,9 +29,11 @@ TOP_FINAL := $(BUILD)/travertine_eye/final.def
 # Content stamps
 # A stage reruns when the content of its inputs changes, not their dates:
 # $(call content_sum,FILES,WORDS) rewrites the target only when the sums or words differ.
+# The sums are kept without the file names, so the same files reached through
+# another build folder or a link give the same stamp.
 define content_sum
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@{ md5sum $(1) | cut -d ' ' -f 1; echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
