@@ -2,39 +2,71 @@
 
 PNR_ROUTE_THREADS ?= 4
 LANE_GDS := $(LANE_BUILD)/final.gds
+LANE_REPORT := $(LANE_BUILD)/reports/final.rpt
 
 TOP_CORNER_VARS = $(TOP_VARS) LANE_MODEL_SLOW=$(abspath $(LANE_MODEL_SLOW)) LANE_MODEL_FAST=$(abspath $(LANE_MODEL_FAST)) \
-  LANE_REPORT=$(abspath $(LANE_BUILD))/reports/final.rpt
+  LANE_REPORT=$(abspath $(LANE_REPORT))
 TOP_CORNER_SCRIPTS := flow/travertine_eye_corners.tcl
+TOP_CORNER_INPUTS = $(TOP_SDC) $(TOP_MACRO_VIEWS) $(LANE_MODEL_FAST) $(TOP_CORNER_SCRIPTS)
 
 .PHONY: stitch-top clock-top repair-top route-top gds-top
 
-$(TOP_BUILD)/gpl.odb: $(TOP_BUILD)/scan.odb flow/travertine_eye_global_place.tcl
+# The top's clock report reads the partition's insertion delay from this
+# report, which the partition's final stage writes.
+$(LANE_REPORT): $(LANE_BUILD)/final.odb
+
+$(TOP_STAMPS)/gpl.sum: FORCE $(TOP_BUILD)/scan.odb $(TOP_SDC) $(TOP_MACRO_VIEWS) flow/travertine_eye_global_place.tcl flow/libraries.tcl
+	$(call pnr_sum)
+
+$(TOP_BUILD)/gpl.odb: $(TOP_STAMPS)/gpl.sum
 	$(call pnr_run,$(TOP_BUILD),travertine_eye_global_place.tcl,gpl,$(TOP_VARS))
 
-$(TOP_BUILD)/stitch.odb: $(TOP_BUILD)/gpl.odb flow/travertine_eye_stitch.tcl
+$(TOP_STAMPS)/stitch.sum: FORCE $(TOP_BUILD)/gpl.odb $(TOP_SDC) $(TOP_MACRO_VIEWS) flow/travertine_eye_stitch.tcl flow/libraries.tcl
+	$(call pnr_sum)
+
+$(TOP_BUILD)/stitch.odb: $(TOP_STAMPS)/stitch.sum
 	$(call pnr_run,$(TOP_BUILD),travertine_eye_stitch.tcl,stitch,$(TOP_VARS))
 
-$(TOP_BUILD)/clock.odb: $(TOP_BUILD)/stitch.odb flow/travertine_eye_clock.tcl $(TOP_CORNER_SCRIPTS) $(LANE_MODEL_FAST)
+$(TOP_STAMPS)/clock.sum: FORCE $(TOP_BUILD)/stitch.odb $(TOP_CORNER_INPUTS) $(LANE_REPORT) \
+  flow/travertine_eye_clock.tcl flow/travertine_eye_clock_report.tcl
+	$(call pnr_sum)
+
+$(TOP_BUILD)/clock.odb: $(TOP_STAMPS)/clock.sum
 	$(call pnr_run,$(TOP_BUILD),travertine_eye_clock.tcl,clock,$(TOP_CORNER_VARS))
 
-$(TOP_BUILD)/repair.odb: $(TOP_BUILD)/clock.odb flow/travertine_eye_repair.tcl $(TOP_CORNER_SCRIPTS)
+$(TOP_STAMPS)/repair.sum: FORCE $(TOP_BUILD)/clock.odb $(TOP_CORNER_INPUTS) flow/travertine_eye_repair.tcl flow/travertine_eye_report.tcl
+	$(call pnr_sum)
+
+$(TOP_BUILD)/repair.odb: $(TOP_STAMPS)/repair.sum
 	$(call pnr_run,$(TOP_BUILD),travertine_eye_repair.tcl,repair,$(TOP_CORNER_VARS))
 
-$(TOP_BUILD)/shift_hold.odb: $(TOP_BUILD)/repair.odb flow/travertine_eye_shift_hold.tcl $(TOP_CORNER_SCRIPTS)
+$(TOP_STAMPS)/shift_hold.sum: FORCE $(TOP_BUILD)/repair.odb $(TOP_CORNER_INPUTS) flow/travertine_eye_shift_hold.tcl
+	$(call pnr_sum)
+
+$(TOP_BUILD)/shift_hold.odb: $(TOP_STAMPS)/shift_hold.sum
 	$(call pnr_run,$(TOP_BUILD),travertine_eye_shift_hold.tcl,shift_hold,$(TOP_CORNER_VARS))
 
-$(TOP_BUILD)/route.odb: $(TOP_BUILD)/shift_hold.odb flow/travertine_eye_route.tcl $(TOP_CORNER_SCRIPTS)
+$(TOP_STAMPS)/route.sum: FORCE $(TOP_BUILD)/shift_hold.odb $(TOP_CORNER_INPUTS) flow/travertine_eye_route.tcl flow/travertine_eye_report.tcl
+	$(call pnr_sum,PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS))
+
+$(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route.sum
 	$(call pnr_run,$(TOP_BUILD),travertine_eye_route.tcl,route,$(TOP_CORNER_VARS) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS))
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/travertine_eye_final.tcl $(TOP_CORNER_SCRIPTS)
+$(TOP_STAMPS)/final.sum: FORCE $(TOP_BUILD)/route.odb $(TOP_CORNER_INPUTS) $(LANE_REPORT) \
+  flow/travertine_eye_final.tcl flow/travertine_eye_report.tcl flow/travertine_eye_clock_report.tcl
+	$(call pnr_sum)
+
+$(TOP_BUILD)/final.odb: $(TOP_STAMPS)/final.sum
 	$(call pnr_run,$(TOP_BUILD),travertine_eye_final.tcl,final,$(TOP_CORNER_VARS))
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.odb
 
 # The platform's technology file finds its LEFs from the DEF's folder, so
 # the merge runs there. The partition's own GDS is merged with the kit's.
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/travertine_eye_gds.py $(LANE_GDS)
+$(TOP_STAMPS)/gds.sum: FORCE $(TOP_BUILD)/final.def $(LANE_GDS) $(MEMORY_LEF) $(LANE_ABSTRACT) flow/travertine_eye_gds.py
+	$(call stage_sum,$(KLAYOUT_VERSION))
+
+$(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds.sum
 	@mkdir -p $(TOP_BUILD)/logs
 	@echo "klayout travertine_eye_gds.py -> $(TOP_BUILD)/logs/gds.log"
 	@cd $(TOP_BUILD) && $(KLAYOUT) -zz -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -43,7 +75,10 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/travertine_eye_gds.py $(LANE
 	  -rd in_def=$(abspath $(TOP_BUILD))/final.def -rd out_gds=$(abspath $@) \
 	  -r $(CURDIR)/flow/travertine_eye_gds.py > logs/gds.log 2>&1 || { tail -n 20 logs/gds.log; exit 1; }
 
-doc/images/travertine_eye_routed.png: $(TOP_BUILD)/final.def flow/image.tcl
+$(TOP_STAMPS)/image_routed.sum: FORCE $(TOP_BUILD)/final.def $(MEMORY_LEF) $(LANE_ABSTRACT) flow/image.tcl
+	$(call stage_sum,STAGE=final $(IMAGE_WORDS))
+
+doc/images/travertine_eye_routed.png: $(TOP_STAMPS)/image_routed.sum
 	@mkdir -p doc/images $(TOP_BUILD)/logs
 	env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(abspath $(TOP_BUILD)) STAGE=final \
 	  IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \

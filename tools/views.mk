@@ -28,6 +28,14 @@ LANE_MODEL_SS := $(LANE_MODEL_SLOW)
 LANE_MODEL_TT := $(LANE_MODEL_TYPICAL)
 LANE_MODEL_FF := $(LANE_MODEL_FAST)
 
+# Content stamps, as for the layout stages
+VIEW_STAMPS := $(VIEWS)/stamps
+VIEW_WORDS = -threads $(THREADS)
+
+# The stamps of pattern rules are kept, because make would delete them as intermediate files.
+.NOTINTERMEDIATE: $(VIEW_STAMPS)/eye_lane_%.lib.sum $(VIEW_STAMPS)/eye_lane_%.sdc.sum \
+  $(VIEW_STAMPS)/travertine_eye_%.lib.sum $(VIEW_STAMPS)/travertine_eye_%.sdc.sum
+
 LANE_VIEW_FILES := $(addprefix $(LANE_VIEWS)/eye_lane,.gds .lef .v _physical.v _func.sdc _shift.sdc \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/travertine_eye,.gds .lef .v _physical.v _func.sdc _shift.sdc \
@@ -39,48 +47,80 @@ views-lane: $(LANE_VIEW_FILES)
 views-top: $(TOP_VIEW_FILES)
 
 # Lane partition
-$(LANE_VIEWS)/eye_lane.gds: $(LANE_BUILD)/final.gds
+$(VIEW_STAMPS)/eye_lane.gds.sum: FORCE $(LANE_BUILD)/final.gds
+	$(call stage_sum)
+
+$(LANE_VIEWS)/eye_lane.gds: $(VIEW_STAMPS)/eye_lane.gds.sum
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(LANE_BUILD)/final.gds $@
+
+$(VIEW_STAMPS)/eye_lane_physical.sum: FORCE $(LANE_BUILD)/final.odb flow/write_views_physical.tcl
+	$(call stage_sum,$(VIEW_WORDS) $(PNR_VERSION))
 
 $(LANE_VIEWS)/eye_lane.lef $(LANE_VIEWS)/eye_lane.v $(LANE_VIEWS)/eye_lane_physical.v &: \
-  $(LANE_BUILD)/final.odb flow/write_views_physical.tcl
+  $(VIEW_STAMPS)/eye_lane_physical.sum
 	$(call view_run,$(PNR),write_views_physical.tcl,eye_lane_physical,$(LANE_VIEW_VARS))
 
-$(LANE_VIEWS)/eye_lane_%.lib: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef $(LANE_SDC) \
+$(VIEW_STAMPS)/eye_lane_%.lib.sum: FORCE $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef $(LANE_SDC) \
   flow/write_views_timing.tcl flow/libraries.tcl
+	$(call stage_sum,CORNER=$(call corner_name,$*) $(VIEW_WORDS) $(PNR_VERSION))
+
+$(LANE_VIEWS)/eye_lane_%.lib: $(VIEW_STAMPS)/eye_lane_%.lib.sum
 	$(call view_run,$(PNR),write_views_timing.tcl,eye_lane_timing_$*,$(LANE_VIEW_VARS) CORNER=$(call corner_name,$*))
 
-$(LANE_VIEWS)/eye_lane_%.sdc: $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef $(LANE_SDC) \
+$(VIEW_STAMPS)/eye_lane_%.sdc.sum: FORCE $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef $(LANE_SDC) \
   flow/write_views_sdc.tcl $(CORNER_SCRIPTS)
+	$(call stage_sum,SIGNOFF_MODE=$* $(VIEW_WORDS) $(PNR_VERSION))
+
+$(LANE_VIEWS)/eye_lane_%.sdc: $(VIEW_STAMPS)/eye_lane_%.sdc.sum
 	$(call view_run,$(PNR),write_views_sdc.tcl,eye_lane_sdc_$*,$(LANE_VIEW_VARS) SIGNOFF_MODE=$*)
 
+$(VIEW_STAMPS)/eye_lane_spef.sum: FORCE $(LANE_BUILD)/final.def flow/write_views_spef.tcl flow/libraries.tcl
+	$(call stage_sum,$(VIEW_WORDS) $(OPENROAD_VERSION))
+
 $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/eye_lane_$(corner).spef) &: \
-  $(LANE_BUILD)/final.def flow/write_views_spef.tcl flow/libraries.tcl
+  $(VIEW_STAMPS)/eye_lane_spef.sum
 	$(call view_run,$(OPENROAD),write_views_spef.tcl,eye_lane_spef,$(LANE_VIEW_VARS))
 
 # Top
-$(TOP_VIEWS)/travertine_eye.gds: $(TOP_BUILD)/final.gds
+$(VIEW_STAMPS)/travertine_eye.gds.sum: FORCE $(TOP_BUILD)/final.gds
+	$(call stage_sum)
+
+$(TOP_VIEWS)/travertine_eye.gds: $(VIEW_STAMPS)/travertine_eye.gds.sum
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(TOP_BUILD)/final.gds $@
+
+$(VIEW_STAMPS)/travertine_eye_physical.sum: FORCE $(TOP_BUILD)/final.odb flow/write_views_physical.tcl scripts/lef_notch.py
+	$(call stage_sum,$(VIEW_WORDS) $(PNR_VERSION))
 
 $(TOP_VIEWS)/travertine_eye.lef $(TOP_VIEWS)/travertine_eye.v $(TOP_VIEWS)/travertine_eye_physical.v &: \
-  $(TOP_BUILD)/final.odb flow/write_views_physical.tcl
+  $(VIEW_STAMPS)/travertine_eye_physical.sum
 	$(call view_run,$(PNR),write_views_physical.tcl,travertine_eye_physical,$(TOP_VIEW_VARS))
 
 # The top's timing views take the partition's own model of the same corner,
 # as the top was laid out and signed off with it.
-$(TOP_VIEWS)/travertine_eye_%.lib: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) \
-  $(LANE_MODEL_SLOW) $(LANE_MODEL_TYPICAL) $(LANE_MODEL_FAST) flow/write_views_timing.tcl flow/libraries.tcl
+$(VIEW_STAMPS)/travertine_eye_%.lib.sum: FORCE $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) \
+  $(MEMORY_LEF) $(MEMORY_LIB) $(LANE_ABSTRACT) $(LANE_MODEL_SLOW) $(LANE_MODEL_TYPICAL) $(LANE_MODEL_FAST) \
+  flow/write_views_timing.tcl flow/libraries.tcl
+	$(call stage_sum,CORNER=$(call corner_name,$*) $(VIEW_WORDS) $(PNR_VERSION))
+
+$(TOP_VIEWS)/travertine_eye_%.lib: $(VIEW_STAMPS)/travertine_eye_%.lib.sum
 	$(call view_run,$(PNR),write_views_timing.tcl,travertine_eye_timing_$*,$(TOP_VIEW_VARS) CORNER=$(call corner_name,$*) \
 	  MACRO_LIBS="$(MEMORY_LIB) $(abspath $(LANE_MODEL_$*))")
 
-$(TOP_VIEWS)/travertine_eye_%.sdc: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) $(LANE_MODEL_SLOW) $(LANE_MODEL_FAST) \
-  flow/write_views_sdc.tcl $(TOP_CORNER_SCRIPTS)
+$(VIEW_STAMPS)/travertine_eye_%.sdc.sum: FORCE $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) \
+  $(TOP_MACRO_VIEWS) $(LANE_MODEL_FAST) flow/write_views_sdc.tcl $(TOP_CORNER_SCRIPTS)
+	$(call stage_sum,SIGNOFF_MODE=$* $(VIEW_WORDS) $(PNR_VERSION))
+
+$(TOP_VIEWS)/travertine_eye_%.sdc: $(VIEW_STAMPS)/travertine_eye_%.sdc.sum
 	$(call view_run,$(PNR),write_views_sdc.tcl,travertine_eye_sdc_$*,$(TOP_VIEW_VARS) SIGNOFF_MODE=$*)
 
+$(VIEW_STAMPS)/travertine_eye_spef.sum: FORCE $(TOP_BUILD)/final.def $(MEMORY_LEF) $(LANE_ABSTRACT) \
+  flow/write_views_spef.tcl flow/libraries.tcl
+	$(call stage_sum,$(VIEW_WORDS) $(OPENROAD_VERSION))
+
 $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/travertine_eye_$(corner).spef) &: \
-  $(TOP_BUILD)/final.def $(LANE_ABSTRACT) flow/write_views_spef.tcl flow/libraries.tcl
+  $(VIEW_STAMPS)/travertine_eye_spef.sum
 	$(call view_run,$(OPENROAD),write_views_spef.tcl,travertine_eye_spef,$(TOP_VIEW_VARS))
 
 # Top timing on the partition's Liberty against flat timing, by mode and corner
@@ -103,5 +143,11 @@ $(VIEWS_CHECK_RUNS):
 	  $(call view_check_tool,$@) -no_init -threads $(THREADS) -exit scripts/views_check.tcl > $(call view_check_log,$@) 2>&1 \
 	  || { tail -n 30 $(call view_check_log,$@); exit 1; }
 
-views-check: $(VIEWS_CHECK_RUNS)
+# The top's abstract read back against the die and notch of its final DEF
+.PHONY: views-check-lef
+views-check-lef:
+	@mkdir -p $(VIEWS_CHECK)
+	python3 scripts/lef_check.py --def $(TOP_BUILD)/final.def $(TOP_VIEWS)/travertine_eye.lef | tee $(VIEWS_CHECK)/lef_check.log
+
+views-check: views-check-lef $(VIEWS_CHECK_RUNS)
 	env VIEW=compare VIEWS_CHECK=$(VIEWS_CHECK) VIEWS_REPORT=$(VIEWS)/views_check.txt tclsh scripts/views_check.tcl
