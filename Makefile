@@ -78,11 +78,13 @@ early: $(LANE_PLACED) $(TOP_NETLIST)
 	signoff run signoff/travertine_eye.toml -j $(THREADS) --early $(TOP_NETLIST)
 
 # Every step runs, and the target fails at the end if any of them failed.
-# Its summary, with each verdict and each own check's last line, goes to
-# build/signoff_summary.txt.
+# Its summary, with each step's exit and verdict and each own check's last
+# line, goes to build/signoff_summary.txt.
 SUMMARY := $(BUILD)/signoff_summary.txt
-signoff_step = { $(1) 2>&1 | tee $(BUILD)/logs/signoff_$(2).log; } || status=1; \
-  echo "$(2): $$(tail -n 1 $(BUILD)/logs/signoff_$(2).log)" >> $(SUMMARY);
+signoff_log = $(BUILD)/logs/signoff_$(1).log
+signoff_verdict = grep -E '^(SIGNOFF|PASS|FAIL|ERROR) ' $(call signoff_log,$(1)) | tail -n 1
+signoff_step = if { $(1) 2>&1 | tee $(call signoff_log,$(2)); }; then result="exit 0"; else result="FAILED"; status=1; fi; \
+  echo "$(2): $$result$$( $(call signoff_verdict,$(2)) | sed 's/^/, /')" >> $(SUMMARY);
 
 signoff:
 	rm -rf $(BUILD)/eye_lane $(BUILD)/travertine_eye $(BUILD)/signoff $(BUILD)/checks $(BUILD)/views
@@ -91,13 +93,15 @@ signoff:
 	  echo "start $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"; } > $(SUMMARY)
 	status=0; \
 	$(call signoff_step,$(MAKE) route-lane abstract-lane,layout_eye_lane) \
+	$(call signoff_step,$(MAKE) equiv-lane-final,equiv_final) \
 	$(call signoff_step,signoff run signoff/eye_lane.toml -j $(THREADS),eye_lane) \
 	$(call signoff_step,$(MAKE) route-top,layout_travertine_eye) \
 	$(call signoff_step,python3 scripts/power_sources.py signoff/travertine_eye.toml $(TOP_BUILD)/power_sources.toml,power_sources) \
 	$(call signoff_step,signoff run signoff/travertine_eye.toml -j $(THREADS),travertine_eye) \
 	$(call signoff_step,$(MAKE) -k own-checks,own_checks) \
-	$(call signoff_step,$(MAKE) views views-check,views) \
-	grep -h -E '^(PASS|FAIL) ' $(BUILD)/logs/signoff_own_checks.log >> $(SUMMARY) || status=1; \
+	$(call signoff_step,$(MAKE) views,views) \
+	$(call signoff_step,$(MAKE) views-check,views_check) \
+	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,own_checks) $(call signoff_log,views_check) >> $(SUMMARY) || status=1; \
 	echo "end $$(date -u '+%Y-%m-%d %H:%M:%S') UTC, status $$status" >> $(SUMMARY); \
 	cat $(SUMMARY); \
 	exit $$status

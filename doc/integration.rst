@@ -186,16 +186,16 @@ Both levels are delivered, the lane partition as the hard macro that the
 top places four times. ``make views`` writes the views from each level's
 final database into ``build/views/eye_lane`` and
 ``build/views/travertine_eye``. In the table, ``LEVEL`` stands for
-``eye_lane`` or ``travertine_eye``, and ``CORNER`` for ``SS``, ``TT`` or
-``FF``.
+``eye_lane`` or ``travertine_eye``, ``MODE`` for ``func`` or ``shift``, and
+``CORNER`` for ``SS``, ``TT`` or ``FF``.
 
 ==================================  ==============================================================
 File                                Use
 ==================================  ==============================================================
 ``LEVEL.gds``                       layout; the top's holds the four partitions
 ``LEVEL.lef``                       abstract for placement and routing at the next level
-``LEVEL_CORNER.lib``                timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
-                                    FF (0.77 V, 0 C)
+``LEVEL_MODE_CORNER.lib``           timing model of one mode at SS (0.63 V, 100 C), TT (0.7 V,
+                                    25 C) or FF (0.77 V, 0 C)
 ``LEVEL.v``                         netlist for simulation and timing, without fillers, taps
                                     and decaps
 ``LEVEL_physical.v``                netlist with every cell and its supply pins, for LVS
@@ -204,13 +204,47 @@ File                                Use
 ``LEVEL_shift.sdc``                 constraints of the shift mode
 ==================================  ==============================================================
 
-Each timing model is written in a session of its own from the functional
+Each timing model is written in a session of its own, from its mode's
 constraints without their driving cells, because a model would otherwise
-fold the clock port's driver into every arc. The top's models are built on
-the partition's models of the same corner, which the top was also signed
-off with. ``make views-check`` times the top once on the partition's models
-and once flat, and fails where a model reads more than 10 ps better than
-the flat netlist.
+fold the clock port's driver into every arc. The two modes give different
+models. In shift mode the scan enable and test mode are held high, so the
+scan paths are timed and the reset bypass adds arcs from ``lane_rst_n`` to
+``lane_in_reset``. A chip times each mode with that mode's models.
+
+==================  ==================================  ==================================
+Mode                Partition's models in sign-off      Hand-off models
+==================  ==================================  ==================================
+``func``            ``eye_lane_slow.lib``,              ``LEVEL_func_SS.lib``,
+                    ``eye_lane_typical.lib``,           ``LEVEL_func_TT.lib``,
+                    ``eye_lane_fast.lib``               ``LEVEL_func_FF.lib``
+``shift``           ``eye_lane_shift_slow.lib``,        ``LEVEL_shift_SS.lib``,
+                    ``eye_lane_shift_typical.lib``,     ``LEVEL_shift_TT.lib``,
+                    ``eye_lane_shift_fast.lib``         ``LEVEL_shift_FF.lib``
+==================  ==================================  ==================================
+
+The partition's sign-off models lie in ``build/eye_lane/abstract``. The top
+was laid out with the functional ones and is signed off with the models of
+each mode, and the top's own models are built on the partition's models of
+the same mode and corner.
+
+``make views-check`` times the top once on the partition's models and once
+flat, in both modes at SS and FF, and compares the same paths in both: the
+top's own register and port paths by capturing clock, and the paths through
+each partition pin bus. It fails where a model reads more than 10 ps better
+than the flat netlist. A path between a top port and a partition with no
+top register on it is not compared, because each view takes the port
+budget's clock arrival elsewhere (flat at the partition's registers, on the
+models at its clock pin). The partition's own sign-off times those paths
+against its budgets.
+
+One crossing reads better on the models than flat, in both modes. The
+partition's setup arc at ``window_open`` has the partition's clock insertion
+to its synchronizer folded in, and the crossing's 800 ps bound ignores clock
+latency, which the bound can take off a flat path but not off a model's arc.
+The models therefore read that bound 144 ps better at SS and 78 ps better at
+FF than flat timing does (380 against 236 ps of slack at SS). The top's
+sign-off times the partitions by their models, so for this crossing the
+flat timing check (``make check-flat``) is the one that holds the bound.
 
 The kit has one set of extraction rules, so the three SPEF files hold one
 extraction, which serves as maximum RC at SS and minimum RC at FF, as it

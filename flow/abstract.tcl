@@ -1,4 +1,4 @@
-# Partition views for the top: abstract LEF and one corner's timing model
+# Partition views for the top: abstract LEF and one mode's timing model at one corner
 
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(RESULTS)/final.odb
@@ -16,9 +16,13 @@ set_propagated_clock [all_clocks]
 # Parasitics of the routed wires
 read_spef $::env(RESULTS)/final.spef
 
+# The functional models keep their first names, and the shift mode's carry
+# the mode's name.
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+set model eye_lane_[expr {$mode eq "func" ? "" : "${mode}_"}]$::env(CORNER)
 set abstract_dir $::env(RESULTS)/abstract
 file mkdir $abstract_dir
-write_timing_model -library_name eye_lane_$::env(CORNER) $abstract_dir/eye_lane_$::env(CORNER).lib
-if {$::env(CORNER) eq "slow"} {
+write_timing_model -library_name $model $abstract_dir/$model.lib
+if {$mode eq "func" && $::env(CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/eye_lane.lef
 }

@@ -1,4 +1,4 @@
-# Timing view of one level at one corner
+# Timing view of one level in one mode at one corner
 
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(RESULTS)/final.odb
@@ -18,5 +18,6 @@ set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS)/final.spef
 
 set code [dict get {slow SS typical TT fast FF} $::env(CORNER)]
+set name ${design}_$::env(SIGNOFF_MODE)_$code
 file mkdir $::env(VIEWS)
-write_timing_model -library_name ${design}_$code $::env(VIEWS)/${design}_$code.lib
+write_timing_model -library_name $name $::env(VIEWS)/$name.lib

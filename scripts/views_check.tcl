@@ -13,7 +13,15 @@ set corners {slow fast}
 # its arcs reads about 23 ps too good, and one of the wrong corner far more.
 set tolerance 10.0
 
-# One timing session: the worst setup and hold slack of each clock
+# Partition models of each mode, by corner
+proc lane_model {dir mode corner} {
+  if {$mode eq "func"} {
+    return $dir/eye_lane_$corner.lib
+  }
+  return $dir/eye_lane_${mode}_$corner.lib
+}
+
+# One timing session: the worst setup and hold slack of each group of paths
 if {$step in {liberty flat}} {
   set ::env(LEVEL) travertine_eye
   set corner $::env(CORNER)
@@ -28,7 +36,7 @@ if {$step in {liberty flat}} {
     set platform $::env(PLATFORM_DIR)
     set lib_dir $platform/lib/NLDM
     set code [dict get {slow SS fast FF} $corner]
-    set lane_model $::env(LANE_MODELS)/eye_lane_$corner.lib
+    set lane_model [lane_model $::env(LANE_MODELS) $mode $corner]
     set lane_lef $::env(LANE_MODELS)/eye_lane.lef
     set inputs [list $lane_model $lane_lef $build/travertine_eye/final.v $build/travertine_eye/final.spef]
     foreach file $inputs {
@@ -56,6 +64,7 @@ if {$step in {liberty flat}} {
     # The memory has one typical view, which both corners read.
     read_liberty $lib_dir/fakeregfile_128x64.lib
     read_liberty $lane_model
+    puts "partition model $lane_model"
     read_verilog $build/travertine_eye/final.v
     link_design travertine_eye
     read_spef $build/travertine_eye/final.spef
@@ -65,13 +74,35 @@ if {$step in {liberty flat}} {
     set_propagated_clock [all_clocks]
   }
 
-  # Paths that both views time
-  # Flat, a path that starts and ends inside one partition is left out,
-  # because the Liberty view can't see it and the partition's own sign-off
-  # times it. What remains are the paths to the top's own endpoints and the
-  # paths into a partition through its data pins.
-  proc inside_partition {pin} {
-    string match u_lane*/* [get_full_name $pin]
+  # Groups of paths
+  # Both views time the same paths: those between the top's own registers
+  # and ports (grouped by capturing clock), and those through a partition's
+  # data pins (grouped by pin bus). A path that starts and ends inside one
+  # partition is left out, because the Liberty view can't see it and the
+  # partition's own sign-off times it.
+  set lane_pins {}
+  set clock_pins {}
+  foreach lane {0 1 2 3} {
+    foreach pin [get_pins u_lane$lane/*] {
+      set name [get_full_name $pin]
+      if {[lindex [split $name /] end] in {lane_clk core_clk}} {
+        dict set clock_pins $name 1
+      } else {
+        dict set lane_pins $name [get_property $pin direction]
+      }
+    }
+  }
+  set lane_inputs [get_pins [dict keys [dict filter $lane_pins value input]]]
+  set lane_outputs [get_pins [dict keys [dict filter $lane_pins value output]]]
+  if {![llength $lane_inputs] || ![llength $lane_outputs]} {
+    error "no data pins found on the partitions"
+  }
+
+  proc partition_of {name} {
+    if {[regexp {^(u_lane[0-9]+)/} $name -> lane]} {
+      return $lane
+    }
+    return ""
   }
 
   proc on_memory {pin} {
@@ -79,55 +110,97 @@ if {$step in {liberty flat}} {
     expr {[llength $cell] && [get_property $cell ref_name] eq "fakeregfile_128x64"}
   }
 
-  set lane_inputs {}
-  if {$step eq "flat"} {
-    foreach pin [get_pins u_lane*/*] {
-      if {[get_property $pin direction] eq "input" && [lindex [split [get_full_name $pin] /] end] ni {lane_clk core_clk}} {
-        lappend lane_inputs $pin
+  # The partition pins that a path crosses, as bus names. On the Liberty
+  # view they are pins of the path. Flat, the path holds leaf pins only, and
+  # a crossing is named by the partition's port net on the inner side, which
+  # carries the port's name.
+  proc crossings {path start} {
+    upvar lane_pins lane_pins clock_pins clock_pins step step
+    set names [lreverse [lmap pin [$path pins] {get_full_name $pin}]]
+    # The launching clock's own tree comes first, and is left out.
+    set first [lsearch -exact $names $start]
+    if {$first > 0} {
+      set names [lrange $names $first end]
+    }
+    set found {}
+    if {$step eq "liberty"} {
+      foreach name $names {
+        if {[dict exists $lane_pins $name]} {
+          lappend found $name
+        }
+      }
+    } else {
+      for {set i 1} {$i < [llength $names]} {incr i} {
+        set here [partition_of [lindex $names $i]]
+        set before [partition_of [lindex $names $i-1]]
+        if {$here eq $before} {
+          continue
+        }
+        set inner [lindex $names [expr {$here ne "" ? $i : $i - 1}]]
+        set net [get_full_name [get_nets -of_objects [get_pins $inner]]]
+        if {[dict exists $clock_pins $net]} {
+          # A clock that is data here
+          lappend found "$net (clock as data)"
+          continue
+        }
+        if {![dict exists $lane_pins $net]} {
+          error "crossing at $inner on net $net, which is no partition pin"
+        }
+        lappend found $net
       }
     }
-    if {![llength $lane_inputs]} {
-      error "no data pins found on the partitions"
-    }
+    lsort -unique [lmap name $found {regsub {\[[0-9]+\]$} $name {}}]
   }
 
   # The path ends of one search are gone once the next search runs, so each
   # search is read at once.
   set figures {}
-  proc take {ends side skip_inside} {
-    upvar figures figures
+  proc take {ends side} {
+    upvar figures figures lane_pins lane_pins clock_pins clock_pins step step
     foreach end $ends {
-      if {$skip_inside && [inside_partition [get_property $end endpoint]]} {
-        continue
+      set path [$end path]
+      set start [get_property $end startpoint]
+      set finish [get_property $end endpoint]
+      set groups [crossings $path [get_full_name $start]]
+      if {![llength $groups]} {
+        if {[partition_of [get_full_name $start]] ne "" || [partition_of [get_full_name $finish]] ne ""} {
+          continue
+        }
+        set groups [list "top:[get_name [get_property $end endpoint_clock]]"]
       }
-      set clock [get_name [get_property $end endpoint_clock]]
       set slack [get_property $end slack]
-      if {[dict exists $figures $clock $side] && [lindex [dict get $figures $clock $side] 0] <= $slack} {
-        continue
+      set estimate [expr {[on_memory $start] || [on_memory $finish]}]
+      set port [expr {[llength [get_ports -quiet [get_full_name $start]]] || [llength [get_ports -quiet [get_full_name $finish]]]}]
+      foreach group $groups {
+        if {[dict exists $figures $group $side] && [lindex [dict get $figures $group $side] 0] <= $slack} {
+          continue
+        }
+        dict set figures $group $side [list $slack $estimate $port [get_full_name $start] [get_full_name $finish]]
       }
-      set estimate [expr {[on_memory [get_property $end startpoint]] || [on_memory [get_property $end endpoint]]}]
-      dict set figures $clock $side [list $slack $estimate]
     }
   }
 
+  # Every endpoint's worst path gives the top's own groups, and one search
+  # through each partition bus gives that bus's worst path in both views.
+  set buses {}
+  dict for {name direction} $lane_pins {
+    dict lappend buses [regsub {\[[0-9]+\]$} $name {}] $name
+  }
   foreach side {max min} {
-    set flat [expr {$step eq "flat"}]
-    take [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 10000000 -endpoint_path_count 1] $side $flat
-    if {$flat} {
-      foreach clock [all_clocks] {
-        take [find_timing_paths -path_delay $side -through $lane_inputs -to $clock \
-          -sort_by_slack -group_path_count 1 -endpoint_path_count 1] $side 0
-      }
+    take [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 10000000 -endpoint_path_count 1] $side
+    dict for {bus pins} $buses {
+      take [find_timing_paths -path_delay $side -through [get_pins $pins] -sort_by_slack \
+        -group_path_count 1 -endpoint_path_count 1] $side
     }
   }
 
   file mkdir $out
   set name $out/${step}_${mode}_$corner.txt
   set file [open $name.new w]
-  foreach clock [lsort [dict keys $figures]] {
+  foreach group [lsort [dict keys $figures]] {
     foreach side {max min} {
-      if {[dict exists $figures $clock $side]} {
-        puts $file [list $clock $side {*}[dict get $figures $clock $side]]
+      if {[dict exists $figures $group $side]} {
+        puts $file [list $group $side {*}[dict get $figures $group $side]]
       }
     }
   }
@@ -148,11 +221,11 @@ proc read_figures {name} {
   }
   set figures {}
   foreach line [lrange $lines 0 end-1] {
-    if {[llength $line] != 4 || ![string is double -strict [lindex $line 2]]} {
+    if {[llength $line] != 7 || ![string is double -strict [lindex $line 2]]} {
       error "$name: unreadable line '$line'"
     }
-    lassign $line clock side slack estimate
-    dict set figures $clock $side [list $slack $estimate]
+    lassign $line group side slack estimate port start finish
+    dict set figures $group $side [list $slack $estimate $port $start $finish]
   }
   if {![dict size $figures]} {
     error "$name holds no figures"
@@ -160,54 +233,75 @@ proc read_figures {name} {
   return $figures
 }
 
-proc figure {pair} {
-  lassign $pair slack estimate
+proc figure {entry} {
+  lassign $entry slack estimate
   format "%.1f%s" $slack [expr {$estimate ? "*" : ""}]
 }
 
 set lines [list "Top timing on the partition's Liberty views against flat timing, slack in ps" ""]
 set failures {}
+set details {}
 foreach mode $modes {
   foreach corner $corners {
     set liberty [read_figures $out/liberty_${mode}_$corner.txt]
     set flat [read_figures $out/flat_${mode}_$corner.txt]
     lappend lines "Mode $mode, $corner corner ([dict get {slow SS fast FF} $corner])"
-    lappend lines [format "%-10s %14s %12s %14s %12s  %s" clock "setup Liberty" "setup flat" "hold Liberty" "hold flat" verdict]
-    set clocks [lsort -unique [concat [dict keys $liberty] [dict keys $flat]]]
-    foreach clock $clocks {
-      set row [list $clock]
+    lappend lines [format "%-28s %10s %10s %10s %10s  %s" "paths" "setup lib" "flat" "hold lib" "flat" verdict]
+    set groups [lsort -unique [concat [dict keys $liberty] [dict keys $flat]]]
+    foreach group $groups {
+      set row [list $group]
       set faults {}
+      set row_notes {}
       foreach side {max min} {
         set check [dict get {max setup min hold} $side]
+        set have {}
         foreach view {liberty flat} {
-          if {[dict exists [set $view] $clock $side]} {
-            lappend row [figure [dict get [set $view] $clock $side]]
+          if {[dict exists [set $view] $group $side]} {
+            lappend row [figure [dict get [set $view] $group $side]]
+            lappend have $view
           } else {
             lappend row -
-            lappend faults "no $check path in the $view view"
           }
         }
-        if {[dict exists $liberty $clock $side] && [dict exists $flat $clock $side]} {
-          set optimism [expr {[lindex [dict get $liberty $clock $side] 0] - [lindex [dict get $flat $clock $side] 0]}]
+        if {[llength $have] == 1} {
+          lappend faults "$check paths in the $have view only"
+        } elseif {[llength $have] == 2 && ![string match top:* $group] && [lindex [dict get $liberty $group $side] 2] && [lindex [dict get $flat $group $side] 2]} {
+          lappend row_notes "$check port path"
+        } elseif {[llength $have] == 2} {
+          set optimism [expr {[lindex [dict get $liberty $group $side] 0] - [lindex [dict get $flat $group $side] 0]}]
           if {$optimism > $tolerance} {
             lappend faults [format "%s %.1f ps better on Liberty" $check $optimism]
+            foreach view {liberty flat} {
+              lassign [dict get [set $view] $group $side] slack estimate port start finish
+              lappend details [format "  %s/%s %s %s %s: %s to %s" $mode $corner $group $check $view $start $finish]
+            }
           }
         }
       }
       if {[llength $faults]} {
-        lappend failures "$mode/$corner/$clock"
+        lappend failures "$mode/$corner/$group"
         set verdict "FAIL: [join $faults {, }]"
+      } elseif {[llength $row_notes]} {
+        set verdict "not compared: [join $row_notes {, }]"
       } else {
         set verdict pass
       }
-      lappend lines [format "%-10s %14s %12s %14s %12s  %s" {*}$row $verdict]
+      lappend lines [format "%-28s %10s %10s %10s %10s  %s" {*}$row $verdict]
     }
     lappend lines ""
   }
 }
+lappend lines "top:CLOCK groups the paths between the top's own registers and ports, by capturing clock,"
+lappend lines "and u_laneN/PIN the paths through that partition pin (or bus). Paths that start and end"
+lappend lines "inside one partition are left out. A port path runs between a top port and a partition with"
+lappend lines "no top register on it. It is timed by the partition's own sign-off against its budgets,"
+lappend lines "and its slack here depends on where each view takes the port budget's clock arrival"
+lappend lines "(the partition's registers flat, its clock pin on the Liberty view), so it is not compared."
 lappend lines "* the worst path starts or ends at a memory, whose model is typical only, so the figure is an estimate."
-lappend lines "Flat figures leave out paths that start and end inside one partition."
 lappend lines [format "The Liberty view may read at most %.0f ps better than flat." $tolerance]
+if {[llength $details]} {
+  lappend lines "" "Worst paths where the views differ:" {*}$details
+}
 
 set text [join $lines \n]
 puts $text
@@ -216,7 +310,7 @@ puts $file $text
 close $file
 
 if {[llength $failures]} {
-  puts "FAIL views_check: [join $failures {, }]"
+  puts "FAIL views_check: [llength $failures] path groups read better on the Liberty view: [join [lrange $failures 0 7] {, }][expr {[llength $failures] > 8 ? " and more" : ""}]"
   exit 1
 }
 puts "PASS views_check"

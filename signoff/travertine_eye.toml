@@ -13,13 +13,44 @@ gds = "build/travertine_eye/final.gds"
 [timing]
 max_delay_ns = 0.8
 
+# Corners
+# Sign-off takes a macro's Liberty by corner, not by mode, so each mode has
+# corners of its own. Shift mode is timed at WC, TC and BC, the kit's names
+# for its SS, TT and FF libraries, and there reads the partition's models of
+# shift mode.
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[[corner]]
+name = "WC"
+role = "slow"
+
+[[corner]]
+name = "TC"
+role = "typical"
+
+[[corner]]
+name = "BC"
+role = "fast"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/travertine_eye.sdc"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/travertine_eye.sdc"]
+corners = ["WC", "TC", "BC"]
 
 # Drop is judged from the bump plan that the grid script writes, VDD and VSS
 # in a checkerboard, denser over the arm, each bump a 16 um pad on its
@@ -148,7 +179,12 @@ model = ["rtl/model/fakeregfile_128x64.sv"]
 name = "eye_lane"
 lef = "build/eye_lane/abstract/eye_lane.lef"
 gds = "build/eye_lane/final.gds"
-lib = { slow = "build/eye_lane/abstract/eye_lane_slow.lib", typical = "build/eye_lane/abstract/eye_lane_typical.lib", fast = "build/eye_lane/abstract/eye_lane_fast.lib" }
+lib.SS = "build/eye_lane/abstract/eye_lane_slow.lib"
+lib.TT = "build/eye_lane/abstract/eye_lane_typical.lib"
+lib.FF = "build/eye_lane/abstract/eye_lane_fast.lib"
+lib.WC = "build/eye_lane/abstract/eye_lane_shift_slow.lib"
+lib.TC = "build/eye_lane/abstract/eye_lane_shift_typical.lib"
+lib.BC = "build/eye_lane/abstract/eye_lane_shift_fast.lib"
 
 # The tester takes 30% of the period outside, in every mode.
 [[timing.port]]
