@@ -24,9 +24,15 @@ LANE_VIEW_VARS = LEVEL=eye_lane RESULTS=$(abspath $(LANE_BUILD)) SDC=$(abspath $
 TOP_VIEW_VARS = LEVEL=travertine_eye RESULTS=$(abspath $(TOP_BUILD)) SDC=$(abspath $(TOP_SDC)) VIEWS=$(abspath $(TOP_VIEWS)) \
   MACRO_LEFS="$(MEMORY_LEF) $(abspath $(LANE_ABSTRACT))" \
   LANE_MODEL_SLOW=$(abspath $(LANE_MODEL_SLOW)) LANE_MODEL_FAST=$(abspath $(LANE_MODEL_FAST))
-LANE_MODEL_SS := $(LANE_MODEL_SLOW)
-LANE_MODEL_TT := $(LANE_MODEL_TYPICAL)
-LANE_MODEL_FF := $(LANE_MODEL_FAST)
+VIEW_MODES := func shift
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+LANE_MODEL_func_SS := $(LANE_MODEL_SLOW)
+LANE_MODEL_func_TT := $(LANE_MODEL_TYPICAL)
+LANE_MODEL_func_FF := $(LANE_MODEL_FAST)
+LANE_MODEL_shift_SS := $(LANE_BUILD)/abstract/eye_lane_shift_slow.lib
+LANE_MODEL_shift_TT := $(LANE_BUILD)/abstract/eye_lane_shift_typical.lib
+LANE_MODEL_shift_FF := $(LANE_BUILD)/abstract/eye_lane_shift_fast.lib
 
 # Content stamps, as for the layout stages
 VIEW_STAMPS := $(VIEWS)/stamps
@@ -37,9 +43,11 @@ VIEW_WORDS = -threads $(THREADS)
   $(VIEW_STAMPS)/travertine_eye_%.lib.sum $(VIEW_STAMPS)/travertine_eye_%.sdc.sum
 
 LANE_VIEW_FILES := $(addprefix $(LANE_VIEWS)/eye_lane,.gds .lef .v _physical.v _func.sdc _shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).lib)) \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
 TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/travertine_eye,.gds .lef .v _physical.v _func.sdc _shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),_$(mode)_$(corner).lib)) \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
 
 .PHONY: views views-lane views-top views-check
 views: views-lane views-top
@@ -63,10 +71,11 @@ $(LANE_VIEWS)/eye_lane.lef $(LANE_VIEWS)/eye_lane.v $(LANE_VIEWS)/eye_lane_physi
 
 $(VIEW_STAMPS)/eye_lane_%.lib.sum: FORCE $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef $(LANE_SDC) \
   flow/write_views_timing.tcl flow/libraries.tcl
-	$(call stage_sum,CORNER=$(call corner_name,$*) $(VIEW_WORDS) $(PNR_VERSION))
+	$(call stage_sum,SIGNOFF_MODE=$(call view_mode,$*) CORNER=$(call corner_name,$(call view_corner,$*)) $(VIEW_WORDS) $(PNR_VERSION))
 
 $(LANE_VIEWS)/eye_lane_%.lib: $(VIEW_STAMPS)/eye_lane_%.lib.sum
-	$(call view_run,$(PNR),write_views_timing.tcl,eye_lane_timing_$*,$(LANE_VIEW_VARS) CORNER=$(call corner_name,$*))
+	$(call view_run,$(PNR),write_views_timing.tcl,eye_lane_timing_$*,$(LANE_VIEW_VARS) \
+	  SIGNOFF_MODE=$(call view_mode,$*) CORNER=$(call corner_name,$(call view_corner,$*)))
 
 $(VIEW_STAMPS)/eye_lane_%.sdc.sum: FORCE $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef $(LANE_SDC) \
   flow/write_views_sdc.tcl $(CORNER_SCRIPTS)
@@ -97,15 +106,16 @@ $(TOP_VIEWS)/travertine_eye.lef $(TOP_VIEWS)/travertine_eye.v $(TOP_VIEWS)/trave
   $(VIEW_STAMPS)/travertine_eye_physical.sum
 	$(call view_run,$(PNR),write_views_physical.tcl,travertine_eye_physical,$(TOP_VIEW_VARS))
 
-# The top's timing views take the partition's own model of the same corner,
-# as the top was laid out and signed off with it.
+# The top's timing views take the partition's own model of the same mode
+# and corner, as the top was signed off with it.
+.SECONDEXPANSION:
 $(VIEW_STAMPS)/travertine_eye_%.lib.sum: FORCE $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) \
-  $(MEMORY_LEF) $(MEMORY_LIB) $(LANE_ABSTRACT) $(LANE_MODEL_SLOW) $(LANE_MODEL_TYPICAL) $(LANE_MODEL_FAST) \
-  flow/write_views_timing.tcl flow/libraries.tcl
-	$(call stage_sum,CORNER=$(call corner_name,$*) $(VIEW_WORDS) $(PNR_VERSION))
+  $(MEMORY_LEF) $(MEMORY_LIB) $(LANE_ABSTRACT) $$(LANE_MODEL_$$*) flow/write_views_timing.tcl flow/libraries.tcl
+	$(call stage_sum,SIGNOFF_MODE=$(call view_mode,$*) CORNER=$(call corner_name,$(call view_corner,$*)) $(VIEW_WORDS) $(PNR_VERSION))
 
 $(TOP_VIEWS)/travertine_eye_%.lib: $(VIEW_STAMPS)/travertine_eye_%.lib.sum
-	$(call view_run,$(PNR),write_views_timing.tcl,travertine_eye_timing_$*,$(TOP_VIEW_VARS) CORNER=$(call corner_name,$*) \
+	$(call view_run,$(PNR),write_views_timing.tcl,travertine_eye_timing_$*,$(TOP_VIEW_VARS) \
+	  SIGNOFF_MODE=$(call view_mode,$*) CORNER=$(call corner_name,$(call view_corner,$*)) \
 	  MACRO_LIBS="$(MEMORY_LIB) $(abspath $(LANE_MODEL_$*))")
 
 $(VIEW_STAMPS)/travertine_eye_%.sdc.sum: FORCE $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) \
