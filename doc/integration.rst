@@ -237,14 +237,16 @@ budget's clock arrival elsewhere (flat at the partition's registers, on the
 models at its clock pin). The partition's own sign-off times those paths
 against its budgets.
 
-One crossing reads better on the models than flat, in both modes. The
-partition's setup arc at ``window_open`` has the partition's clock insertion
-to its synchronizer folded in, and the crossing's 800 ps bound ignores clock
-latency, which the bound can take off a flat path but not off a model's arc.
-The models therefore read that bound 144 ps better at SS and 78 ps better at
-FF than flat timing does (380 against 236 ps of slack at SS). The top's
-sign-off times the partitions by their models, so for this crossing the
-flat timing check (``make check-flat``) is the one that holds the bound.
+The crossings into the partitions read better on the models than flat. The
+partition's setup arc at ``window_open``, ``lane_rst_n`` and ``core_rst_n``
+has the partition's clock insertion to its first synchronizer folded in,
+and the top's 800 ps crossing bounds ignore clock latency, which a bound can
+take off a flat path but not off a model's arc. The models therefore read
+those bounds 144 ps better at SS and 78 ps better at FF than flat timing
+does (``window_open`` in both modes, 380 against 236 ps of slack at SS, and
+the reset pins in the functional mode). The top's sign-off times the
+partitions by their models, so for these crossings the flat timing check
+(``make check-flat``) is the one that holds the bounds.
 
 The kit has one set of extraction rules, so the three SPEF files hold one
 extraction, which serves as maximum RC at SS and minimum RC at FF, as it

@@ -170,7 +170,10 @@ if {$step in {liberty flat}} {
       }
       set slack [get_property $end slack]
       set estimate [expr {[on_memory $start] || [on_memory $finish]}]
-      set port [expr {[llength [get_ports -quiet [get_full_name $start]]] || [llength [get_ports -quiet [get_full_name $finish]]]}]
+      # A port path under a bound (set_max_delay) is timed alike in both
+      # views, so only a port budget makes a port path.
+      set port [expr {![$end is_path_delay]
+        && ([llength [get_ports -quiet [get_full_name $start]]] || [llength [get_ports -quiet [get_full_name $finish]]])}]
       foreach group $groups {
         if {[dict exists $figures $group $side] && [lindex [dict get $figures $group $side] 0] <= $slack} {
           continue
@@ -294,7 +297,7 @@ foreach mode $modes {
 lappend lines "top:CLOCK groups the paths between the top's own registers and ports, by capturing clock,"
 lappend lines "and u_laneN/PIN the paths through that partition pin (or bus). Paths that start and end"
 lappend lines "inside one partition are left out. A port path runs between a top port and a partition with"
-lappend lines "no top register on it. It is timed by the partition's own sign-off against its budgets,"
+lappend lines "no top register on it, under a port budget. It is timed by the partition's own sign-off against its budgets,"
 lappend lines "and its slack here depends on where each view takes the port budget's clock arrival"
 lappend lines "(the partition's registers flat, its clock pin on the Liberty view), so it is not compared."
 lappend lines "* the worst path starts or ends at a memory, whose model is typical only, so the figure is an estimate."
