@@ -52,7 +52,8 @@ help:
 	@echo "make ci                        what CI runs"
 	@echo "make signoff                   every level from a clean build, then sign-off"
 	@echo "make views                     hand-off views of both levels in build/views"
-	@echo "make views-check               top timed on the partition's Liberty against flat"
+	@echo "make views-check               top timed on the partition's Liberty against flat, and the top's LEF"
+	@echo "make eco-sources eco-route     ECO 1 on the release's routed top (eco/)"
 
 # Synthesis
 .PHONY: synth-lane synth-top synth
@@ -87,7 +88,7 @@ signoff_step = if { $(1) 2>&1 | tee $(call signoff_log,$(2)); }; then result="ex
   echo "$(2): $$result$$( $(call signoff_verdict,$(2)) | sed 's/^/, /')" >> $(SUMMARY);
 
 signoff:
-	rm -rf $(BUILD)/eye_lane $(BUILD)/travertine_eye $(BUILD)/signoff $(BUILD)/checks $(BUILD)/views
+	rm -rf $(BUILD)/eye_lane $(BUILD)/travertine_eye $(BUILD)/eco1 $(BUILD)/signoff $(BUILD)/checks $(BUILD)/views
 	mkdir -p $(BUILD)/logs
 	{ echo "make signoff at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), THREADS=$(THREADS)"; \
 	  echo "start $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"; } > $(SUMMARY)
@@ -101,6 +102,8 @@ signoff:
 	$(call signoff_step,$(MAKE) -k own-checks,own_checks) \
 	$(call signoff_step,$(MAKE) views,views) \
 	$(call signoff_step,$(MAKE) views-check,views_check) \
+	$(call signoff_step,$(MAKE) eco-sources eco-route eco-bank-paths,layout_eco1) \
+	$(call signoff_step,signoff run signoff/travertine_eye_eco1.toml -j $(THREADS),travertine_eye_eco1) \
 	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,own_checks) $(call signoff_log,views_check) >> $(SUMMARY) || status=1; \
 	echo "end $$(date -u '+%Y-%m-%d %H:%M:%S') UTC, status $$status" >> $(SUMMARY); \
 	cat $(SUMMARY); \
@@ -125,4 +128,5 @@ doc/images/travertine_eye_small.png: doc/images/travertine_eye_routed.png
 	convert $< -resize 480x $@
 
 -include tools/*.mk
+-include eco/*.mk
 -include scripts/checks.mk

@@ -208,6 +208,7 @@ Bit     Name                  Meaning
 5       ``core_in_reset``     the core side is in reset
 11:8    ``lane_in_reset``     one bit a lane
 15:12   ``overflow``          one bit a lane: its elastic buffer refused a word
+31:16   ``saturated``         from release 1.1, one bit a bank (see below); 0 before it
 ======  ====================  ==========================================================
 
 Responses:
@@ -266,6 +267,54 @@ position q) and counter c (0 to 255):
   both answer SLVERR and change nothing.
 
 Counter c of a bank counts samples whose address (below) equals c.
+
+Saturation flags (as of release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each counter stops at 0xFFFFFFFF (it saturates instead of wrapping). At the
+full symbol rate one counter can get there in about four seconds, so a long
+run can lose counts. From release 1.1 the block tells the software which
+banks lost counts in a run, so that it can discard or rescale those
+histograms.
+
+``STATUS`` bits 31:16 are ``saturated``, one bit a bank. Bit 16 + 4N + q
+belongs to lane N, bank q (ADC position q), so bit 16 is lane 0 bank 0 and
+bit 31 is lane 3 bank 3. Bits 15:0 keep their meaning.
+
+======  ====================  ==========================================================
+Bit     Name                  Meaning
+======  ====================  ==========================================================
+31:16   ``saturated``         one bit a bank (16 + 4N + q): a count for that bank was
+                              refused because its counter already held 0xFFFFFFFF
+======  ====================  ==========================================================
+
+A bank's flag is set when the bank refuses a count because the counter
+already holds 0xFFFFFFFF, whether that value came from the memory or from a
+write still held in the bank's forwarding registers. A count that takes a
+counter from 0xFFFFFFFE to 0xFFFFFFFF is accepted and sets nothing.
+
+The flag is cleared in the cycle in which an accepted arm starts a run,
+with or without ``keep_counts``, and by a core reset. It stays clear while
+the core side is in reset. It is cleared by nothing else: done, the end of
+the window or drain, a counter read and a counter preset leave it as it is.
+
+A preset never sets the flag, not even a preset to 0xFFFFFFFF, and a
+counter read never sets it. Only a refused count does, so a counter preset
+to 0xFFFFFFFF sets the flag at the first count that the run sends to it.
+
+The flags are read-only, and ``STATUS`` can be read at any time, during a
+run too. A write to ``STATUS`` is refused as before. The flags are kept on
+``core_clk`` and read on ``cfg_clk``, which is synchronous to it, so they
+need no synchronizer, and a read returns them as they stood a few
+``core_clk`` cycles before its response.
+
+Set and clear in one cycle. When a refused count and the start of a run meet
+in the same ``core_clk`` cycle, the clear wins and the flag is clear after
+that edge, because the refused count belongs to the run that has ended. A
+count refused in the next cycle sets the flag again. A core reset wins over
+both. In normal operation no count reaches a bank while a run starts,
+because the drain has emptied the pipelines, but a lane whose words arrive
+late (for example after its clock stopped during the window) can meet it.
 
 Run control
 -----------

@@ -1,0 +1,25 @@
+# ECO 1 sources: the frozen RTL and testbench with the ECO's patches applied
+
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_DESIGN := $(ECO1)/design.json
+ECO1_PATCHES ?= eco/rtl.patch $(wildcard eco/tb.patch)
+ECO1_INPUTS = $(sort $(shell find rtl tb -type f)) design.json $(ECO1_PATCHES) scripts/eco_sources.py
+
+.PHONY: eco-sources
+eco-sources: $(ECO1_DESIGN)
+
+$(ECO1)/inputs.sum: FORCE
+	$(call content_sum,$(ECO1_INPUTS),$(ECO1_PATCHES))
+
+# Every hunk must apply exactly, without fuzz, so that a patch that no longer
+# matches the frozen sources fails here rather than building something else.
+$(ECO1_DESIGN): $(ECO1)/inputs.sum
+	rm -rf $@ $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb design.json $(ECO1_SRC)/
+	for patch_file in $(ECO1_PATCHES); do \
+	  echo "patch $$patch_file"; \
+	  patch -d $(ECO1_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch_file; \
+	done
+	python3 scripts/eco_sources.py $(ECO1_SRC)/design.json $(ECO1_SRC) $@
