@@ -28,6 +28,8 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `travertine_eye_signoff_4`_  travertine_eye    sign-off fail    +44.9       0           +13.3        0           0      27,984
 `make_signoff_1`_            eye_lane          signed off       +34.6       0           +11.4        0           0      2,572
 `make_signoff_1`_            travertine_eye    signed off       +44.9       0           +13.3        0           0      27,984
+`make_signoff_2`_            eye_lane          signed off       +34.6       0           +11.4        0           0      2,572
+`make_signoff_2`_            travertine_eye    signed off       +44.9       0           +13.3        0           0      27,984
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
 The top's area counts the four partitions and the sixteen memories. Routed
@@ -52,3 +54,10 @@ in `eye_lane_signoff_1`_, and those of the top in `travertine_eye_signoff_1`_.
 .. _travertine_eye_outline: travertine_eye_outline.rst
 .. _travertine_eye_signoff_4: travertine_eye_signoff_4.rst
 .. _make_signoff_1: make_signoff_1.rst
+.. _make_signoff_2: make_signoff_2.rst
+
+Records that decided something without a layout run of their own:
+`views_check_modes <views_check_modes.rst>`_ (timing models of each mode and
+the views check), `layout_stamps <layout_stamps.rst>`_ (stages keyed on
+content), `signoff_coverage <signoff_coverage.rst>`_ (DRC windows over
+several seeds, equivalence of the routed lane).

@@ -11,7 +11,6 @@ import sys
 import klayout.db as db
 
 # Window grid of each level, from the sign-off notes ("the deck ran on N of the die's M windows")
-BOUNDARY = (235, 0)
 UPPER_VIAS = {(25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)}
 NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 
@@ -24,22 +23,18 @@ def window_centre(path):
     # partition holds the partition's cells whole, so its centre is taken as
     # the median of the upper via layers' own centres (V2 to V8), which are
     # cut at the window's edge.
-    # A window without them takes every layer but the die boundary, and one
-    # with no shapes at all (in the notch) has no place.
-    for layers in (UPPER_VIAS, None):
-        xs, ys = [], []
-        for layer in layout.layer_indexes():
-            info = layout.get_info(layer)
-            key = (info.layer, info.datatype)
-            if key == BOUNDARY or (layers is not None and key not in layers):
-                continue
-            region = db.Region(top.begin_shapes_rec(layer))
-            if not region.is_empty():
-                centre = region.bbox().center()
-                xs.append(centre.x)
-                ys.append(centre.y)
-        if xs:
-            break
+    # A window without them (an empty corner, or one in the notch that
+    # holds only shapes running through it) has no place, and is left out.
+    xs, ys = [], []
+    for layer in layout.layer_indexes():
+        info = layout.get_info(layer)
+        if (info.layer, info.datatype) not in UPPER_VIAS:
+            continue
+        region = db.Region(top.begin_shapes_rec(layer))
+        if not region.is_empty():
+            centre = region.bbox().center()
+            xs.append(centre.x)
+            ys.append(centre.y)
     if not xs:
         return None
     return sorted(xs)[len(xs) // 2] * layout.dbu, sorted(ys)[len(ys) // 2] * layout.dbu
@@ -78,14 +73,14 @@ def main():
             x, y = centre
             cells.add((int(x / (width / columns)), int(y / (height / rows))))
         if len(cells) + empty != judged or len(files) != judged:
-            sys.exit(f"FAIL drc_windows: {run} holds {len(files)} windows in {len(cells)} cells and {empty} empty, notes say {judged}")
+            sys.exit(f"FAIL drc_windows: {run} holds {len(files)} windows in {len(cells)} cells and {empty} without vias, notes say {judged}")
         new = len(cells - seen)
         seen |= cells
         empties = max(empties, empty)
-        print(f"{run}: {judged} windows ({empty} empty), {new} not judged before, {len(seen)} of {columns * rows} so far")
+        print(f"{run}: {judged} windows ({empty} without vias), {new} not judged before, {len(seen)} of {columns * rows} so far")
 
-    print(f"PASS drc_windows: {len(seen)} of {columns * rows} distinct windows with shapes judged in {len(args.runs)} runs"
-          f" (empty windows, which have no place, are left out: at most {empties} in one run)")
+    print(f"PASS drc_windows: {len(seen)} of {columns * rows} distinct windows with vias judged in {len(args.runs)} runs"
+          f" (windows without vias have no place and are left out: at most {empties} in one run)")
 
 
 if __name__ == "__main__":

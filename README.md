@@ -18,26 +18,31 @@ The routed top: four lane partitions on the south edge, the sixteen memories
 in the north arm as facing pairs by lane, and the clock synthesizer's notch
 in the northeast corner.
 
-**Status.** Both levels are signed off on one build. `make signoff`, run
-once as one command in a fresh clone at commit f579c98 with an empty
-`build/` and 4 threads, rebuilt both levels from the frozen RTL to GDS and
-gave **SIGNOFF PASS** for `eye_lane` (27 checks) and **SIGNOFF PASS** for
-`travertine_eye` (29 checks), and every own sign-off script passed
-(`runs/make_signoff_1.rst`). Release 1.0 is stated below with what is still
-open.
+**Status.** Both levels are signed off on one build, at release 1.0
+and again at commit c823c32. `make signoff`, run once as one command in a
+fresh clone of c823c32 with an empty `build/`, 4 threads and the
+specification's lock beside the clone, rebuilt both levels from the frozen
+RTL to GDS and gave **SIGNOFF PASS** for `eye_lane` (28 checks, the lock
+check included) and **SIGNOFF PASS** for `travertine_eye` (30 checks), with
+the same figures as release 1.0, and every own sign-off script passed
+(`runs/make_signoff_2.rst`). Release 1.0.1 is not made: its bar asks for an
+empty pending list and a passing views check, and the views check still
+fails on the crossing bounds into the partitions, as stated below.
 
 ## Targets and results
 
-Each figure comes from the `make signoff` run at commit f579c98
-(`runs/make_signoff_1.rst`) unless the row says otherwise: RTL frozen at
+Each figure comes from the `make signoff` run at commit c823c32
+(`runs/make_signoff_2.rst`), which gave the same figures as the run of
+release 1.0 at f579c98 (`runs/make_signoff_1.rst`), unless the row says
+otherwise: RTL frozen at
 7d40ac8, constraints e840ca7, routed and extracted layouts. Timing is at SS
 (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV. Figures that rest on the
 memory's typical-only model are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Lane partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | whole sign-off run |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | whole sign-off run |
+| Lane partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks at c823c32 with the lock beside the clone; 27 at f579c98, where the lock check was not applicable | whole sign-off run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks at c823c32 (shift mode on the partition's shift-mode models); 29 at f579c98, without the lock | whole sign-off run |
 | Lane clock, 941.18 ps | slack at least 0, every mode and corner | setup +34.6 ps, hold +11.4 ps | lane sign-off |
 | Core clock, 888.89 ps | slack at least 0 | setup +44.9 ps, hold +13.3 ps (top sign-off); flat across both levels, func: setup +46.9 ps (SS), hold +11.7 ps (FF) | top sign-off; own flat timing |
 | Configuration clock, 1777.78 ps | slack at least 0 | flat, func: setup +90.1 ps (SS), hold +14.8 ps (FF) | own flat timing |
@@ -74,6 +79,66 @@ Sizes:
 * Lane partition: die 67.34 x 67.50 um (core 65.18 x 65.34 um) at 58%.
 * Top: bounding box 290.68 x 210.87 um, the notch from (188.95, 126.63) um
   to the northeast corner, an L's core of 50,975 um2 at 52%.
+
+## What sign-off leaves out
+
+The sign-off command's notes say what each whole run did not judge, and
+these stand beside every SIGNOFF PASS above:
+
+* DRC: the deck runs on a sample of windows, 36 of the lane's 49 and 132
+  of the top's 660 in a run. Further drc runs with other seeds on the same
+  layout (`--seed 2` to `5`, each passing) brought the lane to all 49
+  windows and the top to 261 of its 660 windows that hold vias
+  (`scripts/drc_windows.py`, `runs/signoff_coverage.rst`). The rest of the
+  top was not judged.
+* RTL equivalence of the lane: 38 of 8,187 compare points (the
+  `u_ctle.out_sample` bits) rest on 64 random runs of 20,000 cycles, not a
+  proof. The equivalence tool proves the lane's routed netlist equal to the
+  RTL at its outputs (`make equiv-lane-final`, 97 of 97 compare points),
+  with registers free, so those bits are covered only through what they
+  drive. Register by register it leaves them undecided.
+* LVS: the kit has no LVS deck, so the GDS's metal and vias are traced to
+  the cells' pins, and no device is extracted. The partitions are traced to
+  their pins at the top and not checked inside there.
+* The memories are black boxes with a typical-only timing view, so every
+  figure that touches them is an estimate, and they have no drawn layout.
+* Crossings are searched in the functional mode only. Shift mode's
+  crossings are not searched.
+* The top is timed with the partitions' timing models, which read the
+  crossing bounds into the partitions better than flat timing does (below).
+  Flat timing, an own check, holds those bounds.
+
+## Since release 1.0
+
+Commit c823c32 changes no RTL and no layout script of the signed-off
+layout. The DEFs that `make signoff` built there are those of release 1.0.
+
+* The top's LEF follows the L: its obstructions and pins lie inside the L
+  on every layer and the notch is free, and `make views-check` reads it
+  back (it fails on the old rectangle).
+* The partition's timing models are written for each mode (func, shift) at
+  each corner. The top's shift mode is signed off on the shift-mode models,
+  at the kit's WC, TC and BC corners, and the hand-off models are
+  `LEVEL_MODE_CORNER.lib` (`doc/integration.rst`).
+* The views check compares the same paths in both views, by the top's clock
+  and by partition pin bus (`runs/views_check_modes.rst`).
+* Layout and view stages rerun when the content of their inputs changes,
+  not their dates (`runs/layout_stamps.rst`).
+* The routed lane netlist is proved equal to the RTL (`make
+  equiv-lane-final`), and `make signoff` runs it.
+* The summary of `make signoff` gives each step's exit and verdict line.
+
+Still open, so release 1.0.1 is not made:
+
+* `make views-check` fails on the crossing bounds into the partitions
+  (`window_open` in both modes, `lane_rst_n` and `core_rst_n` in the
+  functional mode). A partition model's setup arc has the partition's clock
+  insertion to its first synchronizer folded in, and the 800 ps bounds,
+  which ignore clock latency, can't take it off a model's arc, so the top's
+  sign-off reads them 144 ps better at SS and 78 ps better at FF than flat
+  timing does (380.4 against 236.5 ps of slack for `window_open`). Every
+  other path group agrees within 10 ps. The row stands in `signoff/pending`.
+* Because of it, `signoff run --release` was not run on the c823c32 build.
 
 ## Release 1.0
 
