@@ -23,3 +23,11 @@ $(ECO1_DESIGN): $(ECO1)/inputs.sum
 	  patch -d $(ECO1_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $$patch_file; \
 	done
 	python3 scripts/eco_sources.py $(ECO1_SRC)/design.json $(ECO1_SRC) $@
+
+# Layout picture of the ECO's routed top
+doc/images/travertine_eye_eco1_routed.png: $(ECO1)/final.def flow/image.tcl
+	@mkdir -p doc/images $(ECO1)/logs
+	env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(abspath $(ECO1)) STAGE=final \
+	  IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  MACRO_LEFS="$(MEMORY_LEF) $(abspath $(LANE_ABSTRACT))" \
+	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/image.tcl > $(ECO1)/logs/image_final.log 2>&1

@@ -2,12 +2,12 @@
 include = "signoff/travertine_eye.limits.toml"
 design = "$eco/design.json"
 
+# cfg_clk is core_clk halved by the same synthesizer, rising edges aligned.
+related_clocks = [["core_clk", "cfg_clk"]]
+
 # The ECO's build, which eco-sources, eco-synth and eco-route make
 [vars]
 eco = "build/eco1"
-
-# cfg_clk is core_clk halved by the same synthesizer, rising edges aligned.
-related_clocks = [["core_clk", "cfg_clk"]]
 
 [files]
 synth = "$eco/synth/travertine_eye.v"
