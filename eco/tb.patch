@@ -149,7 +149,7 @@
          core_cycles(20);
          stop = 1;
        end
-@@ -2324,6 +2357,380 @@
+@@ -2324,6 +2357,419 @@
      report_phase();
    endtask
  
@@ -375,47 +375,15 @@
 +    group_end("flag after the core reset");
 +  endtask
 +
-+  // Windowed words leaving each partition, watched for the late-word test
-+  bit          watch_words = 0;
-+  int          watched_count[4];
-+  longint      watched_first[4];
-+  longint      watched_last[4];
++  // Lane edges after the clock is let go at which the first and the last late word are written into
++  // the buffer, one entry for each lane and count of late words
++  int          late_edge_first[4][3];
++  int          late_edge_last[4][3];
 +
-+  initial begin
-+    forever begin
-+      @(posedge core_clk);
-+      #0.1;
-+      for (int n = 0; n < 4; n++) begin
-+        if (watch_words && dut.word_valid[n] && dut.word_window[n]) begin
-+          if (watched_count[n] == 0)
-+            watched_first[n] = core_cycle;
-+          watched_last[n] = core_cycle;
-+          watched_count[n]++;
-+        end
-+      end
-+    end
-+  end
-+
-+  // Late words of a lane whose clock stopped in the window meet the next run's start. A word that
-+  // leaves the partition at core edge K is refused into the bank's write register at edge K+5 (K+6
-+  // for lane 3, behind its band register), so the arm pin is timed from K. The partition's output
-+  // is watched by hierarchical reference, because the buffer's synchronizers hide K from the pins.
-+  task automatic late_word_case(int lane, int late, int offset, bit keep, bit expect_set);
-+    bit [15:0] lane_flags;
-+    int c_hit;
-+    int status;
-+    longint refused;
-+    longint start;
++  // First run of a late-word case. The lane's clock stops once its last word is stamped (late 1) or
++  // one edge sooner, and stays stopped after done.
++  task automatic stop_late_words(int lane, int late);
 +    int waited;
-+    c_hit = steered_counter(HIT_VALUE);
-+    lane_flags = 16'hF << (4 * lane);
-+    $display("CASE lane %0d, %0d late word%s, run start %s%0d from the first refusal, keep_counts %0d: flags %s", lane,
-+             late, (late > 1) ? "s" : "", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset, keep,
-+             expect_set ? "set" : "clear");
-+    for (int bank = 0; bank < 4; bank++)
-+      expect_write(counter_address(lane, bank, c_hit), 32'hFFFF_FFFF, RESP_OKAY, "counter preset");
-+
-+    // First run. The lane's clock stops once its last word is stamped (late 1) or one edge sooner.
 +    expect_write(ADDR_CONTROL, 3, RESP_OKAY, "CONTROL arm with keep_counts");
 +    core_cycles(12);
 +    drive_words(lane, steered_word(4'hF), 3 + late);
@@ -434,27 +402,95 @@
 +    end
 +    if (!sample_done)
 +      fail("first run did not end");
++  endtask
++
++  // Counters of the stopped lane are preset to 0 while idle and the clock is let go one edge at a
++  // time. The count read back after each edge gives the edge that writes each late word into the
++  // buffer, because a word in the buffer reaches the banks without another lane edge.
++  task automatic find_late_edges(int lane, int late);
++    int c_hit;
++    int data;
++    int response;
++    int edges;
++    int counted;
++    c_hit = steered_counter(HIT_VALUE);
++    $display("CASE lane %0d, %0d late word%s: lane edges that write them into the buffer", lane, late,
++             (late > 1) ? "s" : "");
++    for (int bank = 0; bank < 4; bank++)
++      expect_write(counter_address(lane, bank, c_hit), 32'hFFFF_FFFF, RESP_OKAY, "counter preset");
++    stop_late_words(lane, late);
++    for (int bank = 0; bank < 4; bank++)
++      expect_write(counter_address(lane, bank, c_hit), 0, RESP_OKAY, "counter preset");
++    late_edge_first[lane][late] = 0;
++    late_edge_last[lane][late] = 0;
++    edges = 0;
++    counted = 0;
++    while (counted < late && edges < 24) begin
++      @(posedge core_clk);
++      #0.3;
++      clock_held[lane] = 0;
++      @(posedge lane_clk[lane]);
++      clock_held[lane] = 1;
++      edges++;
++      core_cycles(24);
++      axi_read(counter_address(lane, 0, c_hit), data, response);
++      if (response != RESP_OKAY)
++        fail($sformatf("lane %0d: counter read answered %0d", lane, response));
++      for (int word = counted; word < data && word < late; word++) begin
++        if (word == 0)
++          late_edge_first[lane][late] = edges;
++        late_edge_last[lane][late] = edges;
++      end
++      counted = data;
++    end
++    if (counted != late)
++      fail($sformatf("lane %0d: %0d of %0d late words counted after %0d lane edges", lane, counted, late, edges));
++    if (late_edge_last[lane][late] - late_edge_first[lane][late] != late - 1)
++      fail($sformatf("lane %0d: late words written at lane edges %0d to %0d, %0d back to back expected", lane,
++                     late_edge_first[lane][late], late_edge_last[lane][late], late));
++    for (int bank = 1; bank < 4; bank++)
++      expect_read(counter_address(lane, bank, c_hit), late, 32'hFFFF_FFFF, "late words counted while idle");
++    $display("NOTE lane %0d: late words written into the buffer at lane edges %0d to %0d after the release",
++             lane, late_edge_first[lane][late], late_edge_last[lane][late]);
++    clock_held[lane] = 0;
++    wait_words(lane);
++  endtask
++
++  // Late words of a lane whose clock stopped in the window meet the next run's start. The clock is
++  // let go 0.3 ns after a core edge and rises at once, so the bench knows the core edge E before the
++  // lane edge that writes the first late word. Two synchronizer flops take the write pointer at E+1
++  // and E+2, the word is read out of the buffer at K = E+3 and refused into the bank's write register
++  // at K+5 (K+6 for lane 3, behind its band register), so the arm pin is timed from E.
++  task automatic late_word_case(int lane, int late, int offset, bit keep, bit expect_set);
++    bit [15:0] lane_flags;
++    int c_hit;
++    int status;
++    longint before_write;
++    longint refused;
++    longint start;
++    int waited;
++    c_hit = steered_counter(HIT_VALUE);
++    lane_flags = 16'hF << (4 * lane);
++    $display("CASE lane %0d, %0d late word%s, run start %s%0d from the first refusal, keep_counts %0d: flags %s", lane,
++             late, (late > 1) ? "s" : "", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset, keep,
++             expect_set ? "set" : "clear");
++    if (late_edge_first[lane][late] == 0) begin
++      fail($sformatf("bench: lane %0d has no buffer edge for %0d late words", lane, late));
++      return;
++    end
++    for (int bank = 0; bank < 4; bank++)
++      expect_write(counter_address(lane, bank, c_hit), 32'hFFFF_FFFF, RESP_OKAY, "counter preset");
++    stop_late_words(lane, late);
 +    expect_flags(lane_flags, "first run, counts before the clock stopped");
 +
 +    // Second run, armed by the pin at the cycle that the case names
 +    expect_write(ADDR_CONTROL, keep ? 2 : 0, RESP_OKAY, "keep_counts");
-+    watched_count[lane] = 0;
-+    watch_words = 1;
 +    @(posedge core_clk);
 +    #0.3;
 +    clock_held[lane] = 0;
-+    waited = 0;
-+    while (watched_count[lane] == 0 && waited < 40) begin
-+      @(posedge core_clk);
-+      #0.2;
-+      waited++;
-+    end
-+    if (watched_count[lane] == 0) begin
-+      fail($sformatf("lane %0d: no late word left the partition", lane));
-+      watch_words = 0;
-+      return;
-+    end
-+    refused = watched_first[lane] + ((lane == 3) ? 6 : 5);
++    repeat (late_edge_first[lane][late]) @(posedge lane_clk[lane]);
++    before_write = core_cycle;
++    refused = before_write + 3 + ((lane == 3) ? 6 : 5);
 +    start = refused + offset;
 +    if (core_cycle >= start - 1)
 +      fail("bench: the arm cannot be timed");
@@ -469,8 +505,8 @@
 +    arm = 0;
 +    if (done || core_cycle != start)
 +      fail($sformatf("run did not start at edge %0d", start));
-+    $display("NOTE lane %0d: first late word out at edge %0d, refused at edge %0d, run started at edge %0d", lane,
-+             watched_first[lane], refused, start);
++    $display("NOTE lane %0d: first late word written after edge %0d, refused at edge %0d, run started at edge %0d",
++             lane, before_write, refused, start);
 +
 +    core_cycles(8);
 +    read_status(status);
@@ -482,12 +518,8 @@
 +      @(posedge core_clk);
 +      waited++;
 +    end
-+    watch_words = 0;
 +    if (!sample_done)
 +      fail("second run did not end");
-+    if (watched_count[lane] != late || watched_last[lane] - watched_first[lane] != late - 1)
-+      fail($sformatf("lane %0d: %0d windowed words from edge %0d to %0d, %0d back to back expected", lane,
-+                     watched_count[lane], watched_first[lane], watched_last[lane], late));
 +    expect_flags(expect_set ? lane_flags : 16'h0, "after the second run");
 +    for (int bank = 0; bank < 4; bank++)
 +      expect_read(counter_address(lane, bank, c_hit), keep ? 32'hFFFF_FFFF : 0, 32'hFFFF_FFFF,
@@ -505,6 +537,13 @@
 +    setup_steered(1);
 +    setup_steered(3);
 +    set_window_length(300);
++
++    group_begin();
++    find_late_edges(1, 1);
++    find_late_edges(1, 2);
++    find_late_edges(3, 1);
++    find_late_edges(3, 2);
++    group_end("late words, buffer write edges");
 +
 +    group_begin();
 +    late_word_case(1, 1, 1, 1, 0);
@@ -530,7 +569,7 @@
    // Test selection
    initial begin
      real period;
-@@ -2352,6 +2759,7 @@
+@@ -2352,6 +2798,7 @@
        window_counted[n] = 0;
        reset_delay[n] = 0;
        pattern_mode[n] = 0;
@@ -538,7 +577,7 @@
      end
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -2401,6 +2809,14 @@
+@@ -2401,6 +2848,14 @@
          watchdog_ns = 400000.0;
          test_reset_timing();
        end
