@@ -54,6 +54,7 @@ help:
 	@echo "make views                     hand-off views of both levels in build/views"
 	@echo "make views-check               top timed on the partition's Liberty against flat, and the top's LEF"
 	@echo "make eco-sources eco-route     ECO 1 on the release's routed top (eco/)"
+	@echo "make eco-own-checks eco-views  own checks and hand-off views on the ECO's database (build/eco1/tree)"
 
 # Synthesis
 .PHONY: synth-lane synth-top synth
@@ -104,7 +105,10 @@ signoff:
 	$(call signoff_step,$(MAKE) views-check,views_check) \
 	$(call signoff_step,$(MAKE) eco-sources eco-route eco-bank-paths,layout_eco1) \
 	$(call signoff_step,signoff run signoff/travertine_eye_eco1.toml -j $(THREADS),travertine_eye_eco1) \
+	$(call signoff_step,$(MAKE) eco-own-checks,eco_own_checks) \
+	$(call signoff_step,$(MAKE) eco-views,eco_views) \
 	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,own_checks) $(call signoff_log,views_check) >> $(SUMMARY) || status=1; \
+	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,eco_own_checks) | sed 's/^/eco1: /' >> $(SUMMARY) || status=1; \
 	echo "end $$(date -u '+%Y-%m-%d %H:%M:%S') UTC, status $$status" >> $(SUMMARY); \
 	cat $(SUMMARY); \
 	exit $$status

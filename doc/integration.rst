@@ -237,16 +237,22 @@ budget's clock arrival elsewhere (flat at the partition's registers, on the
 models at its clock pin). The partition's own sign-off times those paths
 against its budgets.
 
-The crossings into the partitions read better on the models than flat. The
-partition's setup arc at ``window_open``, ``lane_rst_n`` and ``core_rst_n``
-has the partition's clock insertion to its first synchronizer folded in,
-and the top's 800 ps crossing bounds ignore clock latency, which a bound can
-take off a flat path but not off a model's arc. The models therefore read
-those bounds 144 ps better at SS and 78 ps better at FF than flat timing
-does (``window_open`` in both modes, 380 against 236 ps of slack at SS, and
-the reset pins in the functional mode). The top's sign-off times the
-partitions by their models, so for these crossings the flat timing check
-(``make check-flat``) is the one that holds the bounds.
+The partition's asynchronous inputs carry only crossing bounds that ignore
+clock latency: ``window_open`` in both modes, and ``lane_rst_n`` and
+``core_rst_n`` in the functional mode. A setup arc written with the clocks
+propagated has the partition's clock insertion to its first synchronizer
+taken off, which such a bound can't add back: written so, as up to commit
+c823c32, the models read these bounds 144 ps better than flat timing at SS
+(``window_open``: 380.4 against 236.5 ps of slack). The setup arcs of
+these pins are therefore written with the partition's clocks ideal, in the
+same session as the rest of the model (``scripts/model_datapath_pins.py``):
+each holds the data path to the first synchronizer flop and its setup time.
+Their hold arcs, which the top does not check under these bounds, and every
+other pin keep the propagated arcs. A chip that times one of these pins
+against a clock, and not under a bound, reads it pessimistic by the
+partition's lane clock insertion (table under Clocks). In shift mode the
+resets are timed against their port budget like any input and keep their
+propagated arcs.
 
 The kit has one set of extraction rules, so the three SPEF files hold one
 extraction, which serves as maximum RC at SS and minimum RC at FF, as it

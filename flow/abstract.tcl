@@ -22,7 +22,9 @@ set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func
 set model eye_lane_[expr {$mode eq "func" ? "" : "${mode}_"}]$::env(CORNER)
 set abstract_dir $::env(RESULTS)/abstract
 file mkdir $abstract_dir
-write_timing_model -library_name $model $abstract_dir/$model.lib
+# Asynchronous inputs get setup arcs without clock insertion (datapath_arcs.tcl).
+source $::env(FLOW_DIR)/datapath_arcs.tcl
+write_model_with_datapath_arcs $model $abstract_dir/$model.lib [datapath_pins eye_lane $mode]
 if {$mode eq "func" && $::env(CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $abstract_dir/eye_lane.lef
 }

@@ -20,4 +20,7 @@ read_spef $::env(RESULTS)/final.spef
 set code [dict get {slow SS typical TT fast FF} $::env(CORNER)]
 set name ${design}_$::env(SIGNOFF_MODE)_$code
 file mkdir $::env(VIEWS)
-write_timing_model -library_name $name $::env(VIEWS)/$name.lib
+# Asynchronous inputs get setup arcs without clock insertion, as in the
+# partition's sign-off models (datapath_arcs.tcl).
+source $::env(FLOW_DIR)/datapath_arcs.tcl
+write_model_with_datapath_arcs $name $::env(VIEWS)/$name.lib [datapath_pins $design $::env(SIGNOFF_MODE)]
