@@ -179,7 +179,7 @@ $(LANE_BUILD)/logs/scan_check_final.log: $(LANE_STAMPS)/scan_check_final.sum
 route-lane: $(LANE_BUILD)/final.gds $(LANE_BUILD)/logs/scan_check_final.log
 
 # Abstract and one timing view a corner, each in a session of its own
-ABSTRACT_INPUTS = $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef $(LANE_SDC) flow/abstract.tcl flow/libraries.tcl
+ABSTRACT_INPUTS = $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef $(LANE_SDC) flow/abstract.tcl flow/libraries.tcl flow/datapath_arcs.tcl scripts/model_datapath_pins.py
 
 $(LANE_STAMPS)/abstract_slow.sum: FORCE $(ABSTRACT_INPUTS)
 	$(call pnr_sum,CORNER=slow)

@@ -70,7 +70,7 @@ $(LANE_VIEWS)/eye_lane.lef $(LANE_VIEWS)/eye_lane.v $(LANE_VIEWS)/eye_lane_physi
 	$(call view_run,$(PNR),write_views_physical.tcl,eye_lane_physical,$(LANE_VIEW_VARS))
 
 $(VIEW_STAMPS)/eye_lane_%.lib.sum: FORCE $(LANE_BUILD)/final.odb $(LANE_BUILD)/final.spef $(LANE_SDC) \
-  flow/write_views_timing.tcl flow/libraries.tcl
+  flow/write_views_timing.tcl flow/libraries.tcl flow/datapath_arcs.tcl scripts/model_datapath_pins.py
 	$(call stage_sum,SIGNOFF_MODE=$(call view_mode,$*) CORNER=$(call corner_name,$(call view_corner,$*)) $(VIEW_WORDS) $(PNR_VERSION))
 
 $(LANE_VIEWS)/eye_lane_%.lib: $(VIEW_STAMPS)/eye_lane_%.lib.sum
@@ -110,7 +110,8 @@ $(TOP_VIEWS)/travertine_eye.lef $(TOP_VIEWS)/travertine_eye.v $(TOP_VIEWS)/trave
 # and corner, as the top was signed off with it.
 .SECONDEXPANSION:
 $(VIEW_STAMPS)/travertine_eye_%.lib.sum: FORCE $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) \
-  $(MEMORY_LEF) $(MEMORY_LIB) $(LANE_ABSTRACT) $$(LANE_MODEL_$$*) flow/write_views_timing.tcl flow/libraries.tcl
+  $(MEMORY_LEF) $(MEMORY_LIB) $(LANE_ABSTRACT) $$(LANE_MODEL_$$*) flow/write_views_timing.tcl flow/libraries.tcl \
+  flow/datapath_arcs.tcl scripts/model_datapath_pins.py
 	$(call stage_sum,SIGNOFF_MODE=$(call view_mode,$*) CORNER=$(call corner_name,$(call view_corner,$*)) $(VIEW_WORDS) $(PNR_VERSION))
 
 $(TOP_VIEWS)/travertine_eye_%.lib: $(VIEW_STAMPS)/travertine_eye_%.lib.sum
