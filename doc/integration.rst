@@ -223,9 +223,13 @@ Mode                Partition's models in sign-off      Hand-off models
 ==================  ==================================  ==================================
 
 The partition's sign-off models lie in ``build/eye_lane/abstract``. The top
-was laid out with the functional ones and is signed off with the models of
-each mode, and the top's own models are built on the partition's models of
-the same mode and corner.
+is signed off with the models of each mode, and the top's own models are
+built on the partition's models of the same mode and corner. The top was
+laid out with the functional models as release 1.0 wrote them, with every
+arc propagated (``build/eye_lane/abstract/layout``), so that the signed-off
+layout of release 1.0 stands unchanged; they differ from the sign-off models
+only in the setup arcs of the asynchronous inputs below, on paths that flat
+timing holds with over 230 ps to spare.
 
 ``make views-check`` times the top once on the partition's models and once
 flat, in both modes at SS and FF, and compares the same paths in both: the

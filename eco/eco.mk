@@ -34,7 +34,8 @@ doc/images/travertine_eye_eco1_routed.png: $(ECO1)/final.def flow/image.tcl
 
 # Own checks and hand-off views on the ECO's database
 # build/eco1/tree is a build folder whose top is the ECO's: the top's final
-# files are the ECO's, and everything else links to the release's build. The
+# files are the ECO's, and everything else links to the release's build. Each
+# step makes the links again and keeps the tree's checks and views. The
 # release's own-check and view rules then run on it unchanged, with the
 # patched RTL for the RTL half of the four-state reset check. -o holds every
 # final database and partition view as it is, so that no layout stage can be
@@ -42,20 +43,20 @@ doc/images/travertine_eye_eco1_routed.png: $(ECO1)/final.def flow/image.tcl
 ECO1_TREE := $(ECO1)/tree
 ECO1_FINAL := final.odb final.def final.v final.spef final.gds
 ECO1_HOLD = $(foreach level,eye_lane travertine_eye,$(foreach file,$(ECO1_FINAL),-o $(ECO1_TREE)/$(level)/$(file))) \
-  $(foreach file,$(LANE_ABSTRACT) $(LANE_MODEL_SLOW) $(LANE_MODEL_FAST) $(LANE_MODEL_TYPICAL) $(LANE_SHIFT_MODELS),\
+  $(foreach file,$(LANE_ABSTRACT) $(LANE_MODEL_SLOW) $(LANE_MODEL_FAST) $(LANE_MODEL_TYPICAL) $(LANE_SHIFT_MODELS) \
+    $(LANE_LAYOUT_MODEL_SLOW) $(LANE_LAYOUT_MODEL_FAST),\
     -o $(patsubst $(BUILD)/%,$(ECO1_TREE)/%,$(file)))
-ECO1_SUB_MAKE = $(MAKE) BUILD=$(ECO1_TREE) TOP_RTL="$(call json_list,$(ECO1_DESIGN),files)" $(ECO1_HOLD)
+ECO1_SUB_ARGS = BUILD=$(ECO1_TREE) $(ECO1_HOLD)
 
 .PHONY: eco-tree eco-own-checks eco-views
 eco-tree: $(ECO1)/final.gds
-	rm -rf $(ECO1_TREE)
 	mkdir -p $(ECO1_TREE)/travertine_eye
-	ln -s $(abspath $(LANE_BUILD)) $(ECO1_TREE)/eye_lane
-	for file in $(abspath $(TOP_BUILD))/*; do ln -s $$file $(ECO1_TREE)/travertine_eye/; done
+	ln -sfn $(abspath $(LANE_BUILD)) $(ECO1_TREE)/eye_lane
+	for file in $(abspath $(TOP_BUILD))/*; do ln -sfn $$file $(ECO1_TREE)/travertine_eye/; done
 	for file in $(ECO1_FINAL); do ln -sfn $(abspath $(ECO1))/$$file $(ECO1_TREE)/travertine_eye/$$file; done
 
 eco-own-checks: eco-tree
-	$(ECO1_SUB_MAKE) -k own-checks
+	$(MAKE) $(ECO1_SUB_ARGS) TOP_RTL="$(call json_list,$(ECO1_DESIGN),files)" -k own-checks
 
 eco-views: eco-tree
-	$(ECO1_SUB_MAKE) views-top
+	$(MAKE) $(ECO1_SUB_ARGS) views-top

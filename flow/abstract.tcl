@@ -22,6 +22,14 @@ set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func
 set model eye_lane_[expr {$mode eq "func" ? "" : "${mode}_"}]$::env(CORNER)
 set abstract_dir $::env(RESULTS)/abstract
 file mkdir $abstract_dir
+# The top's layout stages read the functional models as written up to
+# release 1.0, with every arc propagated, so that the release's top layout
+# stands as signed off. Its sign-off, flat comparison and hand-off views read
+# the models below.
+if {$mode eq "func"} {
+  file mkdir $abstract_dir/layout
+  write_timing_model -library_name $model $abstract_dir/layout/$model.lib
+}
 # Asynchronous inputs get setup arcs without clock insertion (datapath_arcs.tcl).
 source $::env(FLOW_DIR)/datapath_arcs.tcl
 write_model_with_datapath_arcs $model $abstract_dir/$model.lib [datapath_pins eye_lane $mode]

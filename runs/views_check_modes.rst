@@ -89,3 +89,38 @@ A top-level check run with the new corners (``--only timing,layout,project``)
 passed every timing and layout check, with 36 slack items over the six
 corners. Its levels, goals and record checks failed only because that run
 had no bench and read a partial partition run.
+
+Setup arcs without clock insertion at the asynchronous inputs
+-------------------------------------------------------------
+
+The crossings into the partition end at pins that carry only bounds that
+ignore clock latency: ``window_open`` in both modes, and ``lane_rst_n`` and
+``core_rst_n`` in the functional mode. Their setup arcs are now written with
+the partition's clocks ideal, in the same session as the rest of the model
+(``flow/datapath_arcs.tcl``, ``scripts/model_datapath_pins.py``): each arc
+holds the data path to the first synchronizer flop and its setup time. The
+hold arcs of these pins, which the bounds leave unchecked, and every other
+pin keep the propagated arcs. The top's hand-off models treat its own reset
+ports the same way in the functional mode.
+
+At SS the setup arc of ``window_open`` to ``lane_clk`` went from -82.8 to
++67.3 ps (first table entry), and those of the reset pins to ``lane_clk``
+and ``core_clk`` grew by 80 to 150 ps, the partition's insertion to the
+synchronizers. The script fails on a pin that has no setup arc (tried with
+``scan_en``).
+
+The views check, run with these models on the layout that ``make signoff``
+built at 5d00eb7 (its lane, top and flat runs at that build, the models
+written by the new scripts), passed in both modes at SS and FF. Slack in
+ps, model against flat:
+
+==========================  ======  ==============  ==============
+Paths                       Mode    SS              FF
+==========================  ======  ==============  ==============
+``window_open``, lane 0     both    226.3 / 236.5   520.9 / 524.7
+``core_rst_n``, lane 3      func    111.2 / 124.1   468.5 / 472.7
+``lane_rst_n``, lane 0      func    464.3 / 476.2   644.6 / 648.3
+==========================  ======  ==============  ==============
+
+The models now read these bounds 10 to 13 ps worse than flat at SS and
+about 4 ps worse at FF, from the setup time at an ideal clock's zero slew.
