@@ -22,6 +22,10 @@ LANE_MODEL_FAST := $(LANE_BUILD)/abstract/eye_lane_fast.lib
 LANE_MODEL_TYPICAL := $(LANE_BUILD)/abstract/eye_lane_typical.lib
 LANE_CORNERS := slow typical fast
 LANE_SHIFT_MODELS := $(foreach corner,$(LANE_CORNERS),$(LANE_BUILD)/abstract/eye_lane_shift_$(corner).lib)
+# The top's layout stages read the functional models with every arc propagated,
+# as written up to release 1.0 (flow/abstract.tcl).
+LANE_LAYOUT_MODEL_SLOW := $(LANE_BUILD)/abstract/layout/eye_lane_slow.lib
+LANE_LAYOUT_MODEL_FAST := $(LANE_BUILD)/abstract/layout/eye_lane_fast.lib
 
 FLOW_SCRIPTS := flow/libraries.tcl flow/scan_twins.tcl
 CORNER_SCRIPTS := flow/corners.tcl
@@ -61,8 +65,8 @@ endef
 LANE_VARS = NETLIST=$(abspath $(LANE_NETLIST)) SDC=$(abspath $(LANE_SDC))
 TOP_VARS = NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
   MACRO_LEFS="$(MEMORY_LEF) $(abspath $(LANE_ABSTRACT))" \
-  MACRO_LIBS="$(MEMORY_LIB) $(abspath $(LANE_MODEL_SLOW))"
-TOP_MACRO_VIEWS = $(MEMORY_LEF) $(MEMORY_LIB) $(LANE_ABSTRACT) $(LANE_MODEL_SLOW)
+  MACRO_LIBS="$(MEMORY_LIB) $(abspath $(LANE_LAYOUT_MODEL_SLOW))"
+TOP_MACRO_VIEWS = $(MEMORY_LEF) $(MEMORY_LIB) $(LANE_ABSTRACT) $(LANE_LAYOUT_MODEL_SLOW)
 
 # Content stamps
 # A stamp sums the stage's prerequisites and adds the words that change its
@@ -187,13 +191,15 @@ $(LANE_STAMPS)/abstract_slow.sum: FORCE $(ABSTRACT_INPUTS)
 $(LANE_ABSTRACT): $(LANE_STAMPS)/abstract_slow.sum
 	$(call pnr_run,$(LANE_BUILD),abstract.tcl,abstract_slow,$(LANE_VARS) CORNER=slow)
 
-$(LANE_MODEL_SLOW): $(LANE_ABSTRACT)
+$(LANE_MODEL_SLOW) $(LANE_LAYOUT_MODEL_SLOW): $(LANE_ABSTRACT)
 
 $(LANE_STAMPS)/abstract_fast.sum: FORCE $(ABSTRACT_INPUTS)
 	$(call pnr_sum,CORNER=fast)
 
 $(LANE_MODEL_FAST): $(LANE_STAMPS)/abstract_fast.sum
 	$(call pnr_run,$(LANE_BUILD),abstract.tcl,abstract_fast,$(LANE_VARS) CORNER=fast)
+
+$(LANE_LAYOUT_MODEL_FAST): $(LANE_MODEL_FAST)
 
 $(LANE_STAMPS)/abstract_typical.sum: FORCE $(ABSTRACT_INPUTS)
 	$(call pnr_sum,CORNER=typical)
@@ -210,7 +216,8 @@ $(LANE_BUILD)/abstract/eye_lane_shift_%.lib: $(LANE_STAMPS)/abstract_shift_%.sum
 
 .NOTINTERMEDIATE: $(LANE_STAMPS)/abstract_shift_%.sum
 
-abstract-lane: $(LANE_ABSTRACT) $(LANE_MODEL_SLOW) $(LANE_MODEL_FAST) $(LANE_MODEL_TYPICAL) $(LANE_SHIFT_MODELS)
+abstract-lane: $(LANE_ABSTRACT) $(LANE_MODEL_SLOW) $(LANE_MODEL_FAST) $(LANE_MODEL_TYPICAL) $(LANE_SHIFT_MODELS) \
+  $(LANE_LAYOUT_MODEL_SLOW) $(LANE_LAYOUT_MODEL_FAST)
 
 # CI: the lane partition through global placement and stitching, then its checks
 ci-place-lane layout-check: $(LANE_BUILD)/global_place.odb $(LANE_BUILD)/stitch.odb scripts/check_floorplan.tcl \

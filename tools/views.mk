@@ -120,7 +120,7 @@ $(TOP_VIEWS)/travertine_eye_%.lib: $(VIEW_STAMPS)/travertine_eye_%.lib.sum
 	  MACRO_LIBS="$(MEMORY_LIB) $(abspath $(LANE_MODEL_$*))")
 
 $(VIEW_STAMPS)/travertine_eye_%.sdc.sum: FORCE $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_SDC) \
-  $(TOP_MACRO_VIEWS) $(LANE_MODEL_FAST) flow/write_views_sdc.tcl $(TOP_CORNER_SCRIPTS)
+  $(MEMORY_LEF) $(MEMORY_LIB) $(LANE_ABSTRACT) $(LANE_MODEL_SLOW) $(LANE_MODEL_FAST) flow/write_views_sdc.tcl $(TOP_CORNER_SCRIPTS)
 	$(call stage_sum,SIGNOFF_MODE=$* $(VIEW_WORDS) $(PNR_VERSION))
 
 $(TOP_VIEWS)/travertine_eye_%.sdc: $(VIEW_STAMPS)/travertine_eye_%.sdc.sum
