@@ -50,7 +50,7 @@ help:
 	@echo "make early                     sign-off's early checks on both levels"
 	@echo "make quick                     sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make ci                        what CI runs"
-	@echo "make signoff                   every level from a clean build, then sign-off"
+	@echo "make signoff [RELEASE=1]       every level from a clean build, then sign-off (with the release bars)"
 	@echo "make views                     hand-off views of both levels in build/views"
 	@echo "make views-check               top timed on the partition's Liberty against flat, and the top's LEF"
 	@echo "make eco-sources eco-route     ECO 1 on the release's routed top (eco/)"
@@ -82,6 +82,9 @@ early: $(LANE_PLACED) $(TOP_NETLIST)
 # Every step runs, and the target fails at the end if any of them failed.
 # Its summary, with each step's exit and verdict and each own check's last
 # line, goes to build/signoff_summary.txt.
+# RELEASE=1 runs each whole sign-off with the release bars (--release), so
+# that one make signoff gives both the sign-off and the release verdicts.
+SIGNOFF_RUN := signoff run $(if $(filter 1,$(RELEASE)),--release)
 SUMMARY := $(BUILD)/signoff_summary.txt
 signoff_log = $(BUILD)/logs/signoff_$(1).log
 signoff_verdict = grep -E '^(SIGNOFF|PASS|FAIL|ERROR) ' $(call signoff_log,$(1)) | tail -n 1
@@ -91,20 +94,20 @@ signoff_step = if { $(1) 2>&1 | tee $(call signoff_log,$(2)); }; then result="ex
 signoff:
 	rm -rf $(BUILD)/eye_lane $(BUILD)/travertine_eye $(BUILD)/eco1 $(BUILD)/signoff $(BUILD)/checks $(BUILD)/views
 	mkdir -p $(BUILD)/logs
-	{ echo "make signoff at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), THREADS=$(THREADS)"; \
+	{ echo "make signoff at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), THREADS=$(THREADS)$(if $(filter 1,$(RELEASE)), RELEASE=1)"; \
 	  echo "start $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"; } > $(SUMMARY)
 	status=0; \
 	$(call signoff_step,$(MAKE) route-lane abstract-lane,layout_eye_lane) \
 	$(call signoff_step,$(MAKE) equiv-lane-final,equiv_final) \
-	$(call signoff_step,signoff run signoff/eye_lane.toml -j $(THREADS),eye_lane) \
+	$(call signoff_step,$(SIGNOFF_RUN) signoff/eye_lane.toml -j $(THREADS),eye_lane) \
 	$(call signoff_step,$(MAKE) route-top,layout_travertine_eye) \
 	$(call signoff_step,python3 scripts/power_sources.py signoff/travertine_eye.toml $(TOP_BUILD)/power_sources.toml,power_sources) \
-	$(call signoff_step,signoff run signoff/travertine_eye.toml -j $(THREADS),travertine_eye) \
+	$(call signoff_step,$(SIGNOFF_RUN) signoff/travertine_eye.toml -j $(THREADS),travertine_eye) \
 	$(call signoff_step,$(MAKE) -k own-checks,own_checks) \
 	$(call signoff_step,$(MAKE) views,views) \
 	$(call signoff_step,$(MAKE) views-check,views_check) \
 	$(call signoff_step,$(MAKE) eco-sources eco-route eco-bank-paths,layout_eco1) \
-	$(call signoff_step,signoff run signoff/travertine_eye_eco1.toml -j $(THREADS),travertine_eye_eco1) \
+	$(call signoff_step,$(SIGNOFF_RUN) signoff/travertine_eye_eco1.toml -j $(THREADS),travertine_eye_eco1) \
 	$(call signoff_step,$(MAKE) eco-own-checks,eco_own_checks) \
 	$(call signoff_step,$(MAKE) eco-views,eco_views) \
 	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,own_checks) $(call signoff_log,views_check) >> $(SUMMARY) || status=1; \
