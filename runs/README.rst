@@ -30,6 +30,9 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `make_signoff_1`_            travertine_eye    signed off       +44.9       0           +13.3        0           0      27,984
 `make_signoff_2`_            eye_lane          signed off       +34.6       0           +11.4        0           0      2,572
 `make_signoff_2`_            travertine_eye    signed off       +44.9       0           +13.3        0           0      27,984
+`make_signoff_3`_            eye_lane          released         +34.6       0           +11.4        0           0      2,572
+`make_signoff_3`_            travertine_eye    released         +44.9       0           +13.3        0           0      27,984
+`make_signoff_3`_            ECO 1 top         sign-off fail    +44.4       0           +13.3        0           0      28,036
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
 The top's area counts the four partitions and the sixteen memories. Routed
@@ -38,8 +41,13 @@ the slow corner and hold at the fast one (FF, minimum RC), and their
 overflow is that of global routing. The trial row of the outline record
 has the bank fences at 60%, the row after it at 50%, as kept. The whole sign-off runs of the lane are
 in `eye_lane_signoff_1`_, and those of the top in `travertine_eye_signoff_1`_.
+The ECO row's area is the release's plus the 51.7 um2 of cells that ECO 1
+added, as sign-off measures cell area; its sign-off failed only on the
+missing record of its figures (`eco1`_).
 
 .. _eye_lane_place_1: eye_lane_place_1.rst
+.. _make_signoff_3: make_signoff_3.rst
+.. _eco1: eco1.rst
 .. _travertine_eye_place_1: travertine_eye_place_1.rst
 .. _layout_checks: layout_checks.rst
 .. _place_2: place_2.rst

@@ -42,9 +42,11 @@ routing, and runs detailed routing, fill and the final reports.
 Results
 -------
 
-Both runs were made on the build of ``make signoff`` at c823c32, with the
-ECO's commits pulled into the same clone (``make eco-sources eco-route
-eco-bank-paths``).
+These figures come from ``make signoff RELEASE=1`` at 4302d73, run from a
+clean clone (``runs/make_signoff_3.rst``), whose ECO steps are ``make
+eco-sources eco-route eco-bank-paths``. They equal those of the first ECO
+run on the build of c823c32, since both started from the same release
+database.
 
 .. code-block:: text
 
@@ -82,20 +84,75 @@ DEF (logic, placement, pins, pin order, outline, ports and clock tree kept,
 with only the ECO's cells and flops and the 16 read-data bits excepted) and
 its own goals (cells added at most 700, none moved, resized or removed).
 
-The first whole run of that configuration failed:
+A first whole run, on the build of c823c32, failed in two checks, both
+mended before the run below:
 
 * design: the bench reached inside the design (``dut.word_valid``,
-  ``dut.word_window``) in the run ``late_words``, to time the arm pin from
-  the cycle in which a late word leaves a partition. For the same reason
-  the bench did not build at gate level, so gatesim, power, ir and mutants
-  could not run.
+  ``dut.word_window``) in the run ``late_words``, so it did not build at
+  gate level either, and gatesim, power, ir and mutants could not run. The
+  run now calibrates the late word's edge by reading the counters through
+  the ports only (5d00eb7).
 * crossings: 4,686 unlisted crossings between ``core_clk`` and ``cfg_clk``,
   because the configuration's ``[vars]`` table had swallowed
-  ``related_clocks``. Moved back in d10416c.
+  ``related_clocks`` (d10416c).
 
-Everything else that it reached passed: lock, frozen (8 items, 511 cells
-added, 0 moved), equiv (the routed netlist against the patched RTL's
-synthesis), placement, routing, lvs, electrical, parasitics, slack over the
-six corners, corners, clocks, constrained, exceptions, sdc, bench (20 items,
-the ECO's runs included) and coverage. It was stopped in drc once the bench
-was known to need a change.
+In ``make signoff RELEASE=1`` at 4302d73 the whole ECO run, with the
+release bars, passed 30 checks and failed one, ``record``: runs/signoff.csv
+had no row for ``travertine_eye_eco1``, because no whole run of the ECO had
+been recorded. Shortened:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+           note: logic: frozen.except allows 48 changes
+           note: clock_tree: frozen.except allows 32 changes
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        20 of 20 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 132 of the die's 660 windows; --seed draws others
+   PASS  goals        7 of 7 items passed
+           note: nets_rerouted = 1056, with no bound
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for travertine_eye_eco1: run once with --record, and commit it
+   SIGNOFF FAIL travertine_eye_eco1 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Its figures: setup +44.4 ps (func, SS; release +44.9), hold +13.3 ps (func,
+FF; release +13.3), shift mode setup +219.2 ps (WC) and hold +13.3 ps (BC),
+191.5 mW (release 191.4), IR drop 1.73%, mutants 100% killed, lines 97.4%
+and branches 95.9% on the patched sources, 21,629 cells at synthesis
+(release 21,336), 1,056 nets rerouted as sign-off counts them (857 as the
+layout script counts nets whose wires it destroyed).
+
+After that run, ``signoff run signoff/travertine_eye_eco1.toml --record``
+ran once on the same build in the same clone (4 threads, its own output
+folder, 03:44 to 04:28 UTC). It passed every check that it judges and wrote
+the ECO's row of ``runs/signoff.csv``, committed with this record:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS travertine_eye_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+A recording run doesn't judge the record, so this is not yet the ECO's
+sign-off with every check: that needs a run after the row is committed.
+
+Left out or open
+----------------
+
+* The 32 new flops are on no scan chain: the chains of the release are
+  kept as they are, and a stuck-at fault behind a new flop is not tested
+  by scan.
+* The detailed placer moved 182 of the new cells more than 12 rows from
+  their global placement (up to 24.5 um, ``eco1_cell_304``), since no
+  place was free nearer among the locked release cells (DPL-9537). The
+  routed timing above includes them.
+* Every filler of the release was taken out and the gaps filled again, so
+  the fillers have new names; sign-off's [frozen] check counts no filler.
+* drc judged 132 of the ECO top's 660 windows, no other seed was run on it.
+* Release 1.1 is not made: see the README.

@@ -35,3 +35,21 @@ travertine_eye,setup_slack_ns,0.031157
 travertine_eye,synth_cells,21336
 travertine_eye,timed_endpoints,30238
 travertine_eye,wire_length_um,380699
+travertine_eye_eco1,bench_dropped_symbols,0
+travertine_eye_eco1,bench_peak_write_fill,4
+travertine_eye_eco1,bench_symbols_per_lane_cycle,4
+travertine_eye_eco1,bench_window_close_spread_ps,775.1
+travertine_eye_eco1,bench_window_open_spread_ps,725.7
+travertine_eye_eco1,cell_area_um2,5174.35
+travertine_eye_eco1,core_area_um2,59148.1
+travertine_eye_eco1,die_area_um2,61296.1
+travertine_eye_eco1,excepted_endpoints,52
+travertine_eye_eco1,exceptions,8
+travertine_eye_eco1,hold_slack_ns,0.013318
+travertine_eye_eco1,max_delays_ns,0.8
+travertine_eye_eco1,period_ns,0.88889
+travertine_eye_eco1,power_mw,191.494
+travertine_eye_eco1,setup_slack_ns,0.044355
+travertine_eye_eco1,synth_cells,21629
+travertine_eye_eco1,timed_endpoints,30366
+travertine_eye_eco1,wire_length_um,393332

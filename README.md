@@ -18,21 +18,22 @@ The routed top: four lane partitions on the south edge, the sixteen memories
 in the north arm as facing pairs by lane, and the clock synthesizer's notch
 in the northeast corner.
 
-**Status.** Both levels are signed off on one build, at release 1.0
-and again at commit c823c32. `make signoff`, run once as one command in a
-fresh clone of c823c32 with an empty `build/`, 4 threads and the
-specification's lock beside the clone, rebuilt both levels from the frozen
-RTL to GDS and gave **SIGNOFF PASS** for `eye_lane` (28 checks, the lock
-check included) and **SIGNOFF PASS** for `travertine_eye` (30 checks), with
-the same figures as release 1.0, and every own sign-off script passed
-(`runs/make_signoff_2.rst`). Release 1.0.1 is not made: its bar asks for an
-empty pending list and a passing views check, and the views check still
-fails on the crossing bounds into the partitions, as stated below.
+**Status.** Release 1.0.1 is commit 4302d73. `make signoff RELEASE=1`,
+run once as one command in a fresh clone of 4302d73 with an empty `build/`,
+4 threads and the specification's lock beside the clone, rebuilt both levels
+from the frozen RTL to GDS and gave **SIGNOFF PASS** with the release bars
+for `eye_lane` (28 checks) and for `travertine_eye` (30 checks), with the
+same layouts and figures as release 1.0; every own sign-off script passed,
+the views check included, and the pending lists are empty
+(`runs/make_signoff_3.rst`). The same run applied ECO 1 (the saturation
+flags) to the released top: its sign-off passed 30 checks and failed one,
+the record of its figures, which no earlier run had written. Release 1.1 is
+therefore not made (see Release 1.1 below).
 
 ## Targets and results
 
-Each figure comes from the `make signoff` run at commit c823c32
-(`runs/make_signoff_2.rst`), which gave the same figures as the run of
+Each figure comes from the `make signoff RELEASE=1` run at commit 4302d73
+(`runs/make_signoff_3.rst`), which gave the same figures as the run of
 release 1.0 at f579c98 (`runs/make_signoff_1.rst`), unless the row says
 otherwise: RTL frozen at
 7d40ac8, constraints e840ca7, routed and extracted layouts. Timing is at SS
@@ -41,8 +42,8 @@ memory's typical-only model are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Lane partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks at c823c32 with the lock beside the clone; 27 at f579c98, where the lock check was not applicable | whole sign-off run |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks at c823c32 (shift mode on the partition's shift-mode models); 29 at f579c98, without the lock | whole sign-off run |
+| Lane partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks at 4302d73 (and at c823c32) with the lock beside the clone; 27 at f579c98, where the lock check was not applicable | whole sign-off run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks at 4302d73 (shift mode on the partition's shift-mode models); 29 at f579c98, without the lock | whole sign-off run |
 | Lane clock, 941.18 ps | slack at least 0, every mode and corner | setup +34.6 ps, hold +11.4 ps | lane sign-off |
 | Core clock, 888.89 ps | slack at least 0 | setup +44.9 ps, hold +13.3 ps (top sign-off); flat across both levels, func: setup +46.9 ps (SS), hold +11.7 ps (FF) | top sign-off; own flat timing |
 | Configuration clock, 1777.78 ps | slack at least 0 | flat, func: setup +90.1 ps (SS), hold +14.8 ps (FF) | own flat timing |
@@ -104,41 +105,84 @@ these stand beside every SIGNOFF PASS above:
   figure that touches them is an estimate, and they have no drawn layout.
 * Crossings are searched in the functional mode only. Shift mode's
   crossings are not searched.
-* The top is timed with the partitions' timing models, which read the
-  crossing bounds into the partitions better than flat timing does (below).
-  Flat timing, an own check, holds those bounds.
+* The top is timed with the partitions' timing models. The views check
+  compares them with flat timing of the same paths and allows a model 10 ps
+  of optimism; flat timing of the top is an own check.
+* ECO 1 (release 1.1): the drc check judged the default sample of the ECO
+  top's windows only, and its 32 new flops are on no scan chain (below).
 
-## Since release 1.0
+## Release 1.1 (not made): ECO 1, saturation flags
 
-Commit c823c32 changes no RTL and no layout script of the signed-off
-layout. The DEFs that `make signoff` built there are those of release 1.0.
+ECO 1 adds a sticky saturation flag for each of the sixteen histogram
+banks, read in `STATUS` bits 31:16 (*Travertine-EYE interface*, "Saturation
+flags (as of release 1.1)"). It is made as a late change to the signed-off
+top: the frozen RTL and the layout scripts stay as in release 1.0.1, the RTL
+and bench changes are patches in `eco/`, and a scripted stage places and
+routes only the new cells on the release's routed top, with every release
+cell locked (`runs/eco1.rst`). `make signoff` applies it after the release's
+checks and signs it off with its own configuration
+(`signoff/travertine_eye_eco1.toml`), whose `[frozen]` table holds the
+release's database.
+
+From `make signoff RELEASE=1` at 4302d73 (`runs/make_signoff_3.rst`):
+
+* 511 cells added (240 gates, 32 flops, 239 repair buffers), none moved,
+  resized or removed; 272 nets added and 1,056 rerouted as sign-off counts
+  them; the router left no violation. The partitions, memories, bumps and
+  grid are untouched.
+* Setup +44.4 ps (SS) and hold +13.3 ps (FF) in sign-off, against +44.9
+  and +13.3 ps for the release; the bank's increment loop lost 7.9 ps
+  (+111.0 to +103.1 ps at SS) and the memory's read and write paths kept
+  their slack.
+* The ECO's sign-off with the release bars passed 30 checks, `[frozen]`,
+  equivalence with the patched RTL, the bench's ECO runs, gate-level
+  simulation and the mutants included, and failed `record`: runs/signoff.csv
+  had no row for the ECO. A whole run of the ECO's configuration with
+  `--record` on the same build then gave SIGNOFF PASS (30 checks) and wrote
+  the row, which is committed in runs/signoff.csv.
+* Every own check passed on the ECO's database (`make eco-own-checks`):
+  flat timing in both modes at SS and FF (the configuration clock lost
+  19.2 ps at SS on the new read path, to +70.9 ps), Gray buses, clock
+  trees, scan shift through every chain, and the four-state reset on the
+  patched RTL and the ECO's netlist. `make eco-views` wrote its hand-off
+  views.
+
+Release 1.1 is not made, because no single `make signoff` run has yet given
+SIGNOFF PASS for the ECO. The next `make signoff RELEASE=1` at a commit
+that holds the record is the release run. Also open: the 32 new flops are
+on no scan chain, and drc judged the default 132 of the ECO top's 660
+windows only.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit 4302d73, signed off by one `make signoff RELEASE=1`
+run from a clean clone (`runs/make_signoff_3.rst`), whose whole sign-off
+runs carried the release bars (`--release`). Later commits add only records
+and documents. It changes no RTL and no layout script, and the final DEFs of
+both levels are those of release 1.0, so every figure of the table above is
+the same. What changed since 1.0:
 
 * The top's LEF follows the L: its obstructions and pins lie inside the L
   on every layer and the notch is free, and `make views-check` reads it
   back (it fails on the old rectangle).
 * The partition's timing models are written for each mode (func, shift) at
-  each corner. The top's shift mode is signed off on the shift-mode models,
-  at the kit's WC, TC and BC corners, and the hand-off models are
-  `LEVEL_MODE_CORNER.lib` (`doc/integration.rst`).
+  each corner, each in a session of its own. The top's shift mode is signed
+  off on the shift-mode models, at the kit's WC, TC and BC corners, and the
+  hand-off models are `LEVEL_MODE_CORNER.lib` (`doc/integration.rst`).
+* The setup arcs of the asynchronous inputs (`window_open`, and the resets
+  in the functional mode) are written with the clocks ideal, so that the
+  800 ps crossing bounds, which ignore clock latency, read on the models as
+  flat: `window_open` 226.3 ps of slack on the model against 236.5 flat at
+  SS, where 1.0's models read 380.4. The top's layout stages keep the
+  models as 1.0 wrote them, so the layout stands
+  (`runs/views_check_modes.rst`).
 * The views check compares the same paths in both views, by the top's clock
-  and by partition pin bus (`runs/views_check_modes.rst`).
+  and by partition pin bus, and passes in both modes at SS and FF.
 * Layout and view stages rerun when the content of their inputs changes,
   not their dates (`runs/layout_stamps.rst`).
 * The routed lane netlist is proved equal to the RTL (`make
   equiv-lane-final`), and `make signoff` runs it.
 * The summary of `make signoff` gives each step's exit and verdict line.
-
-Still open, so release 1.0.1 is not made:
-
-* `make views-check` fails on the crossing bounds into the partitions
-  (`window_open` in both modes, `lane_rst_n` and `core_rst_n` in the
-  functional mode). A partition model's setup arc has the partition's clock
-  insertion to its first synchronizer folded in, and the 800 ps bounds,
-  which ignore clock latency, can't take it off a model's arc, so the top's
-  sign-off reads them 144 ps better at SS and 78 ps better at FF than flat
-  timing does (380.4 against 236.5 ps of slack for `window_open`). Every
-  other path group agrees within 10 ps. The row stands in `signoff/pending`.
-* Because of it, `signoff run --release` was not run on the c823c32 build.
 
 ## Release 1.0
 
@@ -174,10 +218,13 @@ through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies, and
 the floorplan and scan targets), the equivalence of the placed lane netlist
 with the RTL, and the sign-off command's early checks at both levels. A clean
-run of `.ci/run` at commit 6668c82, with an empty HOME, passed in 15 min
-55 s. `make signoff` rebuilds every
-level from a clean checkout to GDS, runs the whole sign-off at both levels
-and the project's own checks (`make own-checks`).
+run of `.ci/run` at commit 3f6ab9f, with an empty HOME, passed in 15 min
+48 s (at 6668c82: 15 min 55 s). `make signoff` rebuilds every level from a
+clean checkout to GDS, runs the whole sign-off at both levels and the
+project's own checks (`make own-checks`), writes and checks the hand-off
+views, then applies ECO 1 and runs its sign-off, own checks (`make
+eco-own-checks`) and views (`make eco-views`). With `RELEASE=1` each whole
+sign-off run carries the release bars.
 
 The build needs the installed sign-off command `signoff` (the project's
 sign-off: only SIGNOFF PASS signs a level off), OpenROAD, Yosys, Verilator,
