@@ -9,8 +9,7 @@ bars (``signoff run --release``). Two earlier starts were stopped: one of
 6ff43ac after its top had been laid out, because the top's layout stages
 then read the new partition models and the top's layout no longer matched
 the release's, and one of 3f6ab9f after two minutes, to add the release
-switch. Its summary (``build/signoff_summary.txt``), shortened where the
-lines repeat:
+switch. Its summary (``build/signoff_summary.txt``):
 
 .. code-block:: text
 
@@ -29,16 +28,39 @@ lines repeat:
    travertine_eye_eco1: FAILED, SIGNOFF FAIL travertine_eye_eco1 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
    eco_own_checks: exit 0, PASS reset_four_state
    eco_views: exit 0
-   PASS gray_bus_report eye_lane slow          (and fast; travertine_eye slow and fast)
-   PASS clock_report eye_lane slow             (and fast; travertine_eye slow and fast)
-   PASS flat_timing travertine_eye_func_slow   (and func_fast, shift_slow, shift_fast)
+   PASS gray_bus_report eye_lane slow
+   PASS gray_bus_report eye_lane fast
+   PASS gray_bus_report travertine_eye slow
+   PASS gray_bus_report travertine_eye fast
+   PASS clock_report eye_lane slow
+   PASS clock_report eye_lane fast
+   PASS clock_report travertine_eye slow
+   PASS clock_report travertine_eye fast
+   PASS flat_timing travertine_eye_func_slow
+   PASS flat_timing travertine_eye_func_fast
+   PASS flat_timing travertine_eye_shift_slow
+   PASS flat_timing travertine_eye_shift_fast
    PASS utilization
    PASS slvt_share
    PASS scan_shift: eye_lane travertine_eye
    PASS reset_four_state
    PASS lef_check
    PASS views_check
-   eco1: PASS gray_bus_report ...              (the same 16 own checks on the ECO's database, each PASS)
+   eco1: PASS gray_bus_report eye_lane slow
+   eco1: PASS gray_bus_report eye_lane fast
+   eco1: PASS gray_bus_report travertine_eye slow
+   eco1: PASS gray_bus_report travertine_eye fast
+   eco1: PASS clock_report eye_lane slow
+   eco1: PASS clock_report eye_lane fast
+   eco1: PASS clock_report travertine_eye slow
+   eco1: PASS clock_report travertine_eye fast
+   eco1: PASS flat_timing travertine_eye_func_slow
+   eco1: PASS flat_timing travertine_eye_func_fast
+   eco1: PASS flat_timing travertine_eye_shift_slow
+   eco1: PASS flat_timing travertine_eye_shift_fast
+   eco1: PASS utilization
+   eco1: PASS slvt_share
+   eco1: PASS scan_shift: eye_lane travertine_eye
    eco1: PASS reset_four_state
    end 2026-12-24 03:57:00 UTC, status 1
 
