@@ -154,5 +154,9 @@ Left out or open
   routed timing above includes them.
 * Every filler of the release was taken out and the gaps filled again, so
   the fillers have new names; sign-off's [frozen] check counts no filler.
-* drc judged 132 of the ECO top's 660 windows, no other seed was run on it.
+* drc judged 132 of the ECO top's 660 windows in the run of make signoff
+  (seed 1). A run with ``--only drc --seed 2`` on the same build passed too
+  (0 violations, 1,905 s), and the two together judged 185 distinct windows
+  with vias (``scripts/drc_windows.py --die 290.682 210.870 --grid 30 22``).
+  The other 475 were not judged on the ECO's layout.
 * Release 1.1 is not made: see the README.

@@ -108,8 +108,8 @@ these stand beside every SIGNOFF PASS above:
 * The top is timed with the partitions' timing models. The views check
   compares them with flat timing of the same paths and allows a model 10 ps
   of optimism; flat timing of the top is an own check.
-* ECO 1 (release 1.1): the drc check judged the default sample of the ECO
-  top's windows only, and its 32 new flops are on no scan chain (below).
+* ECO 1 (release 1.1): drc judged 185 of the ECO top's 660 windows over
+  two seeds, and its 32 new flops are on no scan chain (below).
 
 ## Release 1.1 (not made): ECO 1, saturation flags
 
@@ -150,8 +150,8 @@ From `make signoff RELEASE=1` at 4302d73 (`runs/make_signoff_3.rst`):
 Release 1.1 is not made, because no single `make signoff` run has yet given
 SIGNOFF PASS for the ECO. The next `make signoff RELEASE=1` at a commit
 that holds the record is the release run. Also open: the 32 new flops are
-on no scan chain, and drc judged the default 132 of the ECO top's 660
-windows only.
+on no scan chain, and drc judged 185 of the ECO top's 660 windows over
+two seeds (`runs/eco1.rst`).
 
 ## Release 1.0.1
 
