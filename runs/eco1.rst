@@ -139,8 +139,19 @@ the ECO's row of ``runs/signoff.csv``, committed with this record:
    PASS  goals        7 of 7 items passed
    SIGNOFF PASS travertine_eye_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-A recording run doesn't judge the record, so this is not yet the ECO's
-sign-off with every check: that needs a run after the row is committed.
+A recording run doesn't judge the record. With the row in place,
+``signoff run signoff/travertine_eye_eco1.toml --release`` ran once more
+on the same build (its own output folder, 04:32 to 05:27 UTC):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS travertine_eye_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ECO is signed off on that build with the release bars, by runs made
+after ``make signoff`` and not within it, so release 1.1 is not made.
 
 Left out or open
 ----------------

@@ -27,8 +27,10 @@ same layouts and figures as release 1.0; every own sign-off script passed,
 the views check included, and the pending lists are empty
 (`runs/make_signoff_3.rst`). The same run applied ECO 1 (the saturation
 flags) to the released top: its sign-off passed 30 checks and failed one,
-the record of its figures, which no earlier run had written. Release 1.1 is
-therefore not made (see Release 1.1 below).
+the record of its figures, which no earlier run had written. Once the record
+was written, a whole ECO sign-off with the release bars on the same build
+passed (31 checks), but release 1.1 waits for one `make signoff` run that
+passes throughout (see Release 1.1 below).
 
 ## Targets and results
 
@@ -139,7 +141,9 @@ From `make signoff RELEASE=1` at 4302d73 (`runs/make_signoff_3.rst`):
   simulation and the mutants included, and failed `record`: runs/signoff.csv
   had no row for the ECO. A whole run of the ECO's configuration with
   `--record` on the same build then gave SIGNOFF PASS (30 checks) and wrote
-  the row, which is committed in runs/signoff.csv.
+  the row, which is committed in runs/signoff.csv. A whole run with the
+  release bars after it, on the same build with that row, gave **SIGNOFF
+  PASS** for `travertine_eye_eco1` (31 checks, the record included).
 * Every own check passed on the ECO's database (`make eco-own-checks`):
   flat timing in both modes at SS and FF (the configuration clock lost
   19.2 ps at SS on the new read path, to +70.9 ps), Gray buses, clock
@@ -148,7 +152,8 @@ From `make signoff RELEASE=1` at 4302d73 (`runs/make_signoff_3.rst`):
   views.
 
 Release 1.1 is not made, because no single `make signoff` run has yet given
-SIGNOFF PASS for the ECO. The next `make signoff RELEASE=1` at a commit
+SIGNOFF PASS for the ECO: the passing ECO sign-off came from separate runs
+on that run's build. The next `make signoff RELEASE=1` at a commit
 that holds the record is the release run. Also open: the 32 new flops are
 on no scan chain, and drc judged 185 of the ECO top's 660 windows over
 two seeds (`runs/eco1.rst`).
