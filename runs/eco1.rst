@@ -150,8 +150,33 @@ on the same build (its own output folder, 04:32 to 05:27 UTC):
    PASS  record       20 of 20 items passed
    SIGNOFF PASS travertine_eye_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
-The ECO is signed off on that build with the release bars, by runs made
-after ``make signoff`` and not within it, so release 1.1 is not made.
+These runs signed the ECO off on that build with the release bars, but
+after ``make signoff`` and not within it.
+
+Release run
+-----------
+
+``make signoff RELEASE=1`` at 4dd9809, which holds the row, ran once from a
+clean clone (``runs/make_signoff_4.rst``, 05:47 to 08:40 UTC). It rebuilt
+both levels and the release's top, applied the ECO and gave **SIGNOFF
+PASS** for ``travertine_eye_eco1`` with the release bars (31 checks,
+``[frozen]`` and ``record`` included), beside SIGNOFF PASS for both levels
+and every own check on both databases; status 0. The ECO's final DEF is
+byte for byte that of run 3, so every figure above stands. This is release
+1.1.
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 176 s
+   PASS  equiv        6 of 6 items passed, 181 s
+   PASS  slack        36 of 36 items passed, 476 s
+   PASS  mutants      2 of 2 items passed, 2242 s
+   PASS  drc          3 of 3 items passed, 2312 s
+           note: the deck ran on 132 of the die's 660 windows; --seed draws others
+   PASS  goals        7 of 7 items passed, 0 s
+           note: nets_rerouted = 1056, with no bound
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS travertine_eye_eco1: 31 passed; not applicable: antenna, rebuilt, faults
 
 Left out or open
 ----------------
@@ -167,7 +192,8 @@ Left out or open
   the fillers have new names; sign-off's [frozen] check counts no filler.
 * drc judged 132 of the ECO top's 660 windows in the run of make signoff
   (seed 1). A run with ``--only drc --seed 2`` on the same build passed too
-  (0 violations, 1,905 s), and the two together judged 185 distinct windows
-  with vias (``scripts/drc_windows.py --die 290.682 210.870 --grid 30 22``).
-  The other 475 were not judged on the ECO's layout.
-* Release 1.1 is not made: see the README.
+  (0 violations, 1,905 s), and so did seeds 3 and 4 (1,739 and 1,677 s).
+  The four together judged 241 distinct windows with vias
+  (``scripts/drc_windows.py --die 290.682 210.870 --grid 30 22``); each
+  further seed added fewer (129, 56, 33, 23). The other 419 were not
+  judged on the ECO's layout.

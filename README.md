@@ -18,37 +18,37 @@ The routed top: four lane partitions on the south edge, the sixteen memories
 in the north arm as facing pairs by lane, and the clock synthesizer's notch
 in the northeast corner.
 
-**Status.** Release 1.0.1 is commit 4302d73. `make signoff RELEASE=1`,
-run once as one command in a fresh clone of 4302d73 with an empty `build/`,
-4 threads and the specification's lock beside the clone, rebuilt both levels
-from the frozen RTL to GDS and gave **SIGNOFF PASS** with the release bars
-for `eye_lane` (28 checks) and for `travertine_eye` (30 checks), with the
-same layouts and figures as release 1.0; every own sign-off script passed,
-the views check included, and the pending lists are empty
-(`runs/make_signoff_3.rst`). The same run applied ECO 1 (the saturation
-flags) to the released top: its sign-off passed 30 checks and failed one,
-the record of its figures, which no earlier run had written. Once the record
-was written, a whole ECO sign-off with the release bars on the same build
-passed (31 checks), but release 1.1 waits for one `make signoff` run that
-passes throughout (see Release 1.1 below).
+**Status.** Release 1.1 is commit 4dd9809: release 1.0.1's design with
+ECO 1, a sticky saturation flag for each histogram bank in `STATUS` bits
+31:16, made as a scripted late change on the signed-off top.
+`make signoff RELEASE=1`, run once as one command in a fresh clone of
+4dd9809 with an empty `build/`, 4 threads and the specification's lock
+beside the clone, rebuilt both levels from the frozen RTL to GDS, applied
+the ECO, and gave **SIGNOFF PASS** with the release bars for `eye_lane`
+(28 checks), `travertine_eye` (30 checks) and the ECO's configuration
+`travertine_eye_eco1` (31 checks, `[frozen]` included); every own
+sign-off script passed on both tops, the views check included, and the
+run's status is 0 (`runs/make_signoff_4.rst`).
 
 ## Targets and results
 
-Each figure comes from the `make signoff RELEASE=1` run at commit 4302d73
-(`runs/make_signoff_3.rst`), which gave the same figures as the run of
-release 1.0 at f579c98 (`runs/make_signoff_1.rst`), unless the row says
-otherwise: RTL frozen at
+Each figure comes from the `make signoff RELEASE=1` run of release 1.1 at
+commit 4dd9809 (`runs/make_signoff_4.rst`), whose two levels gave the same
+layouts and figures as the runs at 4302d73 (release 1.0.1) and f579c98
+(release 1.0), unless the row says otherwise. "ECO 1" gives the figure of
+release 1.1's top, the release's top with ECO 1 applied, where it differs.
+RTL frozen at
 7d40ac8, constraints e840ca7, routed and extracted layouts. Timing is at SS
 (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV. Figures that rest on the
 memory's typical-only model are estimates.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Lane partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks at 4302d73 (and at c823c32) with the lock beside the clone; 27 at f579c98, where the lock check was not applicable | whole sign-off run |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks at 4302d73 (shift mode on the partition's shift-mode models); 29 at f579c98, without the lock | whole sign-off run |
+| Lane partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks at 4dd9809, 4302d73 and c823c32 with the lock beside the clone; 27 at f579c98, where the lock check was not applicable | whole sign-off run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks at 4dd9809 and 4302d73 (shift mode on the partition's shift-mode models); 29 at f579c98, without the lock. ECO 1: SIGNOFF PASS with the release bars, 31 checks (`[frozen]` and `record` included) | whole sign-off run |
 | Lane clock, 941.18 ps | slack at least 0, every mode and corner | setup +34.6 ps, hold +11.4 ps | lane sign-off |
-| Core clock, 888.89 ps | slack at least 0 | setup +44.9 ps, hold +13.3 ps (top sign-off); flat across both levels, func: setup +46.9 ps (SS), hold +11.7 ps (FF) | top sign-off; own flat timing |
-| Configuration clock, 1777.78 ps | slack at least 0 | flat, func: setup +90.1 ps (SS), hold +14.8 ps (FF) | own flat timing |
+| Core clock, 888.89 ps | slack at least 0 | setup +44.9 ps, hold +13.3 ps (top sign-off); flat across both levels, func: setup +46.9 ps (SS), hold +11.7 ps (FF). ECO 1: +44.4 and +13.3 ps; flat +46.0 and +11.7 ps | top sign-off; own flat timing |
+| Configuration clock, 1777.78 ps | slack at least 0 | flat, func: setup +90.1 ps (SS), hold +14.8 ps (FF). ECO 1: +70.9 and +15.0 ps | own flat timing |
 | Lane clocks across both levels | slack at least 0 | flat, func: setup +27.7 ps (SS), hold +11.8 ps (FF); shift: setup +76.9 ps, hold +11.8 ps | own flat timing |
 | Throughput | 4 symbols per lane cycle a lane, 17 Gsym/s, none dropped | 4.0 a lane cycle, 0 dropped (bench `workload`) | bench check, both levels |
 | Elastic buffer write-side fill | 7 of 8 at most | peak 4 (bench `ppm`, lanes at ±300 ppm, random phase) | bench check |
@@ -56,17 +56,17 @@ memory's typical-only model are estimates.
 | Gray pointer buses | 800 ps to the first synchronizer flop, 150 ps bit spread | 135.9 ps, spread 18.6 ps (SS); 62.1 ps, 6.5 ps (FF) | own Gray bus report |
 | `window_open` branches | 30 ps spread | 5.5 ps (SS), 2.5 ps (FF) | own Gray bus report |
 | Lane clock insertion and skew | 350 ps from the pin, 250 ps to the phase-code flops, 80 ps skew | 186.8 ps, 184.6 ps, 7.7 ps (SS) | own clock report |
-| Core and cfg clock insertion and skew | 600 ps; 100 ps across both levels and between the two | core 417.7 ps, cfg 430.7 ps; skew 78.0 ps and 91.1 ps (SS) | own clock report |
-| Static IR drop | 3% in all: 0.8% lane, 2.2% top | lane 0.30%; top 1.55% VDD, 1.72% VSS; 2.02% in all | sign-off IR checks |
-| Power (TT, memories at 2.0 mW each) | reported | 191.4 mW at the top with the partitions; 10.0 mW a partition (activity of the bench) | sign-off power checks, estimate |
-| SLVT share | 35% at most | lane 9.3%, top 4.8% | own SLVT check |
+| Core and cfg clock insertion and skew | 600 ps; 100 ps across both levels and between the two | core 417.7 ps, cfg 430.7 ps; skew 78.0 ps and 91.1 ps (SS). ECO 1: 418.6, 434.0, 78.5 and 93.8 ps | own clock report |
+| Static IR drop | 3% in all: 0.8% lane, 2.2% top | lane 0.30%; top 1.55% VDD, 1.72% VSS; 2.02% in all. ECO 1: 1.55% and 1.73% | sign-off IR checks |
+| Power (TT, memories at 2.0 mW each) | reported | 191.4 mW at the top with the partitions; 10.0 mW a partition (activity of the bench). ECO 1: 191.5 mW | sign-off power checks, estimate |
+| SLVT share | 35% at most | lane 9.3%, top 4.8%. ECO 1: top 4.9% | own SLVT check |
 | Starting utilization | 58% partition, 52% top over the L's core | 57.8%, 52.0% | own utilization check |
 | Die area goals | 4,560 um2 lane, 61,500 um2 top | 4,545 um2, 61,296 um2 | sign-off goals |
 | Cells, lane | 24,000 planned, 48,000 ceiling | 15,695 at `FFE_TAPS` = 7 | sign-off size check |
-| Cells, top's own logic | 18,000 planned, 36,000 ceiling | 21,336 | sign-off size check |
-| Coverage | 90% of lines and branches | 96.9% and 94.9% | sign-off coverage check |
-| Scan | every chain shifts | all 10 chains | own scan shift simulation |
-| Four-state reset | no control output unknown after reset | none, RTL and final netlist | own four-state check |
+| Cells, top's own logic | 18,000 planned, 36,000 ceiling | 21,336. ECO 1: 21,629 | sign-off size check |
+| Coverage | 90% of lines and branches | lane 96.1% and 94.8%, top 97.3% and 95.8%. ECO 1, on the patched sources: 97.4% and 95.9% | sign-off coverage check |
+| Scan | every chain shifts | all 10 chains. ECO 1: all 10; its 32 new flops are on no chain | own scan shift simulation |
+| Four-state reset | no control output unknown after reset | none, RTL and final netlist; ECO 1: patched RTL and its netlist | own four-state check |
 
 The layout pictures are in `doc/images` (`eye_lane_routed.png`,
 `travertine_eye_routed.png`), and the top's drop maps beside them
@@ -110,53 +110,48 @@ these stand beside every SIGNOFF PASS above:
 * The top is timed with the partitions' timing models. The views check
   compares them with flat timing of the same paths and allows a model 10 ps
   of optimism; flat timing of the top is an own check.
-* ECO 1 (release 1.1): drc judged 185 of the ECO top's 660 windows over
-  two seeds, and its 32 new flops are on no scan chain (below).
+* ECO 1 (release 1.1): drc judged 241 of the ECO top's 660 windows with
+  vias over four seeds (seed 1 in the release run, seeds 2 to 4 on the same
+  layout, all passing), and its 32 new flops are on no scan chain (below).
 
-## Release 1.1 (not made): ECO 1, saturation flags
+## Release 1.1: ECO 1, saturation flags
 
-ECO 1 adds a sticky saturation flag for each of the sixteen histogram
-banks, read in `STATUS` bits 31:16 (*Travertine-EYE interface*, "Saturation
-flags (as of release 1.1)"). It is made as a late change to the signed-off
-top: the frozen RTL and the layout scripts stay as in release 1.0.1, the RTL
-and bench changes are patches in `eco/`, and a scripted stage places and
-routes only the new cells on the release's routed top, with every release
-cell locked (`runs/eco1.rst`). `make signoff` applies it after the release's
-checks and signs it off with its own configuration
-(`signoff/travertine_eye_eco1.toml`), whose `[frozen]` table holds the
-release's database.
+Release 1.1 is commit 4dd9809, signed off by one `make signoff RELEASE=1`
+run from a clean clone, 05:47 to 08:40 UTC (`runs/make_signoff_4.rst`).
+Later commits add only records and documents. What changed since 1.0.1:
 
-From `make signoff RELEASE=1` at 4302d73 (`runs/make_signoff_3.rst`):
+* ECO 1 adds a sticky saturation flag for each of the sixteen histogram
+  banks, read in `STATUS` bits 31:16 (*Travertine-EYE interface*,
+  "Saturation flags (as of release 1.1)"). It is made as a late change to
+  the signed-off top: the frozen RTL and the layout scripts stay as in
+  release 1.0.1, so make still rebuilds that database, the RTL and bench
+  changes are patches in `eco/`, and a scripted stage places and routes only
+  the new cells on the release's routed top, with every release cell locked
+  (`runs/eco1.rst`). The partitions, memories, bumps and grid are untouched.
+* `make signoff` applies the ECO after the release's checks, signs it off
+  with its own configuration (`signoff/travertine_eye_eco1.toml`, whose
+  `[frozen]` table holds the release's database and whose goals bound the
+  cells added, moved, resized and removed), runs every own check on the
+  ECO's database (`make eco-own-checks`) and writes its hand-off views
+  (`make eco-views`).
+* The ECO's figures: 511 cells added (240 gates, 32 flops, 239 repair
+  buffers), none moved, resized or removed; 272 nets added and 1,056
+  rerouted as sign-off counts them; setup +44.4 ps (SS) and hold +13.3 ps
+  (FF) in sign-off, against +44.9 and +13.3 ps for 1.0.1; the banks' worst
+  increment loop went from +111.0 to +103.1 ps at SS, memory read and write
+  kept +506.6 and +120.1 ps; the configuration clock's flat setup at SS went
+  from +90.1 to +70.9 ps on the new read path. Equivalence with the patched
+  RTL, the bench's ECO runs, gate-level simulation and the mutants (100%)
+  passed; the release's design is signed off again in the same run with
+  the same figures.
+* `runs/signoff.csv` holds the ECO's row (`record`).
 
-* 511 cells added (240 gates, 32 flops, 239 repair buffers), none moved,
-  resized or removed; 272 nets added and 1,056 rerouted as sign-off counts
-  them; the router left no violation. The partitions, memories, bumps and
-  grid are untouched.
-* Setup +44.4 ps (SS) and hold +13.3 ps (FF) in sign-off, against +44.9
-  and +13.3 ps for the release; the bank's increment loop lost 7.9 ps
-  (+111.0 to +103.1 ps at SS) and the memory's read and write paths kept
-  their slack.
-* The ECO's sign-off with the release bars passed 30 checks, `[frozen]`,
-  equivalence with the patched RTL, the bench's ECO runs, gate-level
-  simulation and the mutants included, and failed `record`: runs/signoff.csv
-  had no row for the ECO. A whole run of the ECO's configuration with
-  `--record` on the same build then gave SIGNOFF PASS (30 checks) and wrote
-  the row, which is committed in runs/signoff.csv. A whole run with the
-  release bars after it, on the same build with that row, gave **SIGNOFF
-  PASS** for `travertine_eye_eco1` (31 checks, the record included).
-* Every own check passed on the ECO's database (`make eco-own-checks`):
-  flat timing in both modes at SS and FF (the configuration clock lost
-  19.2 ps at SS on the new read path, to +70.9 ps), Gray buses, clock
-  trees, scan shift through every chain, and the four-state reset on the
-  patched RTL and the ECO's netlist. `make eco-views` wrote its hand-off
-  views.
-
-Release 1.1 is not made, because no single `make signoff` run has yet given
-SIGNOFF PASS for the ECO: the passing ECO sign-off came from separate runs
-on that run's build. The next `make signoff RELEASE=1` at a commit
-that holds the record is the release run. Also open: the 32 new flops are
-on no scan chain, and drc judged 185 of the ECO top's 660 windows over
-two seeds (`runs/eco1.rst`).
+The layout picture of the ECO's top is
+`doc/images/travertine_eye_eco1_routed.png`. Open in 1.1: the 32 new flops
+are on no scan chain, so a stuck-at fault behind them is not tested by
+scan; drc judged 241 of the ECO top's 660 windows; the detailed placer
+moved 182 new cells more than 12 rows from their global placement, among
+the locked release cells (`runs/eco1.rst`).
 
 ## Release 1.0.1
 
