@@ -50,7 +50,9 @@ TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/travertine_eye,.gds .lef .v _physical
   $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
 
 .PHONY: views views-lane views-top views-check
-views: views-lane views-top
+# From release 1.1 the views also cover the top with ECO 1 applied
+# (eco-views, eco/eco.mk), written into build/eco1/tree/views.
+views: views-lane views-top eco-views
 views-lane: $(LANE_VIEW_FILES)
 views-top: $(TOP_VIEW_FILES)
 
