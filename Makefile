@@ -51,7 +51,7 @@ help:
 	@echo "make quick                     sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make ci                        what CI runs"
 	@echo "make signoff [RELEASE=1]       every level from a clean build, then sign-off (with the release bars)"
-	@echo "make views                     hand-off views of both levels in build/views"
+	@echo "make views                     hand-off views of both levels in build/views, and of the ECO top"
 	@echo "make views-check               top timed on the partition's Liberty against flat, and the top's LEF"
 	@echo "make eco-sources eco-route     ECO 1 on the release's routed top (eco/)"
 	@echo "make eco-own-checks eco-views  own checks and hand-off views on the ECO's database (build/eco1/tree)"

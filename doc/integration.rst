@@ -190,8 +190,8 @@ final database into ``build/views/eye_lane`` and
 ``CORNER`` for ``SS``, ``TT`` or ``FF``.
 
 Release 1.1 delivers the top with ECO 1 applied (the saturation flags).
-``make eco-views`` writes its views, with the same names, into
-``build/eco1/tree/views/travertine_eye``; the partition's views are those
+``make views`` writes its views as well (through ``make eco-views``), with
+the same names, into ``build/eco1/tree/views/travertine_eye``; the partition's views are those
 of ``make views``, since the ECO does not touch the partitions. The top's
 LEF, pins and outline are those of release 1.0.1.
 

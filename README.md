@@ -145,6 +145,11 @@ Later commits add only records and documents. What changed since 1.0.1:
   passed; the release's design is signed off again in the same run with
   the same figures.
 * `runs/signoff.csv` holds the ECO's row (`record`).
+* After the release, `make views` also writes the ECO top's views (through
+  `make eco-views`, into `build/eco1/tree/views`). On a copy of the
+  release run's partition and top folders, it rebuilt the ECO to the same
+  final DEF and wrote the same views; the GDS and SPEF differ only in their
+  date stamps. The release run wrote them by `make eco-views`.
 
 The layout picture of the ECO's top is
 `doc/images/travertine_eye_eco1_routed.png`. Open in 1.1: the 32 new flops
