@@ -192,8 +192,10 @@ Left out or open
   the fillers have new names; sign-off's [frozen] check counts no filler.
 * drc judged 132 of the ECO top's 660 windows in the run of make signoff
   (seed 1). A run with ``--only drc --seed 2`` on the same build passed too
-  (0 violations, 1,905 s), and so did seeds 3 and 4 (1,739 and 1,677 s).
-  The four together judged 241 distinct windows with vias
+  (0 violations, 1,905 s), and so did seeds 3 and 4 (1,739 and 1,677 s)
+  and, on the release run's build, seeds 5 and 6 (1,648 and 1,735 s). The
+  six together judged 273 distinct windows with vias
   (``scripts/drc_windows.py --die 290.682 210.870 --grid 30 22``); each
-  further seed added fewer (129, 56, 33, 23). The other 419 were not
-  judged on the ECO's layout.
+  further seed added fewer (129, 56, 33, 23, 20, 12), so more seeds would
+  not reach the rest soon. The other 387 were not judged on the ECO's
+  layout.

@@ -107,9 +107,10 @@ What was not run
 ----------------
 
 drc judged 36 of the lane's 49 windows, 132 of the top's 660 and 132 of the
-ECO top's 660 in this run (seed 1 of each). On the same ECO layout (run 3's
-build, whose ECO DEF has the same md5), ``--only drc`` runs with seeds 2, 3
-and 4 passed; the four seeds judged 241 of the ECO top's 660 windows with
-vias (``scripts/drc_windows.py --die 290.682 210.870 --grid 30 22``). The
-other 419 were not judged on the ECO's layout. The 32 flops that the ECO
+ECO top's 660 in this run (seed 1 of each). On the same ECO layout,
+``--only drc`` runs with seeds 2, 3 and 4 (on run 3's build, whose ECO DEF
+has the same md5) and 5 and 6 (on this run's build) passed; the six seeds
+judged 273 of the ECO top's 660 windows with vias (``scripts/drc_windows.py
+--die 290.682 210.870 --grid 30 22``). The other 387 were not judged on the
+ECO's layout. The 32 flops that the ECO
 adds are on no scan chain (``eco1.rst``).

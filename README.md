@@ -110,8 +110,8 @@ these stand beside every SIGNOFF PASS above:
 * The top is timed with the partitions' timing models. The views check
   compares them with flat timing of the same paths and allows a model 10 ps
   of optimism; flat timing of the top is an own check.
-* ECO 1 (release 1.1): drc judged 241 of the ECO top's 660 windows with
-  vias over four seeds (seed 1 in the release run, seeds 2 to 4 on the same
+* ECO 1 (release 1.1): drc judged 273 of the ECO top's 660 windows with
+  vias over six seeds (seed 1 in the release run, seeds 2 to 6 on the same
   layout, all passing), and its 32 new flops are on no scan chain (below).
 
 ## Release 1.1: ECO 1, saturation flags
@@ -154,7 +154,7 @@ Later commits add only records and documents. What changed since 1.0.1:
 The layout picture of the ECO's top is
 `doc/images/travertine_eye_eco1_routed.png`. Open in 1.1: the 32 new flops
 are on no scan chain, so a stuck-at fault behind them is not tested by
-scan; drc judged 241 of the ECO top's 660 windows; the detailed placer
+scan; drc judged 273 of the ECO top's 660 windows; the detailed placer
 moved 182 new cells more than 12 rows from their global placement, among
 the locked release cells (`runs/eco1.rst`).
 
