@@ -60,5 +60,9 @@ check-slvt:
 	  eye_lane=$(BUILD)/eye_lane/final.v travertine_eye=$(BUILD)/travertine_eye/final.v,slvt_share)
 
 # Scan shift through every chain of the final netlists
+# Chains are traced in the netlists themselves (scripts/scan_chains.py), and
+# SCAN_PROBE names flops that must be seen holding shifted bits.
+SCAN_PROBE ?=
 check-scan:
-	$(call own_check,env PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) THREADS=$(THREADS) scripts/scan_shift.sh eye_lane travertine_eye,scan_shift)
+	$(call own_check,env PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) THREADS=$(THREADS) SCAN_PROBE='$(SCAN_PROBE)' \
+	  scripts/scan_shift.sh eye_lane travertine_eye,scan_shift)

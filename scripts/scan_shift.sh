@@ -13,37 +13,35 @@ else
   scripts/gate_models.sh "$models" eye_lane
 fi
 
-# Chain lengths as the stitching logged them
-chain_length() {
-  local log=$1 chain=$2
-  local length
-  length=$(sed -n "s/^Chain $chain on [a-z_]*: \([0-9]*\) flops.*/\1/p" "$log" | tail -n 1)
-  if [[ -z $length ]]; then
-    echo "FAIL scan_shift: no length of chain $chain in $log" >&2
-    exit 1
-  fi
-  echo "$length"
-}
-
-lane_log=$build/eye_lane/logs/stitch.log
-top_log=$build/travertine_eye/logs/stitch.log
+# Chain lengths as the final netlists wire them
+# scripts/scan_chains.py traces every chain from its scan_in to its scan_out
+# in the netlist that is simulated (through the partitions' chains at the
+# top) and writes each chain's order to chains_LEVEL.txt. SCAN_PROBE (a
+# regular expression over cell names) names flops that the bench must see
+# holding shifted bits, each at the position that the trace gives it.
+probe=${SCAN_PROBE:-}
 
 status=0
 for level in "${levels[@]}"; do
   sources=("$models/eye_lane.v")
   defines=()
-  lengths=()
+  trace=(python3 scripts/scan_chains.py "$build/$level/final.v" --list "$work/chains_$level.txt" --lengths)
   if [[ $level == eye_lane ]]; then
     defines+=(-DSCAN_LANE)
-    lengths+=("+length0=$(chain_length "$lane_log" 0)" "+length1=$(chain_length "$lane_log" 1)")
   else
     sources+=("$models/travertine_eye.v")
-    lengths+=("+length0=$(chain_length "$top_log" 0)" "+length1=$(chain_length "$top_log" 1)")
-    for lane in 0 1 2 3; do
-      lengths+=("+length$((2 + 2 * lane))=$(chain_length "$lane_log" 0)")
-      lengths+=("+length$((3 + 2 * lane))=$(chain_length "$lane_log" 1)")
-    done
+    trace+=(--lane "$build/eye_lane/final.v")
   fi
+  if [[ -n $probe && $level != eye_lane ]]; then
+    trace+=(--probe "$probe" --probes-svh "$work/probes.svh")
+    defines+=(-DSCAN_PROBES "-I$work")
+  fi
+  if ! read -r -a lengths < <("${trace[@]}" 2> "$work/chains_$level.log" | tail -n 1) || [[ ${#lengths[@]} -eq 0 ]]; then
+    cat "$work/chains_$level.log"
+    echo "FAIL scan_shift: no chains traced in $build/$level/final.v"
+    exit 1
+  fi
+  cat "$work/chains_$level.log"
 
   # Build and run
   echo "scan shift of $level: ${lengths[*]}"
@@ -54,9 +52,9 @@ for level in "${levels[@]}"; do
     > "$work/build_$level.log" 2>&1 || { tail -n 20 "$work/build_$level.log"; echo "FAIL scan_shift: $level does not build"; exit 1; }
   if "$model/Vscan_shift_tb" +verilator+rand+reset+2 +verilator+seed+7 "${lengths[@]}" > "$work/run_$level.log" 2>&1 \
      && grep -q '^SCAN PASS' "$work/run_$level.log"; then
-    grep '^chain\|^SCAN' "$work/run_$level.log"
+    grep '^chain\|^probe\|^SCAN' "$work/run_$level.log"
   else
-    grep "^chain\|^SCAN\|Fatal\|Error" "$work/run_$level.log" || tail -n 20 "$work/run_$level.log"
+    grep "^chain\|^probe\|^SCAN\|Fatal\|Error" "$work/run_$level.log" || tail -n 20 "$work/run_$level.log"
     status=1
   fi
 done

@@ -103,6 +103,14 @@ module scan_shift_tb;
 
   int length [CHAINS];
   int cycles;
+
+// SCAN_PROBES reads the probe flops that scripts/scan_chains.py found in the
+// netlist, each with its chain and position, and checks that each one holds
+// the bit shifted into its position.
+`ifdef SCAN_PROBES
+`include "probes.svh"
+  bit probe_seen [PROBES][MAX_CYCLES];
+`endif
   bit pattern [CHAINS][MAX_CYCLES];
   bit seen [CHAINS][MAX_CYCLES];
 
@@ -167,6 +175,11 @@ module scan_shift_tb;
         seen[chain][t] = scan_out[chain] === 1'b1;
         scan_in[chain] = pattern[chain][t];
       end
+`ifdef SCAN_PROBES
+      for (int probe = 0; probe < PROBES; probe++) begin
+        probe_seen[probe][t] = probe_qn[probe] === 1'b1;
+      end
+`endif
     end
 
     // Compare
@@ -190,6 +203,29 @@ module scan_shift_tb;
         failures++;
       end
     end
+
+`ifdef SCAN_PROBES
+    // A flop at position p holds the bit shifted in p cycles before, as the
+    // inverters up to its QN leave it.
+    for (int probe = 0; probe < PROBES; probe++) begin
+      int errors;
+      int chain;
+      int position;
+      chain = probe_chain[probe];
+      position = probe_position[probe];
+      errors = 0;
+      for (int t = position; t < cycles; t++) begin
+        if (probe_seen[probe][t] != (pattern[chain][t - position] ^ probe_invert[probe])) begin
+          errors++;
+        end
+      end
+      $display("probe %s: chain %0d position %0d, %0d of %0d bits wrong", probe_name[probe], chain, position, errors,
+               cycles - position);
+      if (errors != 0 || position >= cycles) begin
+        failures++;
+      end
+    end
+`endif
 
     if (failures != 0) begin
       $display("SCAN FAIL: %0d of %0d chains", failures, CHAINS);
