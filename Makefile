@@ -51,10 +51,12 @@ help:
 	@echo "make quick                     sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make ci                        what CI runs"
 	@echo "make signoff [RELEASE=1]       every level from a clean build, then sign-off (with the release bars)"
-	@echo "make views                     hand-off views of both levels in build/views, and of the ECO top"
+	@echo "make views                     hand-off views of both levels in build/views, and of ECO 2's top"
 	@echo "make views-check               top timed on the partition's Liberty against flat, and the top's LEF"
 	@echo "make eco-sources eco-route     ECO 1 on the release's routed top (eco/)"
-	@echo "make eco-own-checks eco-views  own checks and hand-off views on the ECO's database (build/eco1/tree)"
+	@echo "make eco-own-checks eco-views  own checks and hand-off views on ECO 1's database (build/eco1/tree)"
+	@echo "make eco2-route                ECO 2 (ECO 1's flops on scan chain 0) on ECO 1's routed top"
+	@echo "make eco2-own-checks eco2-views own checks and hand-off views on ECO 2's database (build/eco2/tree)"
 
 # Synthesis
 .PHONY: synth-lane synth-top synth
@@ -92,7 +94,7 @@ signoff_step = if { $(1) 2>&1 | tee $(call signoff_log,$(2)); }; then result="ex
   echo "$(2): $$result$$( $(call signoff_verdict,$(2)) | sed 's/^/, /')" >> $(SUMMARY);
 
 signoff:
-	rm -rf $(BUILD)/eye_lane $(BUILD)/travertine_eye $(BUILD)/eco1 $(BUILD)/signoff $(BUILD)/checks $(BUILD)/views
+	rm -rf $(BUILD)/eye_lane $(BUILD)/travertine_eye $(BUILD)/eco1 $(BUILD)/eco2 $(BUILD)/signoff $(BUILD)/checks $(BUILD)/views
 	mkdir -p $(BUILD)/logs
 	{ echo "make signoff at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), THREADS=$(THREADS)$(if $(filter 1,$(RELEASE)), RELEASE=1)"; \
 	  echo "start $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"; } > $(SUMMARY)
@@ -108,10 +110,12 @@ signoff:
 	$(call signoff_step,$(MAKE) views-check,views_check) \
 	$(call signoff_step,$(MAKE) eco-sources eco-route eco-bank-paths,layout_eco1) \
 	$(call signoff_step,$(SIGNOFF_RUN) signoff/travertine_eye_eco1.toml -j $(THREADS),travertine_eye_eco1) \
-	$(call signoff_step,$(MAKE) eco-own-checks,eco_own_checks) \
-	$(call signoff_step,$(MAKE) eco-views,eco_views) \
+	$(call signoff_step,$(MAKE) eco2-route,layout_eco2) \
+	$(call signoff_step,$(SIGNOFF_RUN) signoff/travertine_eye_eco2.toml -j $(THREADS),travertine_eye_eco2) \
+	$(call signoff_step,$(MAKE) eco2-own-checks,eco2_own_checks) \
+	$(call signoff_step,$(MAKE) eco2-views,eco2_views) \
 	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,own_checks) $(call signoff_log,views_check) >> $(SUMMARY) || status=1; \
-	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,eco_own_checks) | sed 's/^/eco1: /' >> $(SUMMARY) || status=1; \
+	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,eco2_own_checks) | sed 's/^/eco2: /' >> $(SUMMARY) || status=1; \
 	echo "end $$(date -u '+%Y-%m-%d %H:%M:%S') UTC, status $$status" >> $(SUMMARY); \
 	cat $(SUMMARY); \
 	exit $$status

@@ -60,3 +60,40 @@ eco-own-checks: eco-tree
 
 eco-views: eco-tree
 	$(MAKE) $(ECO1_SUB_ARGS) views-top
+
+# ECO 2: ECO 1's flops on scan chain 0 (tools/eco2.mk makes the layout)
+# build/eco2/tree is the release's build with ECO 2's final files as the
+# top's, as build/eco1/tree is for ECO 1. The function is ECO 1's, so the
+# four-state reset check reads ECO 1's patched RTL, and the scan shift check
+# must see each of ECO 1's 32 flops holding shifted bits.
+ECO2_TREE := $(BUILD)/eco2/tree
+ECO2_HOLD = $(foreach level,eye_lane travertine_eye,$(foreach file,$(ECO1_FINAL),-o $(ECO2_TREE)/$(level)/$(file))) \
+  $(foreach file,$(LANE_ABSTRACT) $(LANE_MODEL_SLOW) $(LANE_MODEL_FAST) $(LANE_MODEL_TYPICAL) $(LANE_SHIFT_MODELS) \
+    $(LANE_LAYOUT_MODEL_SLOW) $(LANE_LAYOUT_MODEL_FAST),\
+    -o $(patsubst $(BUILD)/%,$(ECO2_TREE)/%,$(file)))
+ECO2_SUB_ARGS = BUILD=$(ECO2_TREE) $(ECO2_HOLD)
+ECO2_SCAN_PROBE := u_bank_lane[0-3]_pos[0-3]\.(count_refused|saturated)\$$_DFF_P_
+
+.PHONY: eco2-tree eco2-own-checks eco2-views
+eco2-tree: $(BUILD)/eco2/final.gds
+	mkdir -p $(ECO2_TREE)/travertine_eye
+	ln -sfn $(abspath $(LANE_BUILD)) $(ECO2_TREE)/eye_lane
+	for file in $(abspath $(TOP_BUILD))/*; do ln -sfn $$file $(ECO2_TREE)/travertine_eye/; done
+	for file in $(ECO1_FINAL); do ln -sfn $(abspath $(BUILD)/eco2)/$$file $(ECO2_TREE)/travertine_eye/$$file; done
+
+eco2-own-checks: eco2-tree
+	$(MAKE) $(ECO2_SUB_ARGS) TOP_RTL="$(call json_list,$(ECO1_DESIGN),files)" SCAN_PROBE='$(ECO2_SCAN_PROBE)' -k own-checks
+
+# The hand-off views of ECO 2's top, with the chain order that ATPG reads
+eco2-views: eco2-tree
+	$(MAKE) $(ECO2_SUB_ARGS) views-top
+	python3 scripts/scan_chains.py $(ECO2_TREE)/travertine_eye/final.v --lane $(LANE_BUILD)/final.v \
+	  --list $(ECO2_TREE)/views/travertine_eye/travertine_eye_scan_chains.txt
+
+# Layout picture of ECO 2's routed top
+doc/images/travertine_eye_eco2_routed.png: $(BUILD)/eco2/final.def flow/image.tcl
+	@mkdir -p doc/images $(BUILD)/eco2/logs
+	env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(abspath $(BUILD)/eco2) STAGE=final \
+	  IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  MACRO_LEFS="$(MEMORY_LEF) $(abspath $(LANE_ABSTRACT))" \
+	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/image.tcl > $(BUILD)/eco2/logs/image_final.log 2>&1
