@@ -50,9 +50,10 @@ TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/travertine_eye,.gds .lef .v _physical
   $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
 
 .PHONY: views views-lane views-top views-check
-# From release 1.1 the views also cover the top with ECO 1 applied
-# (eco-views, eco/eco.mk), written into build/eco1/tree/views.
-views: views-lane views-top eco-views
+# From release 1.1.1 the views also cover the hand-off top, ECO 2's
+# (eco2-views, eco/eco.mk), written into build/eco2/tree/views with its scan
+# chain order. ECO 1's stay available through make eco-views.
+views: views-lane views-top eco2-views
 views-lane: $(LANE_VIEW_FILES)
 views-top: $(TOP_VIEW_FILES)
 
