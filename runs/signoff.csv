@@ -53,3 +53,21 @@ travertine_eye_eco1,setup_slack_ns,0.044355
 travertine_eye_eco1,synth_cells,21629
 travertine_eye_eco1,timed_endpoints,30366
 travertine_eye_eco1,wire_length_um,393332
+travertine_eye_eco2,bench_dropped_symbols,0
+travertine_eye_eco2,bench_peak_write_fill,4
+travertine_eye_eco2,bench_symbols_per_lane_cycle,4
+travertine_eye_eco2,bench_window_close_spread_ps,775.1
+travertine_eye_eco2,bench_window_open_spread_ps,725.7
+travertine_eye_eco2,cell_area_um2,5174.35
+travertine_eye_eco2,core_area_um2,59148.1
+travertine_eye_eco2,die_area_um2,61296.1
+travertine_eye_eco2,excepted_endpoints,52
+travertine_eye_eco2,exceptions,8
+travertine_eye_eco2,hold_slack_ns,0.013318
+travertine_eye_eco2,max_delays_ns,0.8
+travertine_eye_eco2,period_ns,0.88889
+travertine_eye_eco2,power_mw,191.494
+travertine_eye_eco2,setup_slack_ns,0.043167
+travertine_eye_eco2,synth_cells,21629
+travertine_eye_eco2,timed_endpoints,30366
+travertine_eye_eco2,wire_length_um,393459
