@@ -72,7 +72,7 @@ ECO2_HOLD = $(foreach level,eye_lane travertine_eye,$(foreach file,$(ECO1_FINAL)
     $(LANE_LAYOUT_MODEL_SLOW) $(LANE_LAYOUT_MODEL_FAST),\
     -o $(patsubst $(BUILD)/%,$(ECO2_TREE)/%,$(file)))
 ECO2_SUB_ARGS = BUILD=$(ECO2_TREE) $(ECO2_HOLD)
-ECO2_SCAN_PROBE := u_bank_lane[0-3]_pos[0-3]\.(count_refused|saturated)\$$_DFF_P_
+ECO2_SCAN_PROBE := u_bank_lane[0-3]_pos[0-3]\.(count_refused|saturated)\W_DFF_P_
 
 .PHONY: eco2-tree eco2-own-checks eco2-views
 eco2-tree: $(BUILD)/eco2/final.gds
