@@ -151,17 +151,25 @@ on each side of the block. ``test_mode`` must be held high in every test
 mode. The reset synchronizers then pass the reset pins straight through, so
 the tester controls the resets directly.
 
-=========  ==========================================
-Index      Chain
-=========  ==========================================
-0          top, ``core_clk``
-1          top, ``cfg_clk``
-2 + 2N     lane N, ``laneN_clk``
-3 + 2N     lane N, ``core_clk``
-=========  ==========================================
+=========  ==========================  =========================
+Index      Chain                       Flops in the hand-off top
+=========  ==========================  =========================
+0          top, ``core_clk``           6,038
+1          top, ``cfg_clk``            243
+2 + 2N     lane N, ``laneN_clk``       2,567
+3 + 2N     lane N, ``core_clk``        129
+=========  ==========================  =========================
 
-Each chain stays in one clock domain. The chain lengths are those of the
-handed-off netlist.
+Each chain stays in one clock domain. The lengths are those of the
+hand-off top's netlist (ECO 2's, release 1.1.1), traced from each
+``scan_in`` to its ``scan_out`` in the netlist itself by
+``scripts/scan_chains.py``; a chain of odd length returns its pattern
+inverted, since every scan flop has only QN. Chain 0 holds ECO 1's 32 flops
+(``count_refused`` and ``saturated`` of each bank) since ECO 2: in releases
+1.1 and before it had 6,006 flops, and those 32 were on no chain. The chain
+order that ATPG reads, one line a flop with its chain and position and
+each partition's chain as one line, is
+``travertine_eye_scan_chains.txt`` in the top's views (below).
 
 Power
 -----
@@ -189,11 +197,15 @@ final database into ``build/views/eye_lane`` and
 ``eye_lane`` or ``travertine_eye``, ``MODE`` for ``func`` or ``shift``, and
 ``CORNER`` for ``SS``, ``TT`` or ``FF``.
 
-Release 1.1 delivers the top with ECO 1 applied (the saturation flags).
-``make views`` writes its views as well (through ``make eco-views``), with
-the same names, into ``build/eco1/tree/views/travertine_eye``; the partition's views are those
-of ``make views``, since the ECO does not touch the partitions. The top's
-LEF, pins and outline are those of release 1.0.1.
+Release 1.1.1 delivers the top with ECO 1 (the saturation flags) and
+ECO 2 (ECO 1's flops on scan chain 0) applied. ``make views`` writes its
+views as well (through ``make eco2-views``), with the same names, into
+``build/eco2/tree/views/travertine_eye``, together with
+``travertine_eye_scan_chains.txt``, the scan chain order of that netlist.
+The partition's views are those of ``make views``, since neither ECO
+touches the partitions. The top's LEF, pins and outline are those of
+release 1.0.1. ECO 1's top views (release 1.1) are still written by
+``make eco-views`` into ``build/eco1/tree/views/travertine_eye``.
 
 ==================================  ==============================================================
 File                                Use

@@ -30,13 +30,22 @@ the ECO, and gave **SIGNOFF PASS** with the release bars for `eye_lane`
 sign-off script passed on both tops, the views check included, and the
 run's status is 0 (`runs/make_signoff_4.rst`).
 
+ECO 2, which puts ECO 1's 32 flops on scan chain 0 by wiring alone, has
+landed and passed its own whole sign-off, `travertine_eye_eco2`, on a
+working build (SIGNOFF PASS, 30 checks, with its `[frozen]` table against
+ECO 1's database; `runs/eco2.rst`). It is to be release 1.1.1, which is
+**not yet released**: its `make signoff` run from a clean clone has not
+been made, and there is no tag v1.1.1.
+
 ## Targets and results
 
 Each figure comes from the `make signoff RELEASE=1` run of release 1.1 at
 commit 4dd9809 (`runs/make_signoff_4.rst`), whose two levels gave the same
 layouts and figures as the runs at 4302d73 (release 1.0.1) and f579c98
 (release 1.0), unless the row says otherwise. "ECO 1" gives the figure of
-release 1.1's top, the release's top with ECO 1 applied, where it differs.
+release 1.1's top, the release's top with ECO 1 applied, where it differs,
+and "ECO 2" that of ECO 2's top from its own runs on a working build
+(`runs/eco2.rst`), not yet from a `make signoff` run.
 RTL frozen at
 7d40ac8, constraints e840ca7, routed and extracted layouts. Timing is at SS
 (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV. Figures that rest on the
@@ -45,10 +54,10 @@ memory's typical-only model are estimates.
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Lane partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks at 4dd9809, 4302d73 and c823c32 with the lock beside the clone; 27 at f579c98, where the lock check was not applicable | whole sign-off run |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks at 4dd9809 and 4302d73 (shift mode on the partition's shift-mode models); 29 at f579c98, without the lock. ECO 1: SIGNOFF PASS with the release bars, 31 checks (`[frozen]` and `record` included) | whole sign-off run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks at 4dd9809 and 4302d73 (shift mode on the partition's shift-mode models); 29 at f579c98, without the lock. ECO 1: SIGNOFF PASS with the release bars, 31 checks (`[frozen]` and `record` included). ECO 2: SIGNOFF PASS, 30 checks (`[frozen]` included; a recording run, which does not judge `record`) | whole sign-off run |
 | Lane clock, 941.18 ps | slack at least 0, every mode and corner | setup +34.6 ps, hold +11.4 ps | lane sign-off |
-| Core clock, 888.89 ps | slack at least 0 | setup +44.9 ps, hold +13.3 ps (top sign-off); flat across both levels, func: setup +46.9 ps (SS), hold +11.7 ps (FF). ECO 1: +44.4 and +13.3 ps; flat +46.0 and +11.7 ps | top sign-off; own flat timing |
-| Configuration clock, 1777.78 ps | slack at least 0 | flat, func: setup +90.1 ps (SS), hold +14.8 ps (FF). ECO 1: +70.9 and +15.0 ps | own flat timing |
+| Core clock, 888.89 ps | slack at least 0 | setup +44.9 ps, hold +13.3 ps (top sign-off); flat across both levels, func: setup +46.9 ps (SS), hold +11.7 ps (FF). ECO 1: +44.4 and +13.3 ps; flat +46.0 and +11.7 ps. ECO 2: +43.2 and +13.3 ps; flat +45.1 and +11.7 ps | top sign-off; own flat timing |
+| Configuration clock, 1777.78 ps | slack at least 0 | flat, func: setup +90.1 ps (SS), hold +14.8 ps (FF). ECO 1: +70.9 and +15.0 ps. ECO 2: +70.7 and +14.9 ps | own flat timing |
 | Lane clocks across both levels | slack at least 0 | flat, func: setup +27.7 ps (SS), hold +11.8 ps (FF); shift: setup +76.9 ps, hold +11.8 ps | own flat timing |
 | Throughput | 4 symbols per lane cycle a lane, 17 Gsym/s, none dropped | 4.0 a lane cycle, 0 dropped (bench `workload`) | bench check, both levels |
 | Elastic buffer write-side fill | 7 of 8 at most | peak 4 (bench `ppm`, lanes at ±300 ppm, random phase) | bench check |
@@ -65,7 +74,7 @@ memory's typical-only model are estimates.
 | Cells, lane | 24,000 planned, 48,000 ceiling | 15,695 at `FFE_TAPS` = 7 | sign-off size check |
 | Cells, top's own logic | 18,000 planned, 36,000 ceiling | 21,336. ECO 1: 21,629 | sign-off size check |
 | Coverage | 90% of lines and branches | lane 96.1% and 94.8%, top 97.3% and 95.8%. ECO 1, on the patched sources: 97.4% and 95.9% | sign-off coverage check |
-| Scan | every chain shifts | all 10 chains. ECO 1: all 10; its 32 new flops are on no chain | own scan shift simulation |
+| Scan | every chain shifts | all 10 chains. ECO 1: all 10; its 32 new flops are on no chain. ECO 2: all 10, with the lengths traced in its netlist (chain 0 6,038 flops, was 6,006), and each of ECO 1's 32 flops holds its shifted bits | own scan shift simulation |
 | Four-state reset | no control output unknown after reset | none, RTL and final netlist; ECO 1: patched RTL and its netlist | own four-state check |
 
 The layout pictures are in `doc/images` (`eye_lane_routed.png`,
@@ -112,7 +121,50 @@ these stand beside every SIGNOFF PASS above:
   of optimism; flat timing of the top is an own check.
 * ECO 1 (release 1.1): drc judged 273 of the ECO top's 660 windows with
   vias over six seeds (seed 1 in the release run, seeds 2 to 6 on the same
-  layout, all passing), and its 32 new flops are on no scan chain (below).
+  layout, all passing), and its 32 new flops are on no scan chain (below;
+  ECO 2 puts them on chain 0).
+* ECO 2: drc judged 132 of its top's 660 windows (seed 1). Sign-off counts
+  76 nets rerouted where the ECO's script destroyed the wires of 58; the
+  other 18 were not traced.
+
+## ECO 2: ECO 1's flops on the scan chain (release 1.1.1, not yet released)
+
+* ECO 2 puts the 32 flops that ECO 1 added (`count_refused` and
+  `saturated` of each bank) on scan chain 0, the core clock's chain, as a
+  metal-only change on ECO 1's routed database (`make eco2-route`,
+  `flow/travertine_eye_eco2.tcl`). Each flop goes between two consecutive
+  chain flops near it, with the least detour among those whose changed SI
+  pins keep 20 ps of shift-mode hold at FF on placement estimates; only the
+  SI pins move and only the touched nets are rerouted. No cell is added,
+  removed, moved or resized, fill included, and no hold buffer was needed.
+  The function does not change.
+* Figures (`runs/eco2.rst`): chain 0 from 6,006 to 6,038 flops (the longest
+  chain, before and after), 58 nets rerouted by the script (76 as sign-off
+  counts them), 127 um of routed wire added; worst shift-mode hold at a
+  changed SI pin +21.9 ps at FF; sign-off's worst slacks setup +43.2 ps
+  (SS) and hold +13.3 ps (FF) in the functional mode, +219.3 and +13.3 ps
+  in shift mode.
+* `signoff/travertine_eye_eco2.toml` includes the same locked limits, holds
+  a `[frozen]` table against ECO 1's final DEF whose `except` names only the
+  52 flops whose SI changes, and bounds cells added, removed, moved and
+  resized at 0. Its whole run with `--record` gave SIGNOFF PASS (30 checks;
+  equivalence with ECO 1's netlist and patched RTL in the functional mode
+  included) and wrote its row of `runs/signoff.csv`.
+* The scan shift check now traces every chain's order and length in the
+  netlist that it simulates (`scripts/scan_chains.py`) and, on ECO 2's
+  database (`make eco2-own-checks`), requires each of the 32 flops to hold
+  the bits shifted to its position. It fails with chain 0's old length and
+  on ECO 1's netlist. Every own check passed on ECO 2's database.
+* `make views` writes ECO 2's top views (`make eco2-views`, into
+  `build/eco2/tree/views`), with `travertine_eye_scan_chains.txt`, the chain
+  order for ATPG; ECO 2's top is the hand-off top (*Integration notes*,
+  "Scan" and "Hand-off views"). `make signoff` runs ECO 2's layout, its
+  whole sign-off, own checks and views after ECO 1's sign-off.
+* Open: the `make signoff RELEASE=1` run from a clean clone that signs off
+  release 1.1.1 in one command; until then 1.1 (4dd9809) is the release.
+
+The layout picture of ECO 2's top is
+`doc/images/travertine_eye_eco2_routed.png`.
 
 ## Release 1.1: ECO 1, saturation flags
 
@@ -227,8 +279,10 @@ run of `.ci/run` at commit 1bb3d4f, with an empty HOME, passed in 15 min
 45 s (at 3f6ab9f: 15 min 48 s). `make signoff` rebuilds every level from a
 clean checkout to GDS, runs the whole sign-off at both levels and the
 project's own checks (`make own-checks`), writes and checks the hand-off
-views, then applies ECO 1 and runs its sign-off, own checks (`make
-eco-own-checks`) and views (`make eco-views`). With `RELEASE=1` each whole
+views, then applies ECO 1 and runs its sign-off, then applies ECO 2 on
+ECO 1's top and runs its sign-off, own checks (`make eco2-own-checks`) and
+views (`make eco2-views`). ECO 1's own checks and views stay available as
+`make eco-own-checks` and `make eco-views`. With `RELEASE=1` each whole
 sign-off run carries the release bars.
 
 The build needs the installed sign-off command `signoff` (the project's
