@@ -106,7 +106,7 @@ signoff:
 	$(call signoff_step,python3 scripts/power_sources.py signoff/travertine_eye.toml $(TOP_BUILD)/power_sources.toml,power_sources) \
 	$(call signoff_step,$(SIGNOFF_RUN) signoff/travertine_eye.toml -j $(THREADS),travertine_eye) \
 	$(call signoff_step,$(MAKE) -k own-checks,own_checks) \
-	$(call signoff_step,$(MAKE) views,views) \
+	$(call signoff_step,$(MAKE) views-lane views-top,views) \
 	$(call signoff_step,$(MAKE) views-check,views_check) \
 	$(call signoff_step,$(MAKE) eco-sources eco-route eco-bank-paths,layout_eco1) \
 	$(call signoff_step,$(SIGNOFF_RUN) signoff/travertine_eye_eco1.toml -j $(THREADS),travertine_eye_eco1) \
