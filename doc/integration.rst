@@ -169,7 +169,9 @@ inverted, since every scan flop has only QN. Chain 0 holds ECO 1's 32 flops
 1.1 and before it had 6,006 flops, and those 32 were on no chain. The chain
 order that ATPG reads, one line a flop with its chain and position and
 each partition's chain as one line, is
-``travertine_eye_scan_chains.txt`` in the top's views (below).
+``travertine_eye_scan_chains.txt`` in the top's views (below), and
+``eye_lane_scan_chains.txt`` beside it gives the partition's two chains
+flop by flop.
 
 Power
 -----
@@ -201,7 +203,8 @@ Release 1.1.1 delivers the top with ECO 1 (the saturation flags) and
 ECO 2 (ECO 1's flops on scan chain 0) applied. ``make views`` writes its
 views as well (through ``make eco2-views``), with the same names, into
 ``build/eco2/tree/views/travertine_eye``, together with
-``travertine_eye_scan_chains.txt``, the scan chain order of that netlist.
+``travertine_eye_scan_chains.txt`` and ``eye_lane_scan_chains.txt``, the
+scan chain order of that netlist and of the partition's.
 The partition's views are those of ``make views``, since neither ECO
 touches the partitions. The top's LEF, pins and outline are those of
 release 1.0.1. ECO 1's top views (release 1.1) are still written by

@@ -84,11 +84,14 @@ eco2-tree: $(BUILD)/eco2/final.gds
 eco2-own-checks: eco2-tree
 	$(MAKE) $(ECO2_SUB_ARGS) TOP_RTL="$(call json_list,$(ECO1_DESIGN),files)" SCAN_PROBE='$(ECO2_SCAN_PROBE)' -k own-checks
 
-# The hand-off views of ECO 2's top, with the chain order that ATPG reads
+# The hand-off views of ECO 2's top, with the chain order that ATPG reads:
+# the top's chains, each partition's chain as one line, and the partition's
+# own chains beside them.
 eco2-views: eco2-tree
 	$(MAKE) $(ECO2_SUB_ARGS) views-top
 	python3 scripts/scan_chains.py $(ECO2_TREE)/travertine_eye/final.v --lane $(LANE_BUILD)/final.v \
 	  --list $(ECO2_TREE)/views/travertine_eye/travertine_eye_scan_chains.txt
+	python3 scripts/scan_chains.py $(LANE_BUILD)/final.v --list $(ECO2_TREE)/views/travertine_eye/eye_lane_scan_chains.txt
 
 # Layout picture of ECO 2's routed top
 doc/images/travertine_eye_eco2_routed.png: $(BUILD)/eco2/final.def flow/image.tcl
