@@ -175,6 +175,20 @@ build at 7ccafd1 (4 threads, 14:12 to 15:03 UTC) and wrote ECO 2's row of
    PASS  goals        8 of 8 items passed
    SIGNOFF PASS travertine_eye_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+A recording run doesn't judge the record. With the row committed,
+``signoff run signoff/travertine_eye_eco2.toml --release`` ran once more on
+the same build at b978793 (4 threads, its own output folder, 15:04 to 15:56
+UTC), with the release bars:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS travertine_eye_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
 ``equiv`` proves the ECO 2 netlist equal, register by register, to ECO 1's
 synthesized netlist, and ``rtl`` to ECO 1's patched RTL, both in the
 functional mode (``scan_en`` and ``test_mode`` at 0, scan outputs not
@@ -248,7 +262,7 @@ Open
 
 * Release 1.1.1 is not yet signed off by a whole ``make signoff`` run from
   a clean clone: that run (about four hours with ECO 2's steps) did not fit
-  in the session that made ECO 2. The figures above come from runs on a
+  in the session that made ECO 2, and no v1.1.1 tag exists. The figures above come from runs on a
   working build whose release and ECO 1 databases are those of release
   1.1's run (the same final DEFs).
 * drc judged 132 of the ECO 2 top's 660 windows (seed 1).

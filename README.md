@@ -32,8 +32,8 @@ run's status is 0 (`runs/make_signoff_4.rst`).
 
 ECO 2, which puts ECO 1's 32 flops on scan chain 0 by wiring alone, has
 landed and passed its own whole sign-off, `travertine_eye_eco2`, on a
-working build (SIGNOFF PASS, 30 checks, with its `[frozen]` table against
-ECO 1's database; `runs/eco2.rst`). It is to be release 1.1.1, which is
+working build (SIGNOFF PASS with the release bars, 31 checks, `[frozen]`
+against ECO 1's database and `record` included; `runs/eco2.rst`). It is to be release 1.1.1, which is
 **not yet released**: its `make signoff` run from a clean clone has not
 been made, and there is no tag v1.1.1.
 
@@ -54,7 +54,7 @@ memory's typical-only model are estimates.
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Lane partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks at 4dd9809, 4302d73 and c823c32 with the lock beside the clone; 27 at f579c98, where the lock check was not applicable | whole sign-off run |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks at 4dd9809 and 4302d73 (shift mode on the partition's shift-mode models); 29 at f579c98, without the lock. ECO 1: SIGNOFF PASS with the release bars, 31 checks (`[frozen]` and `record` included). ECO 2: SIGNOFF PASS, 30 checks (`[frozen]` included; a recording run, which does not judge `record`) | whole sign-off run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks at 4dd9809 and 4302d73 (shift mode on the partition's shift-mode models); 29 at f579c98, without the lock. ECO 1: SIGNOFF PASS with the release bars, 31 checks (`[frozen]` and `record` included). ECO 2: SIGNOFF PASS with the release bars, 31 checks (`[frozen]` and `record` included), on a working build | whole sign-off run |
 | Lane clock, 941.18 ps | slack at least 0, every mode and corner | setup +34.6 ps, hold +11.4 ps | lane sign-off |
 | Core clock, 888.89 ps | slack at least 0 | setup +44.9 ps, hold +13.3 ps (top sign-off); flat across both levels, func: setup +46.9 ps (SS), hold +11.7 ps (FF). ECO 1: +44.4 and +13.3 ps; flat +46.0 and +11.7 ps. ECO 2: +43.2 and +13.3 ps; flat +45.1 and +11.7 ps | top sign-off; own flat timing |
 | Configuration clock, 1777.78 ps | slack at least 0 | flat, func: setup +90.1 ps (SS), hold +14.8 ps (FF). ECO 1: +70.9 and +15.0 ps. ECO 2: +70.7 and +14.9 ps | own flat timing |
@@ -149,7 +149,9 @@ these stand beside every SIGNOFF PASS above:
   52 flops whose SI changes, and bounds cells added, removed, moved and
   resized at 0. Its whole run with `--record` gave SIGNOFF PASS (30 checks;
   equivalence with ECO 1's netlist and patched RTL in the functional mode
-  included) and wrote its row of `runs/signoff.csv`.
+  included) and wrote its row of `runs/signoff.csv`; a whole run with
+  `--release` on the same build then gave SIGNOFF PASS, 31 checks, `record`
+  included.
 * The scan shift check now traces every chain's order and length in the
   netlist that it simulates (`scripts/scan_chains.py`) and, on ECO 2's
   database (`make eco2-own-checks`), requires each of the 32 flops to hold
