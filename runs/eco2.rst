@@ -265,4 +265,9 @@ Open
   in the session that made ECO 2, and no v1.1.1 tag exists. The figures above come from runs on a
   working build whose release and ECO 1 databases are those of release
   1.1's run (the same final DEFs).
-* drc judged 132 of the ECO 2 top's 660 windows (seed 1).
+* drc: the record and release runs (seed 1) judged the same 132 windows,
+  and ``signoff run signoff/travertine_eye_eco2.toml --only drc --seed 2``
+  on the same build (16:00 to 16:29 UTC) passed on 132 more, 56 of them
+  new: 185 of the ECO 2 top's 660 windows with vias judged
+  (``scripts/drc_windows.py --die 290.682 210.870 --grid 30 22``). The rest
+  were not judged.

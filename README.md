@@ -123,7 +123,8 @@ these stand beside every SIGNOFF PASS above:
   vias over six seeds (seed 1 in the release run, seeds 2 to 6 on the same
   layout, all passing), and its 32 new flops are on no scan chain (below;
   ECO 2 puts them on chain 0).
-* ECO 2: drc judged 132 of its top's 660 windows (seed 1). Sign-off counts
+* ECO 2: drc judged 185 of its top's 660 windows with vias over two
+  seeds, all passing. Sign-off counts
   76 nets rerouted where the ECO's script destroyed the wires of 58; the
   other 18 were not traced.
 
