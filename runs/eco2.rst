@@ -194,7 +194,20 @@ synthesized netlist, and ``rtl`` to ECO 1's patched RTL, both in the
 functional mode (``scan_en`` and ``test_mode`` at 0, scan outputs not
 compared). Goals: cells added, removed, moved and resized 0; nets rerouted
 76 as sign-off counts them, against the 58 whose wires the script
-destroyed. Which 18 other nets sign-off finds changed was not traced here.
+destroyed. ``scripts/def_net_diff.py build/eco1/final.def
+build/eco2/final.def`` on the working build (ECO 2 DEF md5 ``d95fa62e``)
+traces the difference: 76 nets changed, 58 in their pins (the script's
+nets) and 18 in their wires only, with the same pins. The detailed router
+moved segments of these neighbours (1 to 27 routing statements each) while
+it routed the changed nets. One of them is a clock leaf net,
+``clknet_leaf_3__07618_``, whose M4 segment was shortened; its pins and
+the tree's buffers are unchanged, and sign-off's ``[frozen]`` clock tree
+and timing passed with it. The other 17 are signal nets:
+
+.. code-block:: text
+
+   _06411_ _09355_ _09403_ _09433_ _09555_ _09556_ _09708_ _21726_ _22186_
+   net43216 net43229 net43392 net43403 net45019 net45168 net46213 net52247
 
 Chains as handed off
 --------------------

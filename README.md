@@ -126,7 +126,9 @@ these stand beside every SIGNOFF PASS above:
 * ECO 2: drc judged 185 of its top's 660 windows with vias over two
   seeds, all passing. Sign-off counts
   76 nets rerouted where the ECO's script destroyed the wires of 58; the
-  other 18 were not traced.
+  other 18 (17 signal nets and one clock leaf net) keep their pins and
+  had segments moved by the detailed router beside the changed nets
+  (`scripts/def_net_diff.py`, `runs/eco2.rst`).
 
 ## ECO 2: ECO 1's flops on the scan chain (release 1.1.1, not yet released)
 
