@@ -282,5 +282,10 @@ Open
   and ``signoff run signoff/travertine_eye_eco2.toml --only drc --seed 2``
   on the same build (16:00 to 16:29 UTC) passed on 132 more, 56 of them
   new: 185 of the ECO 2 top's 660 windows with vias judged
-  (``scripts/drc_windows.py --die 290.682 210.870 --grid 30 22``). The rest
-  were not judged.
+  (``scripts/drc_windows.py --die 290.682 210.870 --grid 30 22``). Seeds 3
+  to 8 (``--only drc --seed N -j 4``, each in its own output folder, on the
+  same build, ECO 2 DEF md5 ``d95fa62e``, 16:54 to 19:56 UTC on 2026-12-24)
+  passed too and added 33, 23, 20, 12, 11 and 13 new windows: 297 of the
+  660 judged over eight seeds, all clean. Each seed draws 132 windows, but
+  the draws overlap more than uniform draws would, so further seeds add
+  little. The other 363 were not judged on ECO 2's layout.

@@ -123,8 +123,8 @@ these stand beside every SIGNOFF PASS above:
   vias over six seeds (seed 1 in the release run, seeds 2 to 6 on the same
   layout, all passing), and its 32 new flops are on no scan chain (below;
   ECO 2 puts them on chain 0).
-* ECO 2: drc judged 185 of its top's 660 windows with vias over two
-  seeds, all passing. Sign-off counts
+* ECO 2: drc judged 297 of its top's 660 windows with vias over eight
+  seeds, all passing; the other 363 were not judged. Sign-off counts
   76 nets rerouted where the ECO's script destroyed the wires of 58; the
   other 18 (17 signal nets and one clock leaf net) keep their pins and
   had segments moved by the detailed router beside the changed nets
