@@ -37,6 +37,10 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `make_signoff_4`_            travertine_eye    released         +44.9       0           +13.3        0           0      27,984
 `make_signoff_4`_            ECO 1 top         released         +44.4       0           +13.3        0           0      28,036
 `eco2`_                      ECO 2 top         signed off       +43.2       0           +13.3        0           0      28,036
+`make_signoff_5`_            eye_lane          released         +34.6       0           +11.4        0           0      2,572
+`make_signoff_5`_            travertine_eye    released         +44.9       0           +13.3        0           0      27,984
+`make_signoff_5`_            ECO 1 top         released         +44.4       0           +13.3        0           0      28,036
+`make_signoff_5`_            ECO 2 top         released         +43.2       0           +13.3        0           0      28,036
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
 The top's area counts the four partitions and the sixteen memories. Routed
@@ -50,12 +54,14 @@ added, as sign-off measures cell area; in run 3 its sign-off failed only on
 the missing record of its figures, and in run 4 it passed: release 1.1
 (`eco1`_). ECO 2 puts ECO 1's 32 flops on scan chain 0 by wiring only (no
 cell added, moved, resized or removed), so its area is ECO 1's; its row is
-its whole sign-off runs on a working build, and release 1.1.1 still needs
-its ``make signoff`` run (`eco2`_).
+its whole sign-off runs on a working build (`eco2`_). Run 5 of ``make
+signoff`` rebuilt all four layouts to the same final DEFs and signed off
+each with the release bars: release 1.1.1.
 
 .. _eye_lane_place_1: eye_lane_place_1.rst
 .. _make_signoff_3: make_signoff_3.rst
 .. _make_signoff_4: make_signoff_4.rst
+.. _make_signoff_5: make_signoff_5.rst
 .. _eco1: eco1.rst
 .. _eco2: eco2.rst
 .. _travertine_eye_place_1: travertine_eye_place_1.rst

@@ -273,11 +273,12 @@ What failed on the way
 Open
 ----
 
-* Release 1.1.1 is not yet signed off by a whole ``make signoff`` run from
-  a clean clone: that run (about four hours with ECO 2's steps) did not fit
-  in the session that made ECO 2, and no v1.1.1 tag exists. The figures above come from runs on a
-  working build whose release and ECO 1 databases are those of release
-  1.1's run (the same final DEFs).
+* The figures above come from runs on a working build whose release and
+  ECO 1 databases are those of release 1.1's run (the same final DEFs).
+  Run 5 of ``make signoff`` (``make_signoff_5.rst``), from a clean clone
+  of 59294e8, rebuilt ECO 2's top to the same final DEF (md5
+  ``d95fa62e``), signed it off with the release bars with the same figures
+  and passed every own check on it: release 1.1.1.
 * drc: the record and release runs (seed 1) judged the same 132 windows,
   and ``signoff run signoff/travertine_eye_eco2.toml --only drc --seed 2``
   on the same build (16:00 to 16:29 UTC) passed on 132 more, 56 of them

@@ -18,34 +18,32 @@ The routed top: four lane partitions on the south edge, the sixteen memories
 in the north arm as facing pairs by lane, and the clock synthesizer's notch
 in the northeast corner.
 
-**Status.** Release 1.1 is commit 4dd9809: release 1.0.1's design with
-ECO 1, a sticky saturation flag for each histogram bank in `STATUS` bits
-31:16, made as a scripted late change on the signed-off top.
-`make signoff RELEASE=1`, run once as one command in a fresh clone of
-4dd9809 with an empty `build/`, 4 threads and the specification's lock
-beside the clone, rebuilt both levels from the frozen RTL to GDS, applied
-the ECO, and gave **SIGNOFF PASS** with the release bars for `eye_lane`
-(28 checks), `travertine_eye` (30 checks) and the ECO's configuration
-`travertine_eye_eco1` (31 checks, `[frozen]` included); every own
-sign-off script passed on both tops, the views check included, and the
-run's status is 0 (`runs/make_signoff_4.rst`).
-
-ECO 2, which puts ECO 1's 32 flops on scan chain 0 by wiring alone, has
-landed and passed its own whole sign-off, `travertine_eye_eco2`, on a
-working build (SIGNOFF PASS with the release bars, 31 checks, `[frozen]`
-against ECO 1's database and `record` included; `runs/eco2.rst`). It is to be release 1.1.1, which is
-**not yet released**: its `make signoff` run from a clean clone has not
-been made, and there is no tag v1.1.1.
+**Status.** Release 1.1.1 is commit 59294e8: release 1.1's design with
+ECO 2, which puts the 32 flops that ECO 1 added (a sticky saturation flag
+and a refusal flag for each histogram bank, read in `STATUS` bits 31:16) on
+scan chain 0 by wiring alone, on ECO 1's routed top. `make signoff
+RELEASE=1`, run once as one command in a fresh clone of 59294e8 with an
+empty `build/`, 4 threads and the specification's lock beside the clone,
+rebuilt both levels from the frozen RTL to GDS, applied ECO 1 and ECO 2,
+and gave **SIGNOFF PASS** with the release bars for `eye_lane` (28
+checks), `travertine_eye` (30 checks), `travertine_eye_eco1` (31 checks)
+and `travertine_eye_eco2` (31 checks, `[frozen]` against ECO 1's database
+and `record` included); every own sign-off script passed on the release's
+top and on ECO 2's top, the views check and the scan shift through every
+chain included, and the run's status is 0 (`runs/make_signoff_5.rst`).
+ECO 2's top is the hand-off top. Tag v1.1.1.
 
 ## Targets and results
 
-Each figure comes from the `make signoff RELEASE=1` run of release 1.1 at
-commit 4dd9809 (`runs/make_signoff_4.rst`), whose two levels gave the same
-layouts and figures as the runs at 4302d73 (release 1.0.1) and f579c98
+Each figure comes from the `make signoff RELEASE=1` run of release 1.1.1
+at commit 59294e8 (`runs/make_signoff_5.rst`), whose layouts are byte for
+byte those of release 1.1's run at 4dd9809 (`runs/make_signoff_4.rst`) and,
+for both levels, of the runs at 4302d73 (release 1.0.1) and f579c98
 (release 1.0), unless the row says otherwise. "ECO 1" gives the figure of
-release 1.1's top, the release's top with ECO 1 applied, where it differs,
-and "ECO 2" that of ECO 2's top from its own runs on a working build
-(`runs/eco2.rst`), not yet from a `make signoff` run.
+ECO 1's top (the release's top with ECO 1 applied) where it differs, and
+"ECO 2" that of ECO 2's top, the hand-off top, where it differs from ECO
+1's; ECO 2's figures are the same in run 5 and in its own runs on a working
+build (`runs/eco2.rst`).
 RTL frozen at
 7d40ac8, constraints e840ca7, routed and extracted layouts. Timing is at SS
 (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV. Figures that rest on the
@@ -54,7 +52,7 @@ memory's typical-only model are estimates.
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Lane partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks at 4dd9809, 4302d73 and c823c32 with the lock beside the clone; 27 at f579c98, where the lock check was not applicable | whole sign-off run |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks at 4dd9809 and 4302d73 (shift mode on the partition's shift-mode models); 29 at f579c98, without the lock. ECO 1: SIGNOFF PASS with the release bars, 31 checks (`[frozen]` and `record` included). ECO 2: SIGNOFF PASS with the release bars, 31 checks (`[frozen]` and `record` included), on a working build | whole sign-off run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks at 4dd9809 and 4302d73 (shift mode on the partition's shift-mode models); 29 at f579c98, without the lock. ECO 1: SIGNOFF PASS with the release bars, 31 checks (`[frozen]` and `record` included). ECO 2: SIGNOFF PASS with the release bars, 31 checks (`[frozen]` and `record` included), at 59294e8 | whole sign-off run |
 | Lane clock, 941.18 ps | slack at least 0, every mode and corner | setup +34.6 ps, hold +11.4 ps | lane sign-off |
 | Core clock, 888.89 ps | slack at least 0 | setup +44.9 ps, hold +13.3 ps (top sign-off); flat across both levels, func: setup +46.9 ps (SS), hold +11.7 ps (FF). ECO 1: +44.4 and +13.3 ps; flat +46.0 and +11.7 ps. ECO 2: +43.2 and +13.3 ps; flat +45.1 and +11.7 ps | top sign-off; own flat timing |
 | Configuration clock, 1777.78 ps | slack at least 0 | flat, func: setup +90.1 ps (SS), hold +14.8 ps (FF). ECO 1: +70.9 and +15.0 ps. ECO 2: +70.7 and +14.9 ps | own flat timing |
@@ -130,7 +128,7 @@ these stand beside every SIGNOFF PASS above:
   had segments moved by the detailed router beside the changed nets
   (`scripts/def_net_diff.py`, `runs/eco2.rst`).
 
-## ECO 2: ECO 1's flops on the scan chain (release 1.1.1, not yet released)
+## Release 1.1.1: ECO 2, ECO 1's flops on the scan chain
 
 * ECO 2 puts the 32 flops that ECO 1 added (`count_refused` and
   `saturated` of each bank) on scan chain 0, the core clock's chain, as a
@@ -165,8 +163,20 @@ these stand beside every SIGNOFF PASS above:
   order for ATPG; ECO 2's top is the hand-off top (*Integration notes*,
   "Scan" and "Hand-off views"). `make signoff` runs ECO 2's layout, its
   whole sign-off, own checks and views after ECO 1's sign-off.
-* Open: the `make signoff RELEASE=1` run from a clean clone that signs off
-  release 1.1.1 in one command; until then 1.1 (4dd9809) is the release.
+* Release 1.1.1 is commit 59294e8, signed off by one `make signoff
+  RELEASE=1` run from a clean clone, 16:51 to 21:12 UTC on 2026-12-24
+  (`runs/make_signoff_5.rst`): all four configurations SIGNOFF PASS with
+  the release bars, every own check on the release's top and on ECO 2's
+  top, and the views of both. The four final DEFs equal those of release
+  1.1's run and of ECO 2's working build (md5 `82e35b3e`, `bd4e1d53`,
+  `c88a2cce`, `d95fa62e`). Later commits add only records, documents and
+  a script for the records (`scripts/def_net_diff.py`).
+* Changed since 1.1 (4dd9809): ECO 2 and its sign-off configuration; the
+  scan shift check traces chains in the checked netlist and probes named
+  flops; the hand-off views include the chain order; `make views` writes
+  ECO 2's views; `make signoff` runs ECO 2's layout, sign-off, own checks
+  and views after ECO 1's sign-off, and no longer ECO 1's own checks and
+  views (`make eco-own-checks eco-views` still runs them).
 
 The layout picture of ECO 2's top is
 `doc/images/travertine_eye_eco2_routed.png`.
