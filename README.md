@@ -290,8 +290,8 @@ through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies, and
 the floorplan and scan targets), the equivalence of the placed lane netlist
 with the RTL, and the sign-off command's early checks at both levels. A clean
-run of `.ci/run` at commit c6f0dd2, with an empty HOME, passed in 16 min
-21 s (at 1bb3d4f: 15 min 45 s). `make signoff` rebuilds every level from a
+run of `.ci/run` at commit be99a23, with an empty HOME, passed in 16 min
+29 s (at c6f0dd2: 16 min 21 s). `make signoff` rebuilds every level from a
 clean checkout to GDS, runs the whole sign-off at both levels and the
 project's own checks (`make own-checks`), writes and checks the hand-off
 views, then applies ECO 1 and runs its sign-off, then applies ECO 2 on
