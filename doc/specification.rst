@@ -295,6 +295,55 @@ each lane clock                     insertion at most 350 ps from the partition 
 ``cfg_clk``                         insertion at most 600 ps, skew to ``core_clk`` 100 ps
 ==================================  ==========================================================
 
+Clock gating and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1.1 drew 191.5 mW at TT on the testbench's workload. Of that,
+130.9 mW went to the sixteen memories: 98.9 mW from their Liberty and the
+2.0 mW that sign-off adds for each copy. The Liberty charges 1.345 pJ on
+every rising and every falling edge of ``rclk`` and of ``wclk``, with or
+without an enable, and both pins ran on every ``core_clk`` cycle. A bank
+reads and writes its memory in only 14.2% of the workload's cycles, about
+as long as the window is open (14.7%), so almost all of that clock power
+was spent on idle edges (``runs/power_1.rst``).
+
+From release 1.2 each memory port has its own clock gate in
+``sram_1r1w_128x64``, enabled by the port's enable: ``ren`` (the bank's
+``s1_read_enable``) for ``rclk`` and ``wen`` (``s4_write``) for ``wclk``.
+The gate latches its enable while the clock is low, so a port gets a rising
+edge exactly in the cycles in which its enable is high at that edge, which
+are the only edges on which the macro acts. The memory's contents and read
+data are therefore the same as with a free-running clock, cycle for cycle.
+Both enables come straight from registers of the same clock and have the
+whole cycle to reach the gate.
+
+Each gate's test enable is ``test_mode``. In shift mode the gates pass
+every edge, so the memories are clocked as before during scan. The
+memories hold no scan flops. Reset clears ``s1_read_enable`` and
+``s4_write``, so both gates are closed from the first edge after reset.
+
+In the layout the two gates of a memory sit beside the driver of the net
+that feeds the bank's registers nearest to the memory's clock pins, behind a
+buffer of their own, and are sized to drive the 25 fF pin and its wire. The
+memory pins then arrive within the ``core_clk`` skew target above. Their
+hold margin (50 ps at every corner) is repaired like any other.
+
+We estimate the saving at 83 mW, to about 108 mW in all, against the goal
+of 162.8 mW (15% below release 1.1.1). Other measures were weighed and
+left out, because the gates alone reach the goal with a wide margin and each
+would add closure work:
+
+==================================  ================  =========================================
+Measure                             Estimate          Decision
+==================================  ================  =========================================
+memory port clock gates             83 mW             taken
+gates on the bank and bin registers 7.9 mW at most    not taken; idle registers hold their
+                                                      value, and their clock pins cost 9.3 mW
+hold and repair buffers             3.3 mW at most    not taken; all are needed for timing
+Vt swap by slack                    0.03 mW           not taken; leakage outside the memories
+                                                      is 0.04 mW
+==================================  ================  =========================================
+
 Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -445,9 +494,9 @@ grid existed. At RTL freeze the partition measured 0.30% at sign-off and the
 top 1.91% after four bump plans, so the shares were set from those figures:
 0.8% in the partition and 2.2% at the top, still 3% in all.
 
-The arm draws about three quarters of the power (141 of 191 mW at TT in the
-memories, banks and bins) on a quarter of the L, so the bumps are denser
-there. VDD and VSS bumps alternate in a checkerboard, and each is a 16 um
+The arm drew about three quarters of the power in release 1.1.1 (141 of
+191 mW at TT in the memories, banks and bins) on a quarter of the L, so the
+bumps are denser there. VDD and VSS bumps alternate in a checkerboard, and each is a 16 um
 pad over the nearest M9 strap of its rail.
 
 =====================  ==========================================================

@@ -22,7 +22,7 @@ module fakeregfile_128x64 (
 
   // A read of the word written at the same edge returns X on every bit, so a
   // design that uses such a result shows it in four-state simulation. The
-  // check assumes rclk and wclk are one clock, as every instance ties them.
+  // check assumes that rclk and wclk come from one clock, as in every instance.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in) begin

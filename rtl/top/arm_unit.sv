@@ -25,6 +25,7 @@ module arm_unit #(
   output logic [6:0]  clear_word,
   output logic        window_open,
   output logic        done,
+  output logic        run_start,
 
   output logic        busy,
   output logic        clearing,
@@ -164,6 +165,7 @@ module arm_unit #(
     end
   end
 
+  assign run_start   = start;
   assign clear_valid = clear_active;
   assign clear_word  = clear_index;
 

@@ -45,6 +45,7 @@ module axi_regs (
   input  logic              run_draining,
   input  logic [3:0]        lane_in_reset,
   input  logic [3:0]        lane_overflow,
+  input  logic [15:0]       saturated,
 
   output logic [3:0]        lane_req,
   output logic              lane_write,
@@ -140,10 +141,14 @@ module axi_regs (
     status_value[5]     = core_in_reset;
     status_value[11:8]  = lane_in_reset;
     status_value[15:12] = lane_overflow;
+    status_value[31:16] = saturated;
 
-    // The run flags mean nothing while the arm unit is held in reset
+    // The run flags mean nothing while the arm unit is held in reset. The
+    // banks clear their saturation flags only at the core_clk edge after the
+    // reset rises, so those are masked too.
     if (core_in_reset) begin
-      status_value[4:0] = '0;
+      status_value[4:0]   = '0;
+      status_value[31:16] = '0;
     end
   end
 

@@ -15,6 +15,7 @@
 module hist_bank (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   // Count one sample in counter upd_addr
   input  logic        upd_valid,
@@ -34,7 +35,11 @@ module hist_bank (
   // next preset may follow 3 cycles later at the earliest
   input  logic        preset_valid,
   input  logic [7:0]  preset_addr,
-  input  logic [31:0] preset_data
+  input  logic [31:0] preset_data,
+
+  // Saturation flag, cleared when a run starts
+  input  logic        run_start,
+  output logic        saturated
 );
 
   typedef enum logic [1:0] {
@@ -104,14 +109,15 @@ module hist_bank (
   logic        s4_mask_low;
 
   sram_1r1w_128x64 u_memory (
-    .clk  (clk),
-    .ren  (s1_read_enable),
-    .raddr(s1_addr[7:1]),
-    .rdata(memory_rdata),
-    .wen  (s4_write),
-    .waddr(s4_word_addr),
-    .wdata(s4_word),
-    .wmask({{32{s4_mask_high}}, {32{s4_mask_low}}})
+    .clk    (clk),
+    .test_en(test_mode),
+    .ren    (s1_read_enable),
+    .raddr  (s1_addr[7:1]),
+    .rdata  (memory_rdata),
+    .wen    (s4_write),
+    .waddr  (s4_word_addr),
+    .wdata  (s4_word),
+    .wmask  ({{32{s4_mask_high}}, {32{s4_mask_low}}})
   );
 
   // Memory read
@@ -246,6 +252,22 @@ module hist_bank (
     s5_word_addr <= s4_word_addr;
     s5_word      <= s4_word;
     s6_word      <= s5_word;
+  end
+
+  // Saturation flag
+  // The refusal is registered first to keep the flag's logic off the increment
+  // loop. A run start also drops a refusal made in its own cycle, because that
+  // count belongs to the run that has ended.
+  logic count_refused;
+
+  always_ff @(posedge clk) begin
+    if (rst || run_start) begin
+      count_refused <= 1'b0;
+      saturated     <= 1'b0;
+    end else begin
+      count_refused <= s3_valid && s3_op == OP_UPDATE && &current_count;
+      saturated     <= saturated || count_refused;
+    end
   end
 
   // Counter read result, from the write register that a read passes unwritten

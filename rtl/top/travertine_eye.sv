@@ -245,6 +245,8 @@ module travertine_eye (
   logic        run_window;
   logic        run_draining;
   logic        readout_active;
+  logic        run_start;
+  logic [15:0] bank_saturated;
   logic        clear_valid;
   logic [6:0]  clear_word;
   logic        counter_req;
@@ -291,6 +293,7 @@ module travertine_eye (
     .run_draining  (run_draining),
     .lane_in_reset (lane_in_reset),
     .lane_overflow (lane_overflow),
+    .saturated     (bank_saturated),
     .lane_req      (lane_req),
     .lane_write    (lane_write),
     .lane_addr     (lane_addr),
@@ -322,6 +325,7 @@ module travertine_eye (
     .clear_word     (clear_word),
     .window_open    (window_open),
     .done           (done),
+    .run_start      (run_start),
     .busy           (run_busy),
     .clearing       (run_clearing),
     .window         (run_window),
@@ -377,6 +381,7 @@ module travertine_eye (
   hist_bank u_bank_lane0_pos0 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[0]),
     .upd_addr     (bin_addr[0]),
     .clear_valid  (clear_valid),
@@ -387,7 +392,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[0]),
     .preset_valid (bank_preset_valid[0]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[0])
   );
 
   hist_bin u_bin_lane0_pos1 (
@@ -404,6 +411,7 @@ module travertine_eye (
   hist_bank u_bank_lane0_pos1 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[1]),
     .upd_addr     (bin_addr[1]),
     .clear_valid  (clear_valid),
@@ -414,7 +422,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[1]),
     .preset_valid (bank_preset_valid[1]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[1])
   );
 
   hist_bin u_bin_lane0_pos2 (
@@ -431,6 +441,7 @@ module travertine_eye (
   hist_bank u_bank_lane0_pos2 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[2]),
     .upd_addr     (bin_addr[2]),
     .clear_valid  (clear_valid),
@@ -441,7 +452,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[2]),
     .preset_valid (bank_preset_valid[2]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[2])
   );
 
   hist_bin u_bin_lane0_pos3 (
@@ -458,6 +471,7 @@ module travertine_eye (
   hist_bank u_bank_lane0_pos3 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[3]),
     .upd_addr     (bin_addr[3]),
     .clear_valid  (clear_valid),
@@ -468,7 +482,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[3]),
     .preset_valid (bank_preset_valid[3]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[3])
   );
 
   hist_bin u_bin_lane1_pos0 (
@@ -485,6 +501,7 @@ module travertine_eye (
   hist_bank u_bank_lane1_pos0 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[4]),
     .upd_addr     (bin_addr[4]),
     .clear_valid  (clear_valid),
@@ -495,7 +512,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[4]),
     .preset_valid (bank_preset_valid[4]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[4])
   );
 
   hist_bin u_bin_lane1_pos1 (
@@ -512,6 +531,7 @@ module travertine_eye (
   hist_bank u_bank_lane1_pos1 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[5]),
     .upd_addr     (bin_addr[5]),
     .clear_valid  (clear_valid),
@@ -522,7 +542,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[5]),
     .preset_valid (bank_preset_valid[5]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[5])
   );
 
   hist_bin u_bin_lane1_pos2 (
@@ -539,6 +561,7 @@ module travertine_eye (
   hist_bank u_bank_lane1_pos2 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[6]),
     .upd_addr     (bin_addr[6]),
     .clear_valid  (clear_valid),
@@ -549,7 +572,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[6]),
     .preset_valid (bank_preset_valid[6]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[6])
   );
 
   hist_bin u_bin_lane1_pos3 (
@@ -566,6 +591,7 @@ module travertine_eye (
   hist_bank u_bank_lane1_pos3 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[7]),
     .upd_addr     (bin_addr[7]),
     .clear_valid  (clear_valid),
@@ -576,7 +602,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[7]),
     .preset_valid (bank_preset_valid[7]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[7])
   );
 
   hist_bin u_bin_lane2_pos0 (
@@ -593,6 +621,7 @@ module travertine_eye (
   hist_bank u_bank_lane2_pos0 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[8]),
     .upd_addr     (bin_addr[8]),
     .clear_valid  (clear_valid),
@@ -603,7 +632,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[8]),
     .preset_valid (bank_preset_valid[8]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[8])
   );
 
   hist_bin u_bin_lane2_pos1 (
@@ -620,6 +651,7 @@ module travertine_eye (
   hist_bank u_bank_lane2_pos1 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[9]),
     .upd_addr     (bin_addr[9]),
     .clear_valid  (clear_valid),
@@ -630,7 +662,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[9]),
     .preset_valid (bank_preset_valid[9]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[9])
   );
 
   hist_bin u_bin_lane2_pos2 (
@@ -647,6 +681,7 @@ module travertine_eye (
   hist_bank u_bank_lane2_pos2 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[10]),
     .upd_addr     (bin_addr[10]),
     .clear_valid  (clear_valid),
@@ -657,7 +692,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[10]),
     .preset_valid (bank_preset_valid[10]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[10])
   );
 
   hist_bin u_bin_lane2_pos3 (
@@ -674,6 +711,7 @@ module travertine_eye (
   hist_bank u_bank_lane2_pos3 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[11]),
     .upd_addr     (bin_addr[11]),
     .clear_valid  (clear_valid),
@@ -684,7 +722,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[11]),
     .preset_valid (bank_preset_valid[11]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[11])
   );
 
   hist_bin u_bin_lane3_pos0 (
@@ -701,6 +741,7 @@ module travertine_eye (
   hist_bank u_bank_lane3_pos0 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[12]),
     .upd_addr     (bin_addr[12]),
     .clear_valid  (clear_valid),
@@ -711,7 +752,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[12]),
     .preset_valid (bank_preset_valid[12]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[12])
   );
 
   hist_bin u_bin_lane3_pos1 (
@@ -728,6 +771,7 @@ module travertine_eye (
   hist_bank u_bank_lane3_pos1 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[13]),
     .upd_addr     (bin_addr[13]),
     .clear_valid  (clear_valid),
@@ -738,7 +782,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[13]),
     .preset_valid (bank_preset_valid[13]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[13])
   );
 
   hist_bin u_bin_lane3_pos2 (
@@ -755,6 +801,7 @@ module travertine_eye (
   hist_bank u_bank_lane3_pos2 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[14]),
     .upd_addr     (bin_addr[14]),
     .clear_valid  (clear_valid),
@@ -765,7 +812,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[14]),
     .preset_valid (bank_preset_valid[14]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[14])
   );
 
   hist_bin u_bin_lane3_pos3 (
@@ -782,6 +831,7 @@ module travertine_eye (
   hist_bank u_bank_lane3_pos3 (
     .clk          (core_clk),
     .rst          (core_rst),
+    .test_mode    (test_mode),
     .upd_valid    (bin_valid[15]),
     .upd_addr     (bin_addr[15]),
     .clear_valid  (clear_valid),
@@ -792,7 +842,9 @@ module travertine_eye (
     .rd_data      (bank_rd_data[15]),
     .preset_valid (bank_preset_valid[15]),
     .preset_addr  (bank_preset_addr),
-    .preset_data  (bank_preset_data)
+    .preset_data  (bank_preset_data),
+    .run_start    (run_start),
+    .saturated    (bank_saturated[15])
   );
 
 endmodule
