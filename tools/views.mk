@@ -50,12 +50,15 @@ TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/travertine_eye,.gds .lef .v _physical
   $(foreach corner,$(VIEW_CORNERS),_$(corner).spef))
 
 .PHONY: views views-lane views-top views-check
-# From release 1.1.1 the views also cover the hand-off top, ECO 2's
-# (eco2-views, eco/eco.mk), written into build/eco2/tree/views with its scan
-# chain order. ECO 1's stay available through make eco-views.
-views: views-lane views-top eco2-views
+views: views-lane views-top
 views-lane: $(LANE_VIEW_FILES)
+
+# The top's views come with the chain order that ATPG reads: the top's
+# chains, each partition's chain as one line, and the partition's own chains.
 views-top: $(TOP_VIEW_FILES)
+	python3 scripts/scan_chains.py $(TOP_BUILD)/final.v --lane $(LANE_BUILD)/final.v \
+	  --list $(TOP_VIEWS)/travertine_eye_scan_chains.txt
+	python3 scripts/scan_chains.py $(LANE_BUILD)/final.v --list $(TOP_VIEWS)/eye_lane_scan_chains.txt
 
 # Lane partition
 $(VIEW_STAMPS)/eye_lane.gds.sum: FORCE $(LANE_BUILD)/final.gds
