@@ -51,12 +51,9 @@ help:
 	@echo "make quick                     sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make ci                        what CI runs"
 	@echo "make signoff [RELEASE=1]       every level from a clean build, then sign-off (with the release bars)"
-	@echo "make views                     hand-off views of both levels in build/views, and of ECO 2's top"
+	@echo "make views                     hand-off views of both levels in build/views"
 	@echo "make views-check               top timed on the partition's Liberty against flat, and the top's LEF"
-	@echo "make eco-sources eco-route     ECO 1 on the release's routed top (eco/)"
-	@echo "make eco-own-checks eco-views  own checks and hand-off views on ECO 1's database (build/eco1/tree)"
-	@echo "make eco2-route                ECO 2 (ECO 1's flops on scan chain 0) on ECO 1's routed top"
-	@echo "make eco2-own-checks eco2-views own checks and hand-off views on ECO 2's database (build/eco2/tree)"
+	@echo "make sources                   the testbench with its patch, as both levels' sign-off reads it"
 
 # Synthesis
 .PHONY: synth-lane synth-top synth
@@ -72,12 +69,12 @@ synth: synth-lane synth-top
 SIGNOFF_LEVELS := eye_lane travertine_eye
 
 .PHONY: quick early signoff views views-check
-quick:
+quick: sources
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_$${level}_quick; \
 	done
 
-early: $(LANE_PLACED) $(TOP_NETLIST)
+early: sources $(LANE_PLACED) $(TOP_NETLIST)
 	signoff run signoff/eye_lane.toml -j $(THREADS) --early $(LANE_PLACED)
 	signoff run signoff/travertine_eye.toml -j $(THREADS) --early $(TOP_NETLIST)
 
@@ -94,11 +91,12 @@ signoff_step = if { $(1) 2>&1 | tee $(call signoff_log,$(2)); }; then result="ex
   echo "$(2): $$result$$( $(call signoff_verdict,$(2)) | sed 's/^/, /')" >> $(SUMMARY);
 
 signoff:
-	rm -rf $(BUILD)/eye_lane $(BUILD)/travertine_eye $(BUILD)/eco1 $(BUILD)/eco2 $(BUILD)/signoff $(BUILD)/checks $(BUILD)/views
+	rm -rf $(BUILD)/sources $(BUILD)/eye_lane $(BUILD)/travertine_eye $(BUILD)/signoff $(BUILD)/checks $(BUILD)/views
 	mkdir -p $(BUILD)/logs
 	{ echo "make signoff at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), THREADS=$(THREADS)$(if $(filter 1,$(RELEASE)), RELEASE=1)"; \
 	  echo "start $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"; } > $(SUMMARY)
 	status=0; \
+	$(call signoff_step,$(MAKE) sources,sources) \
 	$(call signoff_step,$(MAKE) route-lane abstract-lane,layout_eye_lane) \
 	$(call signoff_step,$(MAKE) equiv-lane-final,equiv_final) \
 	$(call signoff_step,$(SIGNOFF_RUN) signoff/eye_lane.toml -j $(THREADS),eye_lane) \
@@ -108,14 +106,7 @@ signoff:
 	$(call signoff_step,$(MAKE) -k own-checks,own_checks) \
 	$(call signoff_step,$(MAKE) views-lane views-top,views) \
 	$(call signoff_step,$(MAKE) views-check,views_check) \
-	$(call signoff_step,$(MAKE) eco-sources eco-route eco-bank-paths,layout_eco1) \
-	$(call signoff_step,$(SIGNOFF_RUN) signoff/travertine_eye_eco1.toml -j $(THREADS),travertine_eye_eco1) \
-	$(call signoff_step,$(MAKE) eco2-route,layout_eco2) \
-	$(call signoff_step,$(SIGNOFF_RUN) signoff/travertine_eye_eco2.toml -j $(THREADS),travertine_eye_eco2) \
-	$(call signoff_step,$(MAKE) eco2-own-checks,eco2_own_checks) \
-	$(call signoff_step,$(MAKE) eco2-views,eco2_views) \
 	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,own_checks) $(call signoff_log,views_check) >> $(SUMMARY) || status=1; \
-	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,eco2_own_checks) | sed 's/^/eco2: /' >> $(SUMMARY) || status=1; \
 	echo "end $$(date -u '+%Y-%m-%d %H:%M:%S') UTC, status $$status" >> $(SUMMARY); \
 	cat $(SUMMARY); \
 	exit $$status

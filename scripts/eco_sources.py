@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Write a design description whose RTL and testbench paths point into a patched copy."""
+"""Write a design description whose testbench paths point into a patched copy."""
 
 import argparse
 import json
 import os
 import sys
 
-COPIED = ("rtl/", "tb/")
+COPIED = ("tb/",)
 
 
 def rewrite(value, source, moved, missing):
@@ -26,7 +26,7 @@ def rewrite(value, source, moved, missing):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="design description of the frozen sources")
-    parser.add_argument("source", help="folder that holds the patched rtl/ and tb/")
+    parser.add_argument("source", help="folder that holds the patched tb/")
     parser.add_argument("output")
     args = parser.parse_args()
 

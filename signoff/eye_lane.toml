@@ -1,6 +1,6 @@
 # Travertine-EYE lane partition: implementation and port budgets
 include = "signoff/eye_lane.limits.toml"
-design = "designs/eye_lane.json"
+design = "build/sources/designs/eye_lane.json"
 
 [files]
 synth = "build/eye_lane/synth/eye_lane.v"

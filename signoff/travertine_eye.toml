@@ -1,6 +1,6 @@
 # Travertine-EYE top level: implementation
 include = "signoff/travertine_eye.limits.toml"
-design = "design.json"
+design = "build/sources/design.json"
 
 # cfg_clk is core_clk halved by the same synthesizer, rising edges aligned.
 related_clocks = [["core_clk", "cfg_clk"]]
