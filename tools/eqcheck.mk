@@ -40,3 +40,71 @@ equiv-lane-final: $(LANE_EQUIV_FINAL)/pass
 $(LANE_EQUIV_FINAL)/pass: $(LANE_EQUIV_FINAL_NETLIST) $(LANE_NETLIST) tools/eqcheck_lane.yaml tools/drop_port.py
 	$(call lane_equiv,$(LANE_EQUIV_FINAL),$(LANE_EQUIV_FINAL_NETLIST),tools/eqcheck_lane.yaml)
 	touch $@
+
+# Equivalence of the top with ECO 1's patched RTL
+# The golden is release 1.1.1's RTL, taken from its commit (tag v1.1.1), with ECO 1's patch.
+TOP_EQUIV_COMMIT := 59294e8
+TOP_EQUIV := $(abspath $(shell realpath -m $(BUILD)))/travertine_eye/equiv
+TOP_EQUIV_RTL := $(TOP_EQUIV)_rtl
+TOP_EQUIV_SYNTH := $(TOP_EQUIV)_synth
+TOP_EQUIV_LIBS = $(EQUIV_LIBS) $(MEMORY_LIB)
+TOP_REF_FLAGS = --top travertine_eye --blackbox eye_lane --threads $(THREADS) \
+  --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --lib $(MEMORY_LIB)
+
+# Golden reference in FOLDER/in/golden: $(call top_golden,FOLDER)
+define top_golden
+	rm -rf $(1) && mkdir -p $(1)/in/golden $(1)/golden_rtl
+	git archive $(TOP_EQUIV_COMMIT) design.json rtl eco/rtl.patch | tar -x -C $(1)/golden_rtl
+	patch -p1 -F0 -s -d $(1)/golden_rtl < $(1)/golden_rtl/eco/rtl.patch
+	cd $(1)/golden_rtl && gatesyn ref $(TOP_REF_FLAGS) \
+	  --findings $(1)/in/golden/ref.findings -o $(1)/in/golden/ref.v \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') > $(1)/golden_ref.log 2>&1
+endef
+
+# Plain and tied runs of one job: $(call top_equiv_runs,FOLDER,JOB,CANDIDATE)
+# Release 1.2 gates the clock of each memory port, so the plain run must end
+# with a difference at the macros' rclk and wclk pins (exit 1). The tied run
+# gets the candidate with those pins back on core_clk and must pass, which
+# shows that nothing else differs.
+define top_equiv_runs
+	for run in plain tied; do \
+	  mkdir -p $(1)/$$run && cp -r $(1)/in $(1)/$$run/in; \
+	  sed "s|LIBERTY|[$(subst $(space),$(comma) ,$(foreach lib,$(TOP_EQUIV_LIBS),'$(lib)'))]|" $(2) > $(1)/$$run/job.yaml; \
+	done
+	sed -i -E 's/\.(rclk|wclk)\([^)]*\)/.\1(core_clk)/' $(1)/tied/in/candidate/$(3)
+	cd $(1)/tied && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
+	tail -1 $(1)/tied/eqcheck.log
+	cd $(1)/plain && status=0 && { eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; } && test $$status = 1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	grep -E "points that differ|Verdict" $(1)/plain/eqcheck.log
+endef
+
+# RTL against RTL
+# eqcheck reads no word-level cells in a candidate, so Yosys lowers both
+# references to its gate cells, and the candidate's x become 0.
+.PHONY: equiv-top-rtl
+equiv-top-rtl: $(TOP_EQUIV_RTL)/pass
+
+$(TOP_EQUIV_RTL)/pass: $(TOP_RTL) tools/eqcheck_top.yaml
+	$(call top_golden,$(TOP_EQUIV_RTL))
+	mkdir -p $(TOP_EQUIV_RTL)/in/candidate
+	gatesyn ref $(TOP_REF_FLAGS) --findings $(TOP_EQUIV_RTL)/in/candidate/ref.findings \
+	  -o $(TOP_EQUIV_RTL)/in/candidate/ref.v $(TOP_RTL) > $(TOP_EQUIV_RTL)/candidate_ref.log 2>&1
+	cd $(TOP_EQUIV_RTL)/in && yosys -q -l ../golden_gates.log -p "read_verilog -icells golden/ref.v; hierarchy -top travertine_eye; \
+	  techmap; write_verilog -noexpr -noattr golden/gates.v"
+	cd $(TOP_EQUIV_RTL)/in && yosys -q -l ../candidate_gates.log -p "read_verilog -icells candidate/ref.v; hierarchy -top travertine_eye; \
+	  techmap; setundef -zero; write_verilog -noexpr -noattr candidate/gates.v"
+	$(call top_equiv_runs,$(TOP_EQUIV_RTL),tools/eqcheck_top.yaml,gates.v)
+	touch $@
+
+# Synthesized netlist
+.PHONY: equiv-top-synth
+equiv-top-synth: $(TOP_EQUIV_SYNTH)/pass
+
+$(TOP_EQUIV_SYNTH)/pass: $(TOP_NETLIST) tools/eqcheck_top_synth.yaml
+	$(call top_golden,$(TOP_EQUIV_SYNTH))
+	mkdir -p $(TOP_EQUIV_SYNTH)/in/candidate
+	cp $(TOP_NETLIST) $(TOP_EQUIV_SYNTH)/in/candidate/net.v
+	cp -r $(TOP_SYNTH)/stages $(TOP_EQUIV_SYNTH)/in/stages
+	$(call top_equiv_runs,$(TOP_EQUIV_SYNTH),tools/eqcheck_top_synth.yaml,net.v)
+	touch $@
