@@ -33,16 +33,29 @@ proc trunk_buffer {name master x y input} {
   return $output
 }
 
-# Memories off the tree
+# Memory clock gates off the tree
 # The tree builder gives macros a tree of their own, which clocked the
-# memories about 150 ps ahead of their banks. Their clock pins are taken off
-# now, and each memory gets a buffer beside its bank's leaves once the tree
-# stands.
+# memories about 150 ps ahead of their banks. Each memory port's clock gate
+# is taken off now, and is fed beside its bank's leaves once the tree stands.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
 set memories {}
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
     foreach pin {wclk rclk} {
-      [$inst findITerm $pin] disconnect
+      set gate [net_driver [[$inst findITerm $pin] getNet]]
+      if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName]/$pin has no clock gate"
+      }
+      [$gate findITerm CLK] disconnect
+      dict lappend memory_gates [$inst getName] $gate
     }
     lappend memories $inst
   }
@@ -144,8 +157,9 @@ foreach iterm $cfg_sinks {
 # others like a tap.
 set gated {}
 set gates {}
+set port_gates [concat {*}[dict values $memory_gates]]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && $inst ni $port_gates} {
     lappend gated [[$inst findITerm GCLK] getNet]
     [$inst findITerm CLK] disconnect
     lappend gates $inst
@@ -180,9 +194,15 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none
 
-# Memories onto the register tree
-# Each memory gets a buffer of its own at its clock pins, fed from the net
-# that feeds the bank's nearest leaf, so it stands level with the leaves.
+# Memory clock gates onto the register tree
+# Both gates of a memory sit beside the driver of the net that feeds the
+# bank's nearest leaf, behind a small buffer of their own fed from that
+# driver's input, so that the buffer and gate stand in for the two levels
+# above a register. Hung on the feed nets themselves, the gates slowed the
+# bank's leaves by up to 40 ps. The RTL's gate is the smallest, which drives
+# the macro's 25 fF clock pin with 160 ps of slew, so each is sized up.
+set port_gate_master [$db findMaster ICGx8DC_ASAP7_75t_R]
+set memory_master [$db findMaster BUFx4_ASAP7_75t_R]
 set leaves {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
@@ -196,7 +216,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set memory_master [$db findMaster BUFx12f_ASAP7_75t_R]
 foreach memory $memories {
   regexp {^(u_bank_lane[0-3]_pos[0-3])\.} [$memory getName] -> bank
   lassign [pin_center [$memory findITerm wclk]] pin_x pin_y
@@ -210,14 +229,17 @@ foreach memory $memories {
       set best_distance $distance
     }
   }
-  set feed [[$best findITerm A] getNet]
-  set side [expr {[$memory getOrient] eq "MY" ? 1.0 : -2.0}]
-  set net [trunk_buffer [$memory getName]_clk $memory_master \
-    [expr {$pin_x / double($dbu) + $side}] [expr {$pin_y / double($dbu)}] $feed]
-  foreach pin {wclk rclk} {
-    [$memory findITerm $pin] connect $net
+  set feed_driver [net_driver [[$best findITerm A] getNet]]
+  lassign [$feed_driver getLocation] feed_x feed_y
+  set net [trunk_buffer [$memory getName]_clk $memory_master [expr {$feed_x / double($dbu)}] \
+    [expr {$feed_y / double($dbu)}] [[$feed_driver findITerm A] getNet]]
+  foreach gate [dict get $memory_gates [$memory getName]] {
+    $gate swapMaster $port_gate_master
+    $gate setLocation $feed_x $feed_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $net
   }
-  puts [format "%s clocked beside %s" [$memory getName] [$best getName]]
+  puts [format "%s gated beside %s" [$memory getName] [$best getName]]
 }
 
 foreach inst $gates {
@@ -356,7 +378,7 @@ detailed_placement
 
 # Cells placed by hand and the clock nets stay as they are
 # Later repairs would otherwise buffer the long tree nets as wires.
-set_dont_touch [get_cells {core_clk_* cfg_clk_* lane*_clk_buffer u_lane*_core_clk* u_bank_*_clk window_open_*}]
+set_dont_touch [get_cells {core_clk_* cfg_clk_* lane*_clk_buffer u_lane*_core_clk* u_bank_*_clk u_bank_*.u_memory.u_*_gate.u_icg window_open_*}]
 set_dont_touch [get_nets {window_open_center_net window_open_west_net window_open_east_net}]
 set todo {}
 foreach port {core_clk cfg_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
