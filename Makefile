@@ -47,6 +47,7 @@ help:
 	@echo "make route-lane abstract-lane  lane partition to GDS and its views"
 	@echo "make floorplan-top place-top route-top"
 	@echo "make equiv-lane                placed lane netlist against the RTL"
+	@echo "make equiv-top-rtl equiv-top-synth  the top's RTL and netlist against ECO 1's patched RTL"
 	@echo "make early                     sign-off's early checks on both levels"
 	@echo "make quick                     sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make ci                        what CI runs"
@@ -101,6 +102,7 @@ signoff:
 	$(call signoff_step,$(MAKE) equiv-lane-final,equiv_final) \
 	$(call signoff_step,$(SIGNOFF_RUN) signoff/eye_lane.toml -j $(THREADS),eye_lane) \
 	$(call signoff_step,$(MAKE) route-top,layout_travertine_eye) \
+	$(call signoff_step,$(MAKE) equiv-top-rtl equiv-top-synth,equiv_top) \
 	$(call signoff_step,python3 scripts/power_sources.py signoff/travertine_eye.toml $(TOP_BUILD)/power_sources.toml,power_sources) \
 	$(call signoff_step,$(SIGNOFF_RUN) signoff/travertine_eye.toml -j $(THREADS),travertine_eye) \
 	$(call signoff_step,$(MAKE) -k own-checks,own_checks) \

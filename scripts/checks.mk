@@ -61,8 +61,9 @@ check-slvt:
 
 # Scan shift through every chain of the final netlists
 # Chains are traced in the netlists themselves (scripts/scan_chains.py), and
-# SCAN_PROBE names flops that must be seen holding shifted bits.
-SCAN_PROBE ?=
+# SCAN_PROBE names flops that must be seen holding shifted bits: by default
+# the saturation and refusal flags, which release 1.1.1 chained by ECO.
+SCAN_PROBE ?= u_bank_lane[0-3]_pos[0-3]\.(count_refused|saturated)\W_DFF_P_
 check-scan:
 	$(call own_check,env PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) THREADS=$(THREADS) SCAN_PROBE='$(SCAN_PROBE)' \
 	  scripts/scan_shift.sh eye_lane travertine_eye,scan_shift)

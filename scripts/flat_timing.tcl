@@ -42,6 +42,34 @@ foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
   }
 }
 
+# Clock gate enables
+# Shift mode holds every gate's test enable high, and the timer then leaves
+# the enable unchecked, so only the functional mode must find them.
+set gate_pins [get_pins -hierarchical -quiet *u_icg/ENA]
+set gate_slacks {}
+foreach side {max min} {
+  set ends [find_timing_paths -path_delay $side -to $gate_pins -sort_by_slack -group_path_count 1]
+  lappend gate_slacks [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : ""}]
+  if {[llength $ends]} {
+    with_output_to_variable text [list report_checks -path_delay $side -to $gate_pins -digits 1]
+    puts $paths $text
+  }
+}
+lassign $gate_slacks gate_setup gate_hold
+if {$gate_setup eq "" || $gate_hold eq ""} {
+  if {$mode eq "func"} {
+    error "[llength $gate_pins] clock gate enables have no constrained setup or hold check"
+  }
+  lappend lines [format "%-10s %s" gates "[llength $gate_pins] clock gate enables, not checked with the test enable high"]
+} else {
+  set verdict pass
+  if {$gate_setup < 0 || $gate_hold < 0} {
+    set verdict FAIL
+    lappend failures "clock gate enables"
+  }
+  lappend lines [format "%-10s %12.1f %10s %12.1f %10s  %s (%d enables)" gates $gate_setup "" $gate_hold "" $verdict [llength $gate_pins]]
+}
+
 close $paths
 
 set title "Flat timing of $level, mode $mode, $corner corner ([dict get {slow SS fast FF} $corner]), slack in ps"

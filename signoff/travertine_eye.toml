@@ -10,6 +10,12 @@ synth = "build/travertine_eye/synth/travertine_eye.v"
 def = "build/travertine_eye/final.def"
 gds = "build/travertine_eye/final.gds"
 
+# Release 1.2's power goal: 15% below release 1.1.1's 191.5 mW at TT on the
+# testbench's workload, the partitions included.
+[[goal]]
+figure = "power_mw"
+max = 162.8
+
 [timing]
 max_delay_ns = 0.8
 
