@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it step by
 step. Each row records a fault that they showed and the fix that went into
 the plan. Rows R1 to R9 come from the first review. Rows S1 to S6 are cases
-that a second review of the plan settled. The runs are those of the
+that a second review of the plan settled. Rows P1 to P3 come from the
+review of release 1.2's power plan (memory port clock gates). The runs are those of the
 top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
 
 .. list-table::
@@ -158,3 +159,35 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
      - ``CONTROL.keep_counts`` lets an arm skip the clear. The clear after a
        core reset always runs.
      - ``counters`` (the saturation case).
+   * - P1
+     - The 83 mW saving holds at the workload's window duty (14.7%). While the
+       window is open a bank uses its memory in about 93% of the cycles, the
+       gates save only about 6 mW, and the block draws about 185 mW, above
+       the 162.8 mW goal.
+     - medium
+     - The specification and the README give the goal and the figure as
+       workload averages, with the acquisition estimate beside them and the
+       statement that no listed measure brings acquisition power under the
+       goal.
+     - Sign-off's ``power`` on the ``workload`` run and ``goals``
+       (``power_mw`` at most 162.8); the acquisition estimate in
+       ``runs/power_2.rst``.
+   * - P2
+     - Static IR drop is taken at the workload's average power, so release
+       1.2's lower drop does not bound the drop during acquisition, when each
+       memory draws about 7.8 mW rather than 3.0 mW.
+     - low
+     - Release 1.1.1's drop (1.55% VDD, 1.73% VSS at the top, within 2.2%)
+       stays the bound for acquisition, and the grid and bumps are unchanged.
+     - Sign-off's ``ir`` on both releases (``runs/make_signoff_5.rst`` and
+       the release 1.2 run).
+   * - P3
+     - The bound for clock gates on the bank and bin registers (7.9 mW) left
+       out the 301 leaf buffers that clock only those registers (3.4 mW), and
+       the reason given against it ("idle registers hold their value") is the
+       reason it would be safe.
+     - low
+     - The bound is about 11 mW, and the reason is that the memory gates
+       reach the goal while register gates would put gates on the increment
+       loop's clock.
+     - ``runs/power_1.rst`` and the specification's measures table.

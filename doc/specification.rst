@@ -329,20 +329,33 @@ memory pins then arrive within the ``core_clk`` skew target above. Their
 hold margin (50 ps at every corner) is repaired like any other.
 
 We estimate the saving at 83 mW, to about 108 mW in all, against the goal
-of 162.8 mW (15% below release 1.1.1). Other measures were weighed and
-left out, because the gates alone reach the goal with a wide margin and each
-would add closure work:
+of 162.8 mW (15% below release 1.1.1). Both figures are averages over the
+workload, whose window is open for 14.7% of its length. While the window is
+open a bank reads and writes its memory in about 93% of the cycles, so the
+gates save only about 6 mW then, and the block draws about 185 mW during
+acquisition, as before. No measure below brings acquisition power under
+the goal. Static IR drop is judged at the workload's average power too, so
+release 1.1.1's figures (1.55% on VDD and 1.73% on VSS at the top) remain
+the bound for acquisition, and the grid and bumps are unchanged.
+
+Other measures were weighed and left out, because the gates alone reach
+the goal and each would add closure work:
 
 ==================================  ================  =========================================
 Measure                             Estimate          Decision
 ==================================  ================  =========================================
 memory port clock gates             83 mW             taken
-gates on the bank and bin registers 7.9 mW at most    not taken; idle registers hold their
-                                                      value, and their clock pins cost 9.3 mW
+gates on the bank and bin registers 11 mW at most     not taken; the memory gates reach the
+                                                      goal, and these would put gates on the
+                                                      increment loop's clock
 hold and repair buffers             3.3 mW at most    not taken; all are needed for timing
 Vt swap by slack                    0.03 mW           not taken; leakage outside the memories
                                                       is 0.04 mW
 ==================================  ================  =========================================
+
+The register gates' bound counts the flops' internal power (9.3 mW) and the
+301 leaf buffers that clock only bank and bin flops (3.4 mW), both times the
+share of cycles without a sample (85%).
 
 Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~

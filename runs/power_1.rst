@@ -8,13 +8,14 @@ per-instance power and activity of the release run (``make signoff`` run 5
 at 59294e8, ``runs/make_signoff_5.rst``), on the routed and extracted
 databases of ECO 2's top and of the lane::
 
-   python3 scripts/power_breakdown.py \
-     --top build/signoff/travertine_eye_eco2 --lane build/signoff/eye_lane
+   python3 scripts/power_breakdown.py --top build/signoff/travertine_eye_eco2 \
+     --lane build/signoff/eye_lane --top-netlist build/eco2/final.v
 
 The script reads each level's ``power/instances.tsv`` (sign-off's power of
 every leaf instance), ``power/clocks.log`` (its clock and sequential
 groups), ``activity/activity.tcl`` (the toggle rate and duty of every pin in
-the workload's gate-level simulation) and ``report.json``. It adds each
+the workload's gate-level simulation) and ``report.json``, and finds in the
+routed netlist the leaf buffers that clock only bank and bin registers. It adds each
 memory's fixed 2.0 mW and each partition's own figure as sign-off does, and
 stops unless its total equals sign-off's ``power_mw`` within 0.1 mW. Both
 totals matched exactly (191.494 and 10.015 mW). Fed a truncated copy of the
@@ -95,13 +96,19 @@ edge of ``rclk`` and of ``wclk``, with no enable condition, so 96.84 of its
 ===  ==========================================  ==========  ==============================
 1    clock gate on each memory port, enabled     83.0 mW     clock-pin power times the idle
      by the port's enable                                    share of each port
-2    clock gates on the bank and bin registers   7.9 mW      their internal power times the
+2    clock gates on the bank and bin registers   10.8 mW     their internal power and that of
+                                                             the 301 leaf buffers that clock
+                                                             only them (3.4 mW), times the
                                                              share of cycles without a sample
 3    fewer hold and repair buffers               3.3 mW      all of them, an upper bound
 4    Vt swap by slack                            0.03 mW     all LVT and SLVT leakage, an
                                                              upper bound
 ===  ==========================================  ==========  ==============================
 
-The lane has no memory, and its buffers (0.54 mW) and Vt swap (0.02 mW)
-are bounds of the same kind. The goal is 162.8 mW at the top with its
+These estimates hold for the workload, whose window is open for 14.7% of
+its length. While the window is open each port is enabled in nearly every
+cycle, so with gates the memories' clock pins would still draw 93.5 mW and
+the top at least 188.2 mW, the rest taken at its workload average. The lane
+has no memory, and its buffers (0.54 mW) and Vt swap (0.02 mW) are bounds
+of the same kind. The goal is 162.8 mW at the top with its
 partitions, 15% below 191.5 mW.

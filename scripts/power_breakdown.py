@@ -440,6 +440,23 @@ def gate_cost(level, gates, cycle_rate):
                   f"at {rate:.4g} toggles/s, scaled to the core clock)")
 
 
+def register_leaves(path):
+    """Clock buffers whose every clocked load is a bank or bin flop, from a Verilog netlist."""
+    instance = re.compile(r"^\s+(\w+)\s+(\\\S+|\S+)\s+\((.*?)\);\s*$", re.M | re.S)
+    drivers, loads = {}, {}
+    for match in instance.finditer(path.read_text()):
+        cell, name, body = match[1], match[2].lstrip("\\"), match[3]
+        pins = {pin: net.strip().lstrip("\\") for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        if name.startswith("clkbuf") and "Y" in pins:
+            drivers[pins["Y"]] = name
+        if "CLK" in pins:
+            loads.setdefault(pins["CLK"], []).append(name)
+    if not drivers:
+        raise InputError(f"{path} has no clock buffer named clkbuf*")
+    return sorted(name for net, name in drivers.items()
+                  if loads.get(net) and all(load.startswith(("u_bank_", "u_bin_")) for load in loads[net]))
+
+
 def print_savings(level, groups, leakage, activity, macro_mw):
     estimates = []
 
@@ -462,6 +479,14 @@ def print_savings(level, groups, leakage, activity, macro_mw):
         internal = sum(row["internal"] for row in macros)
         cost, note = gate_cost(level, 2 * len(macros), activity["cycle_rate"])
         pins = ", ".join(f"{pin} {value:.4g} pJ per edge" for pin, value in energy.items())
+        if activity.get("window"):
+            in_window = 0.0
+            for bank, values in activity["duties"].items():
+                for (clock, _), enable in zip(MEMORY_PORTS, values[0::2]):
+                    in_window += energy[clock] * 1e-12 * 2 * activity["cycle_rate"] * 1e3 * min(1.0, enable[1] / activity["window"])
+            print(f"\n  While the window is open (estimate): the memory clock pins would draw {in_window:.3f} mW, "
+                  f"each port enabled at its duty over the window-open fraction; the level would draw at least "
+                  f"{level['total'] - port_power + in_window:.3f} mW, the rest taken at its workload average")
         estimates.append((saving - (cost or 0.0), "gate each memory port's clock with its enable",
                           f"the clock pins draw {port_power:.3f} mW (Liberty energy, {pins}, times toggles/s) of the "
                           f"{internal:.3f} mW macro internal power; {saving:.3f} mW is saved at (1 - enable duty) per port; {note}. "
@@ -473,8 +498,14 @@ def print_savings(level, groups, leakage, activity, macro_mw):
                        if FLOP_CELL.match(row["cell"]) and row["name"].startswith(("u_bank_", "u_bin_")))
         idle = 1 - activity["window"]
         cost, note = gate_cost(level, len(activity["bank_flops"]), activity["cycle_rate"])
+        leaves = ""
+        if "register_leaves" in level:
+            names = set(level["register_leaves"])
+            leaf_power = sum(row["total"] for row in level["rows"] if row["name"] in names)
+            internal += leaf_power
+            leaves = f" and the {len(names)} leaf buffers that clock only them ({leaf_power:.3f} mW)"
         estimates.append((internal * idle - (cost or 0.0), "clock-gate the bank and bin pipeline registers",
-                          f"their internal power {internal:.3f} mW times the idle fraction {idle:.4f}; {note}. "
+                          f"their internal power{leaves}, {internal:.3f} mW, times the idle fraction {idle:.4f}; {note}. "
                           f"Assumes that they carry samples only while the acquisition window is open and that their "
                           f"internal power is mostly clock-pin power, drawn every cycle"))
 
@@ -523,7 +554,10 @@ def run(arguments):
     # Levels
     levels = []
     if arguments.top:
-        levels.append(("Top", load_level(arguments.top, partition_cell, partition_mw, macro_mw), partition_cell, macro_mw, "core_clk"))
+        top = load_level(arguments.top, partition_cell, partition_mw, macro_mw)
+        if arguments.top_netlist:
+            top["register_leaves"] = register_leaves(need(arguments.top_netlist))
+        levels.append(("Top", top, partition_cell, macro_mw, "core_clk"))
     levels.append(("Lane", load_level(arguments.lane, None, 0.0, {}), None, {}, "lane_clk"))
     print(f"Power breakdown at TT with the workload's activity; each {partition_cell} counts {partition_mw:.3f} mW, "
           f"from its own sign-off run")
@@ -543,6 +577,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", type=Path, help="sign-off run folder of the top")
     parser.add_argument("--lane", type=Path, required=True, help="sign-off run folder of the lane partition")
+    parser.add_argument("--top-netlist", type=Path, help="the top's routed netlist, to find the leaf buffers of the bank and bin registers")
     parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW",
                         help="fixed mW per copy of a macro at the top (default fakeregfile_128x64=2.0)")
     arguments = parser.parse_args()
