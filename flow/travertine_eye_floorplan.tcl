@@ -86,6 +86,18 @@ while 1 {
   set die_height [expr {$die_height + $row_height}]
 }
 
+# Frozen outline
+# The outline was derived from the netlist at RTL freeze, and later releases
+# keep it. Their added cells (ECO 1's flags and the memory clock gates) would
+# raise the die by a row, so they raise the starting utilization instead.
+set frozen_height 210.870
+if {abs($die_height - $frozen_height) > 2 * $row_height} {
+  error [format "the netlist asks for a die %.3f um high, more than a row off the frozen %.3f um" $die_height $frozen_height]
+}
+set die_height $frozen_height
+set notch_y [snap [expr {(1 - $notch_height_share) * $die_height}] $row_height]
+set l_core [l_core_area $die_width $die_height $notch_x $notch_y $margin]
+
 set l_area [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_height - $notch_y)}]
 puts [format "Die %.3f x %.3f um (%.0f um2), notch from (%.3f, %.3f), L %.0f um2, L's core %.0f um2" \
   $die_width $die_height [expr {$die_width * $die_height}] $notch_x $notch_y $l_area $l_core]
