@@ -196,9 +196,9 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
 
 # Memory clock gates onto the register tree
 # Both gates of a memory sit beside the driver of the net that feeds the
-# bank's nearest leaf, behind a small buffer of their own fed from that
-# driver's input, so that the buffer and gate stand in for the two levels
-# above a register. Hung on the feed nets themselves, the gates slowed the
+# bank's nearest leaf, behind a small buffer of their own that is fed beside
+# the driver one level up, so that the buffer and gate stand in for the two
+# levels above a register. Hung on the tree's own nets, the gates slowed the
 # bank's leaves by up to 40 ps. The RTL's gate is the smallest, which drives
 # the macro's 25 fF clock pin with 160 ps of slew, so each is sized up.
 set port_gate_master [$db findMaster ICGx8DC_ASAP7_75t_R]
@@ -231,8 +231,10 @@ foreach memory $memories {
   }
   set feed_driver [net_driver [[$best findITerm A] getNet]]
   lassign [$feed_driver getLocation] feed_x feed_y
-  set net [trunk_buffer [$memory getName]_clk $memory_master [expr {$feed_x / double($dbu)}] \
-    [expr {$feed_y / double($dbu)}] [[$feed_driver findITerm A] getNet]]
+  set upper_driver [net_driver [[$feed_driver findITerm A] getNet]]
+  lassign [$upper_driver getLocation] upper_x upper_y
+  set net [trunk_buffer [$memory getName]_clk $memory_master [expr {$upper_x / double($dbu)}] \
+    [expr {$upper_y / double($dbu)}] [[$upper_driver findITerm A] getNet]]
   foreach gate [dict get $memory_gates [$memory getName]] {
     $gate swapMaster $port_gate_master
     $gate setLocation $feed_x $feed_y
@@ -378,7 +380,7 @@ detailed_placement
 
 # Cells placed by hand and the clock nets stay as they are
 # Later repairs would otherwise buffer the long tree nets as wires.
-set_dont_touch [get_cells {core_clk_* cfg_clk_* lane*_clk_buffer u_lane*_core_clk* u_bank_*_clk u_bank_*.u_memory.u_*_gate.u_icg window_open_*}]
+set_dont_touch [get_cells {core_clk_* cfg_clk_* lane*_clk_buffer u_lane*_core_clk* u_bank_*.u_memory.u_*_gate.u_icg window_open_*}]
 set_dont_touch [get_nets {window_open_center_net window_open_west_net window_open_east_net}]
 set todo {}
 foreach port {core_clk cfg_clk lane0_clk lane1_clk lane2_clk lane3_clk} {
