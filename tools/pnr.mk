@@ -228,7 +228,7 @@ ci-place-lane layout-check: $(LANE_BUILD)/global_place.odb $(LANE_BUILD)/stitch.
 
 # Top
 $(TOP_STAMPS)/floorplan.sum: FORCE $(TOP_NETLIST) $(TOP_SDC) $(TOP_MACRO_VIEWS) \
-  flow/travertine_eye_floorplan.tcl flow/travertine_eye_grid.tcl flow/travertine_eye_bumps.tcl $(FLOW_SCRIPTS)
+  flow/travertine_eye_floorplan.tcl flow/travertine_eye_pins.tcl flow/travertine_eye_grid.tcl flow/travertine_eye_bumps.tcl $(FLOW_SCRIPTS)
 	$(call pnr_sum)
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_STAMPS)/floorplan.sum
