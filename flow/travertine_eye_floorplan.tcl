@@ -311,9 +311,20 @@ set clock_y [expr {0.012 + floor(($notch_y - 0.5 - 0.012) / 0.048) * 0.048}]
 place_pin -pin_name core_clk -layer M4 -location [list [expr {$notch_x + 2.0}] $clock_y]
 place_pin -pin_name cfg_clk -layer M4 -location [list [expr {$notch_x + 4.0}] $clock_y]
 
-set west_ports [get_ports {s_axi_* arm done scan_en test_mode scan_in[*] scan_out[*] core_rst_n cfg_rst_n}]
-set_io_pin_constraint -pin_names $west_ports -region left:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 0.192
+# The west ports and the lane clocks stand where the pin placer put them
+# for release 1.0, because it moves them as the netlist changes and the
+# pins are frozen.
+source $::env(FLOW_DIR)/travertine_eye_pins.tcl
+foreach port [all_inputs] {
+  if {[[$block findBTerm [get_name $port]] getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [get_name $port] has no place"
+  }
+}
+foreach port [all_outputs] {
+  if {[[$block findBTerm [get_name $port]] getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [get_name $port] has no place"
+  }
+}
 
 # Taps
 # Rows in the memory channels are under 14 um, where tapcell leaves some
