@@ -12,7 +12,7 @@ eye_lane,exceptions,22
 eye_lane,hold_slack_ns,0.011421
 eye_lane,max_delays_ns,1.4
 eye_lane,period_ns,0.88889
-eye_lane,power_mw,10.0147
+eye_lane,power_mw,10.0149
 eye_lane,setup_slack_ns,0.034643
 eye_lane,synth_cells,15695
 eye_lane,timed_endpoints,10962
@@ -22,52 +22,16 @@ travertine_eye,bench_peak_write_fill,4
 travertine_eye,bench_symbols_per_lane_cycle,4
 travertine_eye,bench_window_close_spread_ps,775.1
 travertine_eye,bench_window_open_spread_ps,725.7
-travertine_eye,cell_area_um2,5122.68
+travertine_eye,cell_area_um2,5098.86
 travertine_eye,core_area_um2,59148.1
 travertine_eye,die_area_um2,61296.1
 travertine_eye,excepted_endpoints,52
 travertine_eye,exceptions,8
-travertine_eye,hold_slack_ns,0.013747
+travertine_eye,hold_slack_ns,0.01378
 travertine_eye,max_delays_ns,0.8
 travertine_eye,period_ns,0.88889
-travertine_eye,power_mw,191.264
-travertine_eye,setup_slack_ns,0.031157
-travertine_eye,synth_cells,21336
-travertine_eye,timed_endpoints,30238
-travertine_eye,wire_length_um,380699
-travertine_eye_eco1,bench_dropped_symbols,0
-travertine_eye_eco1,bench_peak_write_fill,4
-travertine_eye_eco1,bench_symbols_per_lane_cycle,4
-travertine_eye_eco1,bench_window_close_spread_ps,775.1
-travertine_eye_eco1,bench_window_open_spread_ps,725.7
-travertine_eye_eco1,cell_area_um2,5174.35
-travertine_eye_eco1,core_area_um2,59148.1
-travertine_eye_eco1,die_area_um2,61296.1
-travertine_eye_eco1,excepted_endpoints,52
-travertine_eye_eco1,exceptions,8
-travertine_eye_eco1,hold_slack_ns,0.013318
-travertine_eye_eco1,max_delays_ns,0.8
-travertine_eye_eco1,period_ns,0.88889
-travertine_eye_eco1,power_mw,191.494
-travertine_eye_eco1,setup_slack_ns,0.044355
-travertine_eye_eco1,synth_cells,21629
-travertine_eye_eco1,timed_endpoints,30366
-travertine_eye_eco1,wire_length_um,393332
-travertine_eye_eco2,bench_dropped_symbols,0
-travertine_eye_eco2,bench_peak_write_fill,4
-travertine_eye_eco2,bench_symbols_per_lane_cycle,4
-travertine_eye_eco2,bench_window_close_spread_ps,775.1
-travertine_eye_eco2,bench_window_open_spread_ps,725.7
-travertine_eye_eco2,cell_area_um2,5174.35
-travertine_eye_eco2,core_area_um2,59148.1
-travertine_eye_eco2,die_area_um2,61296.1
-travertine_eye_eco2,excepted_endpoints,52
-travertine_eye_eco2,exceptions,8
-travertine_eye_eco2,hold_slack_ns,0.013318
-travertine_eye_eco2,max_delays_ns,0.8
-travertine_eye_eco2,period_ns,0.88889
-travertine_eye_eco2,power_mw,191.494
-travertine_eye_eco2,setup_slack_ns,0.043167
-travertine_eye_eco2,synth_cells,21629
-travertine_eye_eco2,timed_endpoints,30366
-travertine_eye_eco2,wire_length_um,393459
+travertine_eye,power_mw,107.916
+travertine_eye,setup_slack_ns,0.043982
+travertine_eye,synth_cells,21656
+travertine_eye,timed_endpoints,30430
+travertine_eye,wire_length_um,373202
