@@ -199,16 +199,13 @@ final database into ``build/views/eye_lane`` and
 ``eye_lane`` or ``travertine_eye``, ``MODE`` for ``func`` or ``shift``, and
 ``CORNER`` for ``SS``, ``TT`` or ``FF``.
 
-Release 1.1.1 delivers the top with ECO 1 (the saturation flags) and
-ECO 2 (ECO 1's flops on scan chain 0) applied. ``make views`` writes its
-views as well (through ``make eco2-views``), with the same names, into
-``build/eco2/tree/views/travertine_eye``, together with
-``travertine_eye_scan_chains.txt`` and ``eye_lane_scan_chains.txt``, the
-scan chain order of that netlist and of the partition's.
-The partition's views are those of ``make views``, since neither ECO
-touches the partitions. The top's LEF, pins and outline are those of
-release 1.0.1. ECO 1's top views (release 1.1) are still written by
-``make eco-views`` into ``build/eco1/tree/views/travertine_eye``.
+The top's views come with ``travertine_eye_scan_chains.txt``, the chain
+order that ATPG reads, and ``eye_lane_scan_chains.txt``, the partition's two
+chains flop by flop. Release 1.2 carries ECO 1's saturation flags in its
+RTL and gates each memory port's clock. Its top keeps the outline, pins,
+partition row and memory places of release 1.0.1, and the partition's views
+are unchanged. Release 1.1.1's views (ECO 2's top) are rebuilt from its tag
+v1.1.1 with ``make signoff`` and ``make eco2-views`` there.
 
 ==================================  ==============================================================
 File                                Use
