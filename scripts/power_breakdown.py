@@ -487,10 +487,18 @@ def print_savings(level, groups, leakage, activity, macro_mw):
             print(f"\n  While the window is open (estimate): the memory clock pins would draw {in_window:.3f} mW, "
                   f"each port enabled at its duty over the window-open fraction; the level would draw at least "
                   f"{level['total'] - port_power + in_window:.3f} mW, the rest taken at its workload average")
-        estimates.append((saving - (cost or 0.0), "gate each memory port's clock with its enable",
-                          f"the clock pins draw {port_power:.3f} mW (Liberty energy, {pins}, times toggles/s) of the "
-                          f"{internal:.3f} mW macro internal power; {saving:.3f} mW is saved at (1 - enable duty) per port; {note}. "
-                          f"The fixed macro_mw figure is not reduced here"))
+        gated = [toggles[0] < 0.99 * 2 * activity["cycle_rate"]
+                 for values in activity["duties"].values() for toggles in values[1::2]]
+        if all(gated):
+            print(f"\n  Every memory port's clock is gated already: the clock pins draw {port_power:.3f} mW "
+                  f"(Liberty energy, {pins}, times toggles/s) of the {internal:.3f} mW macro internal power.")
+        elif any(gated):
+            raise InputError("some memory ports run on a gated clock and others do not")
+        else:
+            estimates.append((saving - (cost or 0.0), "gate each memory port's clock with its enable",
+                              f"the clock pins draw {port_power:.3f} mW (Liberty energy, {pins}, times toggles/s) of the "
+                              f"{internal:.3f} mW macro internal power; {saving:.3f} mW is saved at (1 - enable duty) per port; {note}. "
+                              f"The fixed macro_mw figure is not reduced here"))
 
     # Bank and bin register gating
     if "bank_flops" in activity and "window" in activity:
