@@ -37,19 +37,40 @@ Unit                                       mW        Share
 16 bins                                    0.50      0.3%
 4 lane partitions, 10.0 mW each            40.06     20.9%
 clock trunk and tree                       4.96      2.6%
-repair buffers                             2.69      1.4%
+repair buffers, ECO 1's included           2.71      1.4%
 hold buffers                               0.62      0.3%
 cells without a unit's name                1.28      0.7%
-readout, registers, arm unit, band, ports  0.56      0.3%
+read-out                                   0.18      0.1%
+registers (``axi_regs``)                   0.13      0.1%
+partition row band registers               0.13      0.1%
+arm unit                                   0.06      0.0%
+port buffers                               0.05      0.0%
+reset synchronizers                        0.005     0.0%
+``window_open`` trunk                      0.000     0.0%
 total                                      191.49    100%
 =========================================  ========  =======
 
 Each bank draws 8.8 mW, 6.2 of them in its memory's Liberty, and each lane
-with its partition, four banks and four bins about 45.3 mW. The top's reset
-synchronizers draw 5 uW and the window's trunk nothing measurable. Cells
-that synthesis left without a unit's name (15,056 at the top, 12,879 in the
-lane) can't be given to a unit. In the lane the FFE draws 2.28 mW, its
-clock tree 1.57 mW and unnamed logic 2.88 mW.
+with its partition, four banks and four bins about 45.3 mW. Cells that
+synthesis left without a unit's name (15,056 at the top, 12,879 in the
+lane) can't be given to a unit. The lane partition's 10.0 mW:
+
+==================================  =======  ========
+Lane unit                           mW       Share
+==================================  =======  ========
+cells without a unit's name         2.88     28.8%
+FFE                                 2.28     22.8%
+clock tree                          1.57     15.7%
+elastic buffer                      0.69     6.9%
+DFE                                 0.58     5.8%
+repair buffers                      0.48     4.8%
+adaptation                          0.43     4.3%
+window                              0.29     2.9%
+settings                            0.13     1.3%
+CTLE                                0.12     1.2%
+label, TED, loop, ADC capture       0.37     3.7%
+ports, hold buffers, resets, other  0.18     1.8%
+==================================  =======  ========
 
 By group
 --------
