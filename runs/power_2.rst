@@ -157,3 +157,10 @@ shift mode, where the test enable holds the gates open; their worst hold is
 76.1 ps at FF in both modes. Static IR drop is taken at the workload's
 average power, so release 1.1.1's 1.73% remains the bound while the window
 is open (design review P2).
+
+The routed top is pictured in ``doc/images/travertine_eye_routed.png`` and
+its drop maps beside it (``travertine_eye_drop_vdd.png``,
+``travertine_eye_drop_vss.png``, from the record run).
+
+.. image:: ../doc/images/travertine_eye_routed.png
+   :width: 480
