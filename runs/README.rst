@@ -41,6 +41,10 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `make_signoff_5`_            travertine_eye    released         +44.9       0           +13.3        0           0      27,984
 `make_signoff_5`_            ECO 1 top         released         +44.4       0           +13.3        0           0      28,036
 `make_signoff_5`_            ECO 2 top         released         +43.2       0           +13.3        0           0      28,036
+`power_2`_                   travertine_eye    sign-off fail    +35.0       0           +11.5        0           0      28,074
+`power_2`_                   travertine_eye    signed off       +44.0       0           +13.8        0           0      27,961
+`make_signoff_6`_            eye_lane          released         +34.6       0           +11.4        0           0      2,572
+`make_signoff_6`_            travertine_eye    released         +44.0       0           +13.8        0           0      27,961
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
 The top's area counts the four partitions and the sixteen memories. Routed
@@ -56,12 +60,19 @@ the missing record of its figures, and in run 4 it passed: release 1.1
 cell added, moved, resized or removed), so its area is ECO 1's; its row is
 its whole sign-off runs on a working build (`eco2`_). Run 5 of ``make
 signoff`` rebuilt all four layouts to the same final DEFs and signed off
-each with the release bars: release 1.1.1.
+each with the release bars: release 1.1.1. The ``power_2`` rows are release
+1.2's top with the memory port clock gates: the first whole sign-off failed
+on the partition's stale run and the unrecorded power, and its die had grown
+a row; the second, on the frozen outline and pins, passed and recorded its
+figures (`power_2`_). Run 6 of ``make signoff`` rebuilt both levels to the
+same final DEFs and signed them off with the release bars: release 1.2.
 
 .. _eye_lane_place_1: eye_lane_place_1.rst
 .. _make_signoff_3: make_signoff_3.rst
 .. _make_signoff_4: make_signoff_4.rst
 .. _make_signoff_5: make_signoff_5.rst
+.. _power_2: power_2.rst
+.. _make_signoff_6: make_signoff_6.rst
 .. _eco1: eco1.rst
 .. _eco2: eco2.rst
 .. _travertine_eye_place_1: travertine_eye_place_1.rst
@@ -84,4 +95,5 @@ Records that decided something without a layout run of their own:
 `views_check_modes <views_check_modes.rst>`_ (timing models of each mode and
 the views check), `layout_stamps <layout_stamps.rst>`_ (stages keyed on
 content), `signoff_coverage <signoff_coverage.rst>`_ (DRC windows over
-several seeds, equivalence of the routed lane).
+several seeds, equivalence of the routed lane), `power_1 <power_1.rst>`_
+(power breakdown of release 1.1.1).

@@ -18,62 +18,65 @@ The routed top: four lane partitions on the south edge, the sixteen memories
 in the north arm as facing pairs by lane, and the clock synthesizer's notch
 in the northeast corner.
 
-**Status.** Release 1.1.1 is commit 59294e8: release 1.1's design with
-ECO 2, which puts the 32 flops that ECO 1 added (a sticky saturation flag
-and a refusal flag for each histogram bank, read in `STATUS` bits 31:16) on
-scan chain 0 by wiring alone, on ECO 1's routed top. `make signoff
-RELEASE=1`, run once as one command in a fresh clone of 59294e8 with an
-empty `build/`, 4 threads and the specification's lock beside the clone,
-rebuilt both levels from the frozen RTL to GDS, applied ECO 1 and ECO 2,
-and gave **SIGNOFF PASS** with the release bars for `eye_lane` (28
-checks), `travertine_eye` (30 checks), `travertine_eye_eco1` (31 checks)
-and `travertine_eye_eco2` (31 checks, `[frozen]` against ECO 1's database
-and `record` included); every own sign-off script passed on the release's
-top and on ECO 2's top, the views check and the scan shift through every
-chain included, and the run's status is 0 (`runs/make_signoff_5.rst`).
-ECO 2's top is the hand-off top. Tag v1.1.1.
+**Status.** Release 1.2 is commit 7e0f5ca: the first power recovery. Each
+memory port's clock is gated by the port's enable, and the RTL carries ECO
+1's saturation and refusal flags (`STATUS` bits 31:16), which release 1.1.1
+added by ECO. The top is laid out anew from that RTL in release 1.1.1's
+outline, pins, partition row and memory places. At TT on the testbench's
+workload it draws **107.9 mW**, against 191.5 mW for release 1.1.1's
+hand-off top and the goal of 162.8 mW (15% less). `make signoff
+RELEASE=1`, run once as one command in a fresh clone of 7e0f5ca with an
+empty `build/`, 6 sign-off threads and 4 layout threads and the
+specification's lock beside the clone, rebuilt both levels from the RTL to
+GDS and gave **SIGNOFF PASS** with the release bars for `eye_lane` (28
+checks) and `travertine_eye` (30 checks, `record` and the power goal
+included); every own sign-off script, the views check and the top's
+equivalence with ECO 1's patched RTL passed, and the run's status is 0
+(`runs/make_signoff_6.rst`). Tag v1.2.
+
+Release 1.1.1 (commit 59294e8, tag v1.1.1) stays buildable from its tag:
+`git checkout v1.1.1 && make signoff RELEASE=1` rebuilds both levels, ECO 1
+and ECO 2 (`runs/make_signoff_5.rst`). `make signoff RELEASE=1` at release
+1.2 rebuilds the lane partition and the 1.2 top.
 
 ## Targets and results
 
-Each figure comes from the `make signoff RELEASE=1` run of release 1.1.1
-at commit 59294e8 (`runs/make_signoff_5.rst`), whose layouts are byte for
-byte those of release 1.1's run at 4dd9809 (`runs/make_signoff_4.rst`) and,
-for both levels, of the runs at 4302d73 (release 1.0.1) and f579c98
-(release 1.0), unless the row says otherwise. "ECO 1" gives the figure of
-ECO 1's top (the release's top with ECO 1 applied) where it differs, and
-"ECO 2" that of ECO 2's top, the hand-off top, where it differs from ECO
-1's; ECO 2's figures are the same in run 5 and in its own runs on a working
-build (`runs/eco2.rst`).
-RTL frozen at
-7d40ac8, constraints e840ca7, routed and extracted layouts. Timing is at SS
-(0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV. Figures that rest on the
-memory's typical-only model are estimates.
+The 1.2 column comes from the `make signoff RELEASE=1` run of release 1.2
+(`runs/make_signoff_6.rst`) and the 1.1.1 column from run 5 at 59294e8
+(`runs/make_signoff_5.rst`), on ECO 2's top, the hand-off top of 1.1.1;
+where ECO 2 changed nothing the figure is ECO 1's or the release top's, as
+run 5 records. The lane partition's layout is the same in both (final DEF
+md5 `bd4e1d53`). Timing is at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with
+5% OCV, on routed and extracted layouts. Figures that rest on the memory's
+typical-only model are estimates.
 
-| Target | Specification | Result | Source |
-|---|---|---|---|
-| Lane partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks at 4dd9809, 4302d73 and c823c32 with the lock beside the clone; 27 at f579c98, where the lock check was not applicable | whole sign-off run |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks at 4dd9809 and 4302d73 (shift mode on the partition's shift-mode models); 29 at f579c98, without the lock. ECO 1: SIGNOFF PASS with the release bars, 31 checks (`[frozen]` and `record` included). ECO 2: SIGNOFF PASS with the release bars, 31 checks (`[frozen]` and `record` included), at 59294e8 | whole sign-off run |
-| Lane clock, 941.18 ps | slack at least 0, every mode and corner | setup +34.6 ps, hold +11.4 ps | lane sign-off |
-| Core clock, 888.89 ps | slack at least 0 | setup +44.9 ps, hold +13.3 ps (top sign-off); flat across both levels, func: setup +46.9 ps (SS), hold +11.7 ps (FF). ECO 1: +44.4 and +13.3 ps; flat +46.0 and +11.7 ps. ECO 2: +43.2 and +13.3 ps; flat +45.1 and +11.7 ps | top sign-off; own flat timing |
-| Configuration clock, 1777.78 ps | slack at least 0 | flat, func: setup +90.1 ps (SS), hold +14.8 ps (FF). ECO 1: +70.9 and +15.0 ps. ECO 2: +70.7 and +14.9 ps | own flat timing |
-| Lane clocks across both levels | slack at least 0 | flat, func: setup +27.7 ps (SS), hold +11.8 ps (FF); shift: setup +76.9 ps, hold +11.8 ps | own flat timing |
-| Throughput | 4 symbols per lane cycle a lane, 17 Gsym/s, none dropped | 4.0 a lane cycle, 0 dropped (bench `workload`) | bench check, both levels |
-| Elastic buffer write-side fill | 7 of 8 at most | peak 4 (bench `ppm`, lanes at ±300 ppm, random phase) | bench check |
-| Window open and close spread | within one lane cycle (941 ps) | 725.7 ps and 775.1 ps (bench `ppm`) | bench check |
-| Gray pointer buses | 800 ps to the first synchronizer flop, 150 ps bit spread | 135.9 ps, spread 18.6 ps (SS); 62.1 ps, 6.5 ps (FF) | own Gray bus report |
-| `window_open` branches | 30 ps spread | 5.5 ps (SS), 2.5 ps (FF) | own Gray bus report |
-| Lane clock insertion and skew | 350 ps from the pin, 250 ps to the phase-code flops, 80 ps skew | 186.8 ps, 184.6 ps, 7.7 ps (SS) | own clock report |
-| Core and cfg clock insertion and skew | 600 ps; 100 ps across both levels and between the two | core 417.7 ps, cfg 430.7 ps; skew 78.0 ps and 91.1 ps (SS). ECO 1: 418.6, 434.0, 78.5 and 93.8 ps | own clock report |
-| Static IR drop | 3% in all: 0.8% lane, 2.2% top | lane 0.30%; top 1.55% VDD, 1.72% VSS; 2.02% in all. ECO 1: 1.55% and 1.73% | sign-off IR checks |
-| Power (TT, memories at 2.0 mW each) | reported | 191.4 mW at the top with the partitions; 10.0 mW a partition (activity of the bench). ECO 1: 191.5 mW | sign-off power checks, estimate |
-| SLVT share | 35% at most | lane 9.3%, top 4.8%. ECO 1: top 4.9% | own SLVT check |
-| Starting utilization | 58% partition, 52% top over the L's core | 57.8%, 52.0% | own utilization check |
-| Die area goals | 4,560 um2 lane, 61,500 um2 top | 4,545 um2, 61,296 um2 | sign-off goals |
-| Cells, lane | 24,000 planned, 48,000 ceiling | 15,695 at `FFE_TAPS` = 7 | sign-off size check |
-| Cells, top's own logic | 18,000 planned, 36,000 ceiling | 21,336. ECO 1: 21,629 | sign-off size check |
-| Coverage | 90% of lines and branches | lane 96.1% and 94.8%, top 97.3% and 95.8%. ECO 1, on the patched sources: 97.4% and 95.9% | sign-off coverage check |
-| Scan | every chain shifts | all 10 chains. ECO 1: all 10; its 32 new flops are on no chain. ECO 2: all 10, with the lengths traced in its netlist (chain 0 6,038 flops, was 6,006), and each of ECO 1's 32 flops holds its shifted bits | own scan shift simulation |
-| Four-state reset | no control output unknown after reset | none, RTL and final netlist; ECO 1: patched RTL and its netlist | own four-state check |
+| Target | Specification | Release 1.1.1 | Release 1.2 | Source |
+|---|---|---|---|---|
+| Lane partition sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 28 checks | SIGNOFF PASS with the release bars, 28 checks | whole sign-off run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks (ECO 2, `[frozen]` and `record` included) | SIGNOFF PASS with the release bars, 30 checks (`record` and the power goal included) | whole sign-off run |
+| Power goal of release 1.2 (TT, workload) | 162.8 mW at most, top with partitions | 191.5 mW | 107.9 mW; 10.0 mW a partition | sign-off power and goals, estimate |
+| Lane clock, 941.18 ps | slack at least 0, every mode and corner | setup +34.6 ps, hold +11.4 ps | the same | lane sign-off |
+| Core clock, 888.89 ps | slack at least 0 | setup +43.2 ps, hold +13.3 ps; flat, func: +45.1 ps (SS), +11.7 ps (FF) | setup +44.0 ps, hold +13.8 ps; flat, func: +44.8 ps, +11.7 ps | top sign-off; own flat timing |
+| Configuration clock, 1777.78 ps | slack at least 0 | flat, func: setup +70.7 ps (SS), hold +14.9 ps (FF) | +64.7 ps, +14.5 ps | own flat timing |
+| Lane clocks across both levels | slack at least 0 | flat, func: setup +27.7 ps (SS), hold +11.8 ps (FF); shift: +76.9 ps, +11.8 ps | the same | own flat timing |
+| Memory clock gate enables | slack at least 0, both modes | no such gates | setup +309.7 ps (func) and +320.1 ps (shift) at SS, hold +76.1 ps at FF | own flat timing |
+| Throughput | 4 symbols per lane cycle a lane, 17 Gsym/s, none dropped | 4.0 a lane cycle, 0 dropped (bench `workload`) | the same | bench check, both levels |
+| Elastic buffer write-side fill | 7 of 8 at most | peak 4 (bench `ppm`, lanes at ±300 ppm, random phase) | the same | bench check |
+| Window open and close spread | within one lane cycle (941 ps) | 725.7 ps and 775.1 ps (bench `ppm`) | the same | bench check |
+| Gray pointer buses | 800 ps to the first synchronizer flop, 150 ps bit spread | 135.9 ps, spread 18.6 ps (SS); 62.1 ps, 6.5 ps (FF) | the same | own Gray bus report |
+| `window_open` branches | 30 ps spread | 5.5 ps (SS), 2.5 ps (FF) | 11.3 ps (SS), 7.1 ps (FF) | own Gray bus report |
+| Lane clock insertion and skew | 350 ps from the pin, 250 ps to the phase-code flops, 80 ps skew | 186.8 ps, 184.6 ps, 7.7 ps (SS) | the same | own clock report |
+| Core and cfg clock insertion and skew | 600 ps; 100 ps across both levels and between the two | core 418.6 ps, cfg 434.0 ps; skew 78.5 ps and 93.8 ps (SS) | core 412.5 ps (memories included), cfg 412.3 ps; skew 69.4 ps and 72.3 ps | own clock report |
+| Static IR drop | 3% in all: 0.8% lane, 2.2% top | lane 0.30%; top 1.55% VDD, 1.73% VSS | lane 0.30%; top 0.92% VDD, 1.23% VSS, at the workload's average power (see below) | sign-off IR checks |
+| SLVT share | 35% at most | lane 9.3%, top 4.9% | lane 9.3%, top 5.4% | own SLVT check |
+| Starting utilization | 58% partition, 52% top over the L's core | 57.8%, 52.0% | 57.8%, 52.05% | own utilization check |
+| Die area goals | 4,560 um2 lane, 61,500 um2 top | 4,545 um2, 61,296 um2 | the same outline | sign-off goals |
+| Cells, lane | 24,000 planned, 48,000 ceiling | 15,695 at `FFE_TAPS` = 7 | the same | sign-off size check |
+| Cells, top's own logic | 18,000 planned, 36,000 ceiling | 21,629 | 21,656 | sign-off size check |
+| Coverage | 90% of lines and branches | lane 96.1% and 94.8%, top 97.4% and 95.9% (patched sources) | the same | sign-off coverage check |
+| Mutants | every one caught, or listed | lane 29 of 30 (bit 27 of `window_last`, listed), top all | the same | sign-off mutant check |
+| Scan | every chain shifts | all 10 chains, chain 0 6,038 flops with ECO 1's 32 flops holding their shifted bits | the same, ECO 1's flops chained by the stitcher | own scan shift simulation |
+| Four-state reset | no control output unknown after reset | none, patched RTL and final netlist | none, RTL and final netlist | own four-state check |
 
 The layout pictures are in `doc/images` (`eye_lane_routed.png`,
 `travertine_eye_routed.png`), and the top's drop maps beside them
@@ -81,14 +84,18 @@ The layout pictures are in `doc/images` (`eye_lane_routed.png`,
 
 ## RTL freeze and outline
 
-The RTL is frozen at commit 7d40ac8. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit. The outline
+The RTL was frozen at commit 7d40ac8. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit. Release
+1.2's RTL (commit 1839ddb) folds in ECO 1's patch and adds the memory port
+clock gates, for the power breakdown of `runs/power_1.rst`. The outline
 follows from the starting utilizations, as the specification derives under
-Sizes:
+Sizes, and is kept since:
 
 * Lane partition: die 67.34 x 67.50 um (core 65.18 x 65.34 um) at 58%.
 * Top: bounding box 290.68 x 210.87 um, the notch from (188.95, 126.63) um
-  to the northeast corner, an L's core of 50,975 um2 at 52%.
+  to the northeast corner, an L's core of 50,975 um2 at 52%. Release 1.2's
+  cells fill it to 52.05%, and its pins stand where release 1.1.1's do
+  (`flow/travertine_eye_pins.tcl`).
 
 ## What sign-off leaves out
 
@@ -97,10 +104,21 @@ these stand beside every SIGNOFF PASS above:
 
 * DRC: the deck runs on a sample of windows, 36 of the lane's 49 and 132
   of the top's 660 in a run. Further drc runs with other seeds on the same
-  layout (`--seed 2` to `5`, each passing) brought the lane to all 49
-  windows and the top to 261 of its 660 windows that hold vias
-  (`scripts/drc_windows.py`, `runs/signoff_coverage.rst`). The rest of the
-  top was not judged.
+  layout bring the lane to all 49 windows (`runs/signoff_coverage.rst`).
+  For the 1.2 top, DRCWINDOWS
+* Power and IR drop are taken at the workload's average, with the window
+  open for 14.7% of it. While the window is open the memory ports are
+  enabled in nearly every cycle, and the 1.2 top draws an estimated 188 mW,
+  above the goal; no measure that was weighed brings acquisition power
+  under it. Release 1.1.1's drop (1.55% VDD, 1.73% VSS at the top) stays
+  the bound for acquisition (design review P1 and P2, `runs/power_2.rst`).
+* Equivalence with ECO 1's patched RTL: the equivalence tool pairs every
+  register of the 1.2 RTL with it and proves them equal with the 32 memory
+  clock pins tied back to `core_clk`, and finds exactly those 32 pins
+  different as built, since a gated clock is not the free clock (`make
+  equiv-top-rtl equiv-top-synth`). That each memory sees the edges it acts
+  on rests on the testbench, sign-off's gate-level simulation and the
+  four-state reset check.
 * RTL equivalence of the lane: 38 of 8,187 compare points (the
   `u_ctle.out_sample` bits) rest on 64 random runs of 20,000 cycles, not a
   proof. The equivalence tool proves the lane's routed netlist equal to the
@@ -117,18 +135,45 @@ these stand beside every SIGNOFF PASS above:
 * The top is timed with the partitions' timing models. The views check
   compares them with flat timing of the same paths and allows a model 10 ps
   of optimism; flat timing of the top is an own check.
-* ECO 1 (release 1.1): drc judged 273 of the ECO top's 660 windows with
-  vias over six seeds (seed 1 in the release run, seeds 2 to 6 on the same
-  layout, all passing), and its 32 new flops are on no scan chain (below;
-  ECO 2 puts them on chain 0).
-* ECO 2: drc judged 297 of its top's 660 windows with vias over eight
-  seeds, all passing; the other 363 were not judged. Sign-off counts
-  76 nets rerouted where the ECO's script destroyed the wires of 58; the
-  other 18 (17 signal nets and one clock leaf net) keep their pins and
-  had segments moved by the detailed router beside the changed nets
-  (`scripts/def_net_diff.py`, `runs/eco2.rst`).
+* Release 1.1.1: drc judged 273 of ECO 1's and 297 of ECO 2's 660 windows
+  over their seeds; ECO 2's script rerouted 58 nets, and sign-off counts 76
+  (`runs/eco2.rst`).
+
+## Release 1.2: power recovery
+
+* The breakdown of release 1.1.1's hand-off top (`runs/power_1.rst`, by
+  `scripts/power_breakdown.py` from sign-off's own per-instance power and
+  activity) put 96.8 of its 191.5 mW in the memories' clock pins, which the
+  memory's Liberty charges on every edge, while each port is enabled in
+  only 14.2% of the workload's cycles.
+* Measure: a clock gate on each memory port, enabled by the port's enable
+  and opened by `test_mode` in test (`rtl/top/sram_1r1w_128x64.sv`). It saved
+  83.1 mW: the memories' Liberty power fell from 98.9 to 15.9 mW, and the
+  32 gates with their buffers draw 0.13 mW. The other measures weighed
+  (gates on the bank and bin registers, at most 10.8 mW; fewer hold and
+  repair buffers, at most 3.3 mW; a Vt swap, 0.03 mW) were not taken, since
+  the memory gates reach the goal alone (*Specification*, "Clock gating and
+  power").
+* The RTL folds in ECO 1's flags, so the top is synthesized and laid out
+  anew, ECO 1's 32 flops chained by the stitcher on chain 0 (6,038 flops, as
+  in 1.1.1). The floorplan keeps the frozen outline and pins, and the gates
+  sit in the tree beside the driver two levels above the bank's leaves
+  (`runs/power_2.rst`).
+* The plan was reviewed against the specification before the build; its
+  three findings are rows P1 to P3 of the design review, each with its run.
+* `signoff/travertine_eye.toml` holds the power goal (`power_mw` at most
+  162.8). ECO 1 and ECO 2's configurations and scripts left the tree with
+  their patches folded in; they build from tag v1.1.1.
+* Figures: power 191.5 to 107.9 mW (43.6% less), the lane 10.0 mW as before;
+  setup +44.0 ps (SS) and hold +13.8 ps (FF) in sign-off; core clock skew
+  over both levels 69.4 ps at SS; static IR drop 0.92% VDD and 1.23% VSS.
 
 ## Release 1.1.1: ECO 2, ECO 1's flops on the scan chain
+
+Release 1.1.1 is rebuilt from its tag (`git checkout v1.1.1`, then `make
+signoff RELEASE=1`). The files, targets and configurations named in this
+section and the ones below are those of its commit.
+
 
 * ECO 2 puts the 32 flops that ECO 1 added (`count_refused` and
   `saturated` of each bank) on scan chain 0, the core clock's chain, as a
@@ -290,15 +335,16 @@ through global placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies, and
 the floorplan and scan targets), the equivalence of the placed lane netlist
 with the RTL, and the sign-off command's early checks at both levels. A clean
-run of `.ci/run` at commit be99a23, with an empty HOME, passed in 16 min
-29 s (at c6f0dd2: 16 min 21 s). `make signoff` rebuilds every level from a
-clean checkout to GDS, runs the whole sign-off at both levels and the
-project's own checks (`make own-checks`), writes and checks the hand-off
-views, then applies ECO 1 and runs its sign-off, then applies ECO 2 on
-ECO 1's top and runs its sign-off, own checks (`make eco2-own-checks`) and
-views (`make eco2-views`). ECO 1's own checks and views stay available as
-`make eco-own-checks` and `make eco-views`. With `RELEASE=1` each whole
-sign-off run carries the release bars.
+run of `.ci/run` at commit 7e0f5ca, with an empty HOME, passed in 19 min
+21 s (at be99a23: 16 min 29 s).
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, proves
+the top's RTL and netlist against ECO 1's patched RTL as far as the tool
+can pair them, runs the whole sign-off at both levels and the project's own
+checks (`make own-checks`), and writes and checks the hand-off views. With
+`RELEASE=1` each whole sign-off run carries the release bars. Both levels'
+sign-off reads the locked testbench with ECO 1's bench patch, which `make
+sources` applies in `build/sources`.
 
 The build needs the installed sign-off command `signoff` (the project's
 sign-off: only SIGNOFF PASS signs a level off), OpenROAD, Yosys, Verilator,
