@@ -111,3 +111,18 @@ The views check passed in both modes at SS and FF, and the top's views in
 ``build/views/travertine_eye`` include ``travertine_eye_scan_chains.txt``.
 The lane clocks' column gives the worst of the four partitions (at FF in
 the functional mode, lane 1's 279.4 ps).
+
+drc with further seeds
+----------------------
+
+The release run's drc judged 132 of the top's 660 windows (seed 1). Seeds
+2 to 8 (``signoff run signoff/travertine_eye.toml --only drc --seed N``,
+each with its own ``--out``, on the working build, whose top DEF is the
+release's, md5 ``3db0717f``) ran beside the release run from 23:54 to 02:06
+UTC and all passed. They added 56, 33, 22, 24, 13, 13 and 15 new windows::
+
+   PASS drc_windows: 305 of 660 distinct windows with vias judged in 8 runs
+   (windows without vias have no place and are left out: at most 6 in one run)
+
+from ``scripts/drc_windows.py --die 290.682 210.870 --grid 30 22`` over
+the eight folders. The other 355 windows were not judged on the 1.2 top.
