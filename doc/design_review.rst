@@ -162,7 +162,7 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
    * - P1
      - The 83 mW saving holds at the workload's window duty (14.7%). While the
        window is open a bank uses its memory in about 93% of the cycles, the
-       gates save only about 6 mW, and the block draws about 185 mW, above
+       gates save only about 6 mW, and the block draws about 188 mW, above
        the 162.8 mW goal.
      - medium
      - The specification and the README give the goal and the figure as

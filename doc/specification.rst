@@ -332,7 +332,7 @@ We estimate the saving at 83 mW, to about 108 mW in all, against the goal
 of 162.8 mW (15% below release 1.1.1). Both figures are averages over the
 workload, whose window is open for 14.7% of its length. While the window is
 open a bank reads and writes its memory in about 93% of the cycles, so the
-gates save only about 6 mW then, and the block draws about 185 mW during
+gates save only about 6 mW then, and the block draws about 188 mW during
 acquisition, as before. No measure below brings acquisition power under
 the goal. Static IR drop is judged at the workload's average power too, so
 release 1.1.1's figures (1.55% on VDD and 1.73% on VSS at the top) remain
