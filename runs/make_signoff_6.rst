@@ -116,13 +116,14 @@ drc with further seeds
 ----------------------
 
 The release run's drc judged 132 of the top's 660 windows (seed 1). Seeds
-2 to 8 (``signoff run signoff/travertine_eye.toml --only drc --seed N``,
+2 to 11 (``signoff run signoff/travertine_eye.toml --only drc --seed N``,
 each with its own ``--out``, on the working build, whose top DEF is the
-release's, md5 ``3db0717f``) ran beside the release run from 23:54 to 02:06
-UTC and all passed. They added 56, 33, 22, 24, 13, 13 and 15 new windows::
+release's, md5 ``3db0717f``) ran beside and after the release run, from
+23:54 to 02:47 UTC, and all passed. They added 56, 33, 22, 24, 13, 13, 15,
+16, 18 and 11 new windows::
 
-   PASS drc_windows: 305 of 660 distinct windows with vias judged in 8 runs
+   PASS drc_windows: 350 of 660 distinct windows with vias judged in 11 runs
    (windows without vias have no place and are left out: at most 6 in one run)
 
 from ``scripts/drc_windows.py --die 290.682 210.870 --grid 30 22`` over
-the eight folders. The other 355 windows were not judged on the 1.2 top.
+the eleven folders. The other 310 windows were not judged on the 1.2 top.

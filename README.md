@@ -105,9 +105,9 @@ these stand beside every SIGNOFF PASS above:
 * DRC: the deck runs on a sample of windows, 36 of the lane's 49 and 132
   of the top's 660 in a run. Further drc runs with other seeds on the same
   layout bring the lane to all 49 windows (`runs/signoff_coverage.rst`).
-  For the 1.2 top, seed 1 in the release run and seeds 2 to 8 on the same
-  layout all passed and judged 305 of its 660 windows with vias
-  (`scripts/drc_windows.py`, `runs/make_signoff_6.rst`); the other 355
+  For the 1.2 top, seed 1 in the release run and seeds 2 to 11 on the same
+  layout all passed and judged 350 of its 660 windows with vias
+  (`scripts/drc_windows.py`, `runs/make_signoff_6.rst`); the other 310
   were not judged.
 * Power and IR drop are taken at the workload's average, with the window
   open for 14.7% of it. While the window is open the memory ports are
