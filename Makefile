@@ -6,6 +6,19 @@ SHELL := /bin/bash
 
 BUILD := build
 THREADS ?= 4
+
+# Speed grade: 17g, the 17 Gsym/s part (the default), or 18g, the 18 Gsym/s
+# grade in the same outline. Each grade builds in a folder of its own, and
+# every tool session reads GRADE from the environment, as the constraints do.
+GRADE ?= 17g
+ifeq ($(GRADE),18g)
+BUILD := build/18g
+GRADE_SUFFIX := _18g
+GRADE_WORD := GRADE=18g
+else ifneq ($(GRADE),17g)
+$(error GRADE is 17g or 18g, not $(GRADE))
+endif
+export GRADE
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -33,7 +46,7 @@ TOP_FINAL := $(BUILD)/travertine_eye/final.def
 # another build folder or a link give the same stamp.
 define content_sum
 	@mkdir -p $(@D)
-	@{ md5sum $(1) | cut -d ' ' -f 1; echo '$(2)'; } > $@.new
+	@{ md5sum $(1) | cut -d ' ' -f 1; echo '$(strip $(2) $(GRADE_WORD))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
@@ -70,14 +83,20 @@ synth: synth-lane synth-top
 SIGNOFF_LEVELS := eye_lane travertine_eye
 
 .PHONY: quick early signoff views views-check
+# Each grade has configurations of its own: signoff/LEVEL.toml at 17 Gsym/s,
+# signoff/LEVEL_18g.toml at 18 Gsym/s.
+signoff_config = signoff/$(1)$(GRADE_SUFFIX).toml
+QUICK_CHECKS ?= lock,design,bench,coverage,mutants
 quick: sources
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_$${level}_quick; \
+	  signoff run signoff/$$level$(GRADE_SUFFIX).toml -j $(THREADS) --only $(QUICK_CHECKS) --out $(BUILD)/signoff_$${level}_quick; \
 	done
 
-early: sources $(LANE_PLACED) $(TOP_NETLIST)
-	signoff run signoff/eye_lane.toml -j $(THREADS) --early $(LANE_PLACED)
-	signoff run signoff/travertine_eye.toml -j $(THREADS) --early $(TOP_NETLIST)
+# The lane's early checks read its placed netlist unless EARLY_LANE names another.
+EARLY_LANE ?= $(LANE_PLACED)
+early: sources $(EARLY_LANE) $(TOP_NETLIST)
+	signoff run $(call signoff_config,eye_lane) -j $(THREADS) --early $(EARLY_LANE)
+	signoff run $(call signoff_config,travertine_eye) -j $(THREADS) --early $(TOP_NETLIST)
 
 # Every step runs, and the target fails at the end if any of them failed.
 # Its summary, with each step's exit and verdict and each own check's last
@@ -114,8 +133,15 @@ signoff:
 	exit $$status
 
 # CI
-.PHONY: ci
-ci: quick synth-lane layout-check equiv-lane synth-top early
+# At 17 Gsym/s: the quick checks, the lane through global placement with its
+# checks and equivalence, and the early checks. At 18 Gsym/s: lock, design
+# and bench, and the early checks on both levels' synthesized netlists.
+.PHONY: ci ci-18g
+ci: quick synth-lane layout-check equiv-lane synth-top early ci-18g
+
+ci-18g:
+	$(MAKE) GRADE=18g QUICK_CHECKS=lock,design,bench quick
+	$(MAKE) GRADE=18g EARLY_LANE=build/18g/eye_lane/synth/eye_lane.v early
 
 # Drop maps of the top's rails from its last whole sign-off run
 TOP_SIGNOFF := $(BUILD)/signoff/travertine_eye

@@ -10,10 +10,27 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 set shift [expr {$mode eq "shift"}]
 
+# Speed grade
+# The 18 Gsym/s grade's configurations set GRADE; the layout and the own
+# checks read it from the environment. The default is the 17 Gsym/s part.
+set grade 17g
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+if {$grade ni {17g 18g}} {
+    error "GRADE is 17g or 18g, not $grade"
+}
+set grade18 [expr {$grade eq "18g"}]
+
 # Clocks
 if {$shift} {
     create_clock -name lane_clk -period 10000 [get_ports lane_clk]
     create_clock -name core_clk -period 10000 [get_ports core_clk]
+} elseif {$grade18} {
+    create_clock -name lane_clk -period 888.89 [get_ports lane_clk]
+    create_clock -name core_clk -period 833.33 [get_ports core_clk]
 } else {
     create_clock -name lane_clk -period 941.18 [get_ports lane_clk]
     create_clock -name core_clk -period 888.89 [get_ports core_clk]

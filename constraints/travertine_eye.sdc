@@ -11,11 +11,31 @@ if {[info exists ::SIGNOFF_MODE]} {
 set shift [expr {$mode eq "shift"}]
 set lanes {0 1 2 3}
 
+# Speed grade
+# The 18 Gsym/s grade's configurations set GRADE; the layout and the own
+# checks read it from the environment. The default is the 17 Gsym/s part.
+set grade 17g
+if {[info exists ::GRADE]} {
+    set grade $::GRADE
+} elseif {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+if {$grade ni {17g 18g}} {
+    error "GRADE is 17g or 18g, not $grade"
+}
+set grade18 [expr {$grade eq "18g"}]
+
 # Clocks
 if {$shift} {
     set lane_period 10000.0
     set core_period 10000.0
     set cfg_period 10000.0
+} elseif {$grade18} {
+    # cfg_clk is exactly two core_clk periods, so that their edges stay
+    # aligned: 1666.67 ps would leave a 0.01 ps setup relation between them.
+    set lane_period 888.89
+    set core_period 833.33
+    set cfg_period 1666.66
 } else {
     set lane_period 941.18
     set core_period 888.89

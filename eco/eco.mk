@@ -1,4 +1,5 @@
-# Testbench sources: the locked testbench with ECO 1's bench patch
+# Testbench sources: the locked testbench with ECO 1's bench patch, and at
+# the 18 Gsym/s grade with the grade's patches after it
 # The RTL carries ECO 1's saturation flags since release 1.2, and the patch
 # adds their tests, so both levels run the patched testbench. The RTL is read
 # in place, and only tb/ and the design descriptions are copied.
@@ -7,6 +8,10 @@ SOURCES := $(BUILD)/sources
 SOURCES_DESIGN := $(SOURCES)/design.json
 SOURCES_LANE_DESIGN := $(SOURCES)/designs/eye_lane.json
 BENCH_PATCHES := eco/tb.patch
+# The 18 Gsym/s grade's bench: the same bench at the grade's clocks.
+ifeq ($(GRADE),18g)
+BENCH_PATCHES += eco/tb_18g.patch eco/design_18g.patch
+endif
 SOURCES_INPUTS = $(sort $(shell find tb -type f)) design.json designs/eye_lane.json $(BENCH_PATCHES) scripts/eco_sources.py
 
 .PHONY: sources

@@ -29,6 +29,19 @@ set site_width 0.054
 set side [expr {sqrt($cell_area / $utilization)}]
 set rows [expr {int(ceil($side / $row_height))}]
 set sites [expr {int(ceil($side / $site_width))}]
+
+# Frozen outline
+# Release 1.2's core, 1207 sites by 242 rows, is kept at both speed grades,
+# so that the top's floorplan and the partition's pins stay as they are. The
+# 18 Gsym/s grade's netlist is a little larger and starts a little fuller.
+set frozen_sites 1207
+set frozen_rows 242
+if {abs($rows - $frozen_rows) > 12 || abs($sites - $frozen_sites) > 60} {
+  error [format "the netlist asks for a core of %d sites by %d rows, more than 5%% off the frozen %d by %d" \
+    $sites $rows $frozen_sites $frozen_rows]
+}
+set sites $frozen_sites
+set rows $frozen_rows
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
@@ -36,8 +49,8 @@ set core_height [expr {$rows * $row_height}]
 set margin 1.080
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Core %.3f x %.3f um for %.1f um2 of cells at %.0f%%" \
-  $core_width $core_height $cell_area [expr {$utilization * 100}]]
+puts [format "Core %.3f x %.3f um for %.1f um2 of cells, %.1f%% full" \
+  $core_width $core_height $cell_area [expr {100 * $cell_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -53,9 +66,23 @@ set south_ports [get_ports {lane_clk lane_rst_n adc_data[*] adc_valid phase_code
 set north_ports [get_ports {core_clk core_rst_n window_open word_valid word_data[*] word_window
   reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_error reg_rdata[*]
   lane_in_reset overflow scan_en test_mode scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-set_io_pin_constraint -pin_names $north_ports -region top:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.192
+# Release 1.2 placed them with
+#   set_io_pin_constraint -pin_names $south_ports -region bottom:*
+#   set_io_pin_constraint -pin_names $north_ports -region top:*
+#   place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.192
+# and both speed grades keep those places (flow/eye_lane_pins.tcl, written by
+# scripts/pin_plan.py), since the pin placer moves them with the netlist.
+source $::env(FLOW_DIR)/eye_lane_pins.tcl
+# place_pin fixes each pin, where the pin placer leaves them placed; they are
+# set back to placed, so that the layout equals release 1.2's.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus PLACED
+  }
+}
 
 # Elastic buffer fence
 # Both halves of the buffer share one strip along the north edge, so the

@@ -89,10 +89,12 @@ while 1 {
 # Frozen outline
 # The outline was derived from the netlist at RTL freeze, and later releases
 # keep it. Their added cells (ECO 1's flags and the memory clock gates) would
-# raise the die by a row, so they raise the starting utilization instead.
+# raise the die by a row, and the 18 Gsym/s grade's netlist by two, so they
+# raise the starting utilization instead. A netlist that asks for more than
+# 2% more height fails here.
 set frozen_height 210.870
-if {abs($die_height - $frozen_height) > 2 * $row_height} {
-  error [format "the netlist asks for a die %.3f um high, more than a row off the frozen %.3f um" $die_height $frozen_height]
+if {abs($die_height - $frozen_height) > 0.02 * $frozen_height} {
+  error [format "the netlist asks for a die %.3f um high, more than 2%% off the frozen %.3f um" $die_height $frozen_height]
 }
 set die_height $frozen_height
 set notch_y [snap [expr {(1 - $notch_height_share) * $die_height}] $row_height]

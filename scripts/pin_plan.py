@@ -13,6 +13,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("output")
+    parser.add_argument("--source", default="release 1.1.1's routed top (final.def of make signoff at 59294e8)",
+                        help="what the DEF is, for the header")
     arguments = parser.parse_args()
 
     text = open(arguments.def_file).read()
@@ -38,8 +40,7 @@ def main():
         sys.exit(f"{arguments.def_file}: no signal pin placed by the pin placer")
 
     with open(arguments.output, "w") as handle:
-        handle.write("# Pins from the pin placer, written by scripts/pin_plan.py from release 1.1.1's\n")
-        handle.write("# routed top (final.def of make signoff at 59294e8). Regenerate, do not edit.\n")
+        handle.write(f"# Pins from the pin placer, written by scripts/pin_plan.py from\n# {arguments.source}. Regenerate, do not edit.\n")
         handle.write("\n".join(lines) + "\n")
     print(f"{arguments.output}: {len(lines)} pins")
 
