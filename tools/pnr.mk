@@ -88,7 +88,7 @@ pnr_sum = $(call stage_sum,$(1) -threads $(PNR_THREADS) $(PNR_VERSION))
 .PHONY: floorplan-top place-top place-images check-floorplan
 
 # Lane partition
-$(LANE_STAMPS)/floorplan.sum: FORCE $(LANE_NETLIST) $(LANE_SDC) flow/eye_lane_floorplan.tcl flow/eye_lane_grid.tcl $(FLOW_SCRIPTS)
+$(LANE_STAMPS)/floorplan.sum: FORCE $(LANE_NETLIST) $(LANE_SDC) flow/eye_lane_floorplan.tcl flow/eye_lane_pins.tcl flow/eye_lane_grid.tcl $(FLOW_SCRIPTS)
 	$(call pnr_sum)
 
 $(LANE_BUILD)/floorplan.odb: $(LANE_STAMPS)/floorplan.sum
@@ -299,3 +299,10 @@ doc/images/eye_lane_routed.png: $(LANE_STAMPS)/image_routed.sum
 	env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(abspath $(LANE_BUILD)) STAGE=final \
 	  IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/image.tcl > $(LANE_BUILD)/logs/image_routed.log 2>&1
+
+# Worst setup paths by class at a saved stage of either level (PATHS_STAGE,
+# global_route by default), in reports/grade_paths_STAGE.rpt
+PATHS_STAGE ?= global_route
+.PHONY: paths-lane
+paths-lane:
+	$(call pnr_run,$(LANE_BUILD),grade_paths.tcl,grade_paths_$(PATHS_STAGE),$(LANE_VARS) LEVEL=eye_lane STAGE=$(PATHS_STAGE))

@@ -97,3 +97,7 @@ BANK_STAGE ?= repair
 bank-paths:
 	$(call pnr_run,$(TOP_BUILD),travertine_eye_bank_paths.tcl,bank_paths_$(BANK_STAGE),$(TOP_CORNER_VARS) STAGE=$(BANK_STAGE))
 	@head -n 6 $(TOP_BUILD)/reports/bank_paths_$(BANK_STAGE).rpt
+
+.PHONY: paths-top
+paths-top:
+	$(call pnr_run,$(TOP_BUILD),grade_paths.tcl,grade_paths_$(PATHS_STAGE),$(TOP_CORNER_VARS) LEVEL=travertine_eye STAGE=$(PATHS_STAGE))
