@@ -273,7 +273,7 @@ IMAGE_WORDS = -threads $(PNR_THREADS) $(OPENROAD_VERSION)
 $(LANE_STAMPS)/image_placed.sum: FORCE $(LANE_BUILD)/place.odb flow/image.tcl
 	$(call stage_sum,STAGE=place $(IMAGE_WORDS))
 
-doc/images/eye_lane_placed.png: $(LANE_STAMPS)/image_placed.sum
+doc/images/eye_lane$(GRADE_SUFFIX)_placed.png: $(LANE_STAMPS)/image_placed.sum
 	@mkdir -p doc/images $(LANE_BUILD)/logs
 	env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(abspath $(LANE_BUILD)) STAGE=place \
 	  IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
@@ -282,19 +282,19 @@ doc/images/eye_lane_placed.png: $(LANE_STAMPS)/image_placed.sum
 $(TOP_STAMPS)/image_placed.sum: FORCE $(TOP_BUILD)/place.odb $(MEMORY_LEF) $(LANE_ABSTRACT) flow/image.tcl
 	$(call stage_sum,STAGE=place $(IMAGE_WORDS))
 
-doc/images/travertine_eye_placed.png: $(TOP_STAMPS)/image_placed.sum
+doc/images/travertine_eye$(GRADE_SUFFIX)_placed.png: $(TOP_STAMPS)/image_placed.sum
 	@mkdir -p doc/images $(TOP_BUILD)/logs
 	env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(abspath $(TOP_BUILD)) STAGE=place \
 	  IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  MACRO_LEFS="$(MEMORY_LEF) $(abspath $(LANE_ABSTRACT))" \
 	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 
-place-images: doc/images/eye_lane_placed.png doc/images/travertine_eye_placed.png
+place-images: doc/images/eye_lane$(GRADE_SUFFIX)_placed.png doc/images/travertine_eye$(GRADE_SUFFIX)_placed.png
 
 $(LANE_STAMPS)/image_routed.sum: FORCE $(LANE_BUILD)/final.def flow/image.tcl
 	$(call stage_sum,STAGE=final $(IMAGE_WORDS))
 
-doc/images/eye_lane_routed.png: $(LANE_STAMPS)/image_routed.sum
+doc/images/eye_lane$(GRADE_SUFFIX)_routed.png: $(LANE_STAMPS)/image_routed.sum
 	@mkdir -p doc/images $(LANE_BUILD)/logs
 	env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(abspath $(LANE_BUILD)) STAGE=final \
 	  IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \

@@ -78,7 +78,7 @@ $(TOP_BUILD)/final.gds: $(TOP_STAMPS)/gds.sum
 $(TOP_STAMPS)/image_routed.sum: FORCE $(TOP_BUILD)/final.def $(MEMORY_LEF) $(LANE_ABSTRACT) flow/image.tcl
 	$(call stage_sum,STAGE=final $(IMAGE_WORDS))
 
-doc/images/travertine_eye_routed.png: $(TOP_STAMPS)/image_routed.sum
+doc/images/travertine_eye$(GRADE_SUFFIX)_routed.png: $(TOP_STAMPS)/image_routed.sum
 	@mkdir -p doc/images $(TOP_BUILD)/logs
 	env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(abspath $(TOP_BUILD)) STAGE=final \
 	  IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
@@ -89,7 +89,7 @@ stitch-top: $(TOP_BUILD)/stitch.odb
 clock-top: $(TOP_BUILD)/clock.odb
 repair-top: $(TOP_BUILD)/repair.odb
 gds-top: $(TOP_BUILD)/final.gds
-route-top: $(TOP_BUILD)/final.gds doc/images/travertine_eye_routed.png
+route-top: $(TOP_BUILD)/final.gds doc/images/travertine_eye$(GRADE_SUFFIX)_routed.png
 
 # Worst bank paths of a saved stage (BANK_STAGE: gpl, stitch, clock, repair, route)
 BANK_STAGE ?= repair
