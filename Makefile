@@ -99,8 +99,9 @@ early: sources $(EARLY_LANE) $(TOP_NETLIST)
 	signoff run $(call signoff_config,travertine_eye) -j $(THREADS) --early $(TOP_NETLIST)
 
 # Every step runs, and the target fails at the end if any of them failed.
-# Its summary, with each step's exit and verdict and each own check's last
-# line, goes to build/signoff_summary.txt.
+# make signoff builds and signs off both speed grades from a clean build, the
+# 17 Gsym/s part first. Its summary, with each step's exit and verdict and
+# each own check's last line, goes to build/signoff_summary.txt.
 # RELEASE=1 runs each whole sign-off with the release bars (--release), so
 # that one make signoff gives both the sign-off and the release verdicts.
 SIGNOFF_RUN := signoff run $(if $(filter 1,$(RELEASE)),--release)
@@ -108,28 +109,37 @@ SUMMARY := $(BUILD)/signoff_summary.txt
 signoff_log = $(BUILD)/logs/signoff_$(1).log
 signoff_verdict = grep -E '^(SIGNOFF|PASS|FAIL|ERROR) ' $(call signoff_log,$(1)) | tail -n 1
 signoff_step = if { $(1) 2>&1 | tee $(call signoff_log,$(2)); }; then result="exit 0"; else result="FAILED"; status=1; fi; \
-  echo "$(2): $$result$$( $(call signoff_verdict,$(2)) | sed 's/^/, /')" >> $(SUMMARY);
+  echo "$(GRADE) $(2): $$result$$( $(call signoff_verdict,$(2)) | sed 's/^/, /')" >> $(SUMMARY);
 
+.PHONY: signoff-grade
 signoff:
-	rm -rf $(BUILD)/sources $(BUILD)/eye_lane $(BUILD)/travertine_eye $(BUILD)/signoff $(BUILD)/checks $(BUILD)/views
+	rm -rf $(BUILD)/sources $(BUILD)/eye_lane $(BUILD)/travertine_eye $(BUILD)/signoff $(BUILD)/checks $(BUILD)/views $(BUILD)/18g
 	mkdir -p $(BUILD)/logs
 	{ echo "make signoff at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), THREADS=$(THREADS)$(if $(filter 1,$(RELEASE)), RELEASE=1)"; \
 	  echo "start $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"; } > $(SUMMARY)
 	status=0; \
+	$(MAKE) GRADE=17g SUMMARY=$(abspath $(SUMMARY)) signoff-grade || status=1; \
+	$(MAKE) GRADE=18g SUMMARY=$(abspath $(SUMMARY)) signoff-grade || status=1; \
+	echo "end $$(date -u '+%Y-%m-%d %H:%M:%S') UTC, status $$status" >> $(SUMMARY); \
+	cat $(SUMMARY); \
+	exit $$status
+
+# One grade's layout, sign-off, own checks and views, into SUMMARY
+signoff-grade:
+	mkdir -p $(BUILD)/logs
+	status=0; \
 	$(call signoff_step,$(MAKE) sources,sources) \
 	$(call signoff_step,$(MAKE) route-lane abstract-lane,layout_eye_lane) \
 	$(call signoff_step,$(MAKE) equiv-lane-final,equiv_final) \
-	$(call signoff_step,$(SIGNOFF_RUN) signoff/eye_lane.toml -j $(THREADS),eye_lane) \
+	$(call signoff_step,$(SIGNOFF_RUN) $(call signoff_config,eye_lane) -j $(THREADS) --out $(BUILD)/signoff/eye_lane,eye_lane) \
 	$(call signoff_step,$(MAKE) route-top,layout_travertine_eye) \
 	$(call signoff_step,$(MAKE) equiv-top-rtl equiv-top-synth,equiv_top) \
-	$(call signoff_step,python3 scripts/power_sources.py signoff/travertine_eye.toml $(TOP_BUILD)/power_sources.toml,power_sources) \
-	$(call signoff_step,$(SIGNOFF_RUN) signoff/travertine_eye.toml -j $(THREADS),travertine_eye) \
+	$(call signoff_step,python3 scripts/power_sources.py $(call signoff_config,travertine_eye) $(TOP_BUILD)/power_sources.toml,power_sources) \
+	$(call signoff_step,$(SIGNOFF_RUN) $(call signoff_config,travertine_eye) -j $(THREADS) --out $(BUILD)/signoff/travertine_eye,travertine_eye) \
 	$(call signoff_step,$(MAKE) -k own-checks,own_checks) \
 	$(call signoff_step,$(MAKE) views-lane views-top,views) \
 	$(call signoff_step,$(MAKE) views-check,views_check) \
-	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,own_checks) $(call signoff_log,views_check) >> $(SUMMARY) || status=1; \
-	echo "end $$(date -u '+%Y-%m-%d %H:%M:%S') UTC, status $$status" >> $(SUMMARY); \
-	cat $(SUMMARY); \
+	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,own_checks) $(call signoff_log,views_check) | sed 's/^/$(GRADE) /' >> $(SUMMARY) || status=1; \
 	exit $$status
 
 # CI

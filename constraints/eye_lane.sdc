@@ -68,10 +68,14 @@ source /opt/signoff/sdc.tcl
 #   North inputs from axi_regs on cfg_clk, at the west edge: launch 60 ps,
 #   up to 300 um of buffered wire to lane 3 about 160 ps with derate, 100 ps
 #   of core and cfg clock skew and about 180 ps of margin (500, leaving 362
-#   inside).
+#   inside). At 18 Gsym/s the core period is 55.6 ps shorter; the outside
+#   keeps its 320 ps and 160 ps of margin (480, leaving 328 inside, where
+#   the input's hold buffers and the register port's decode take about 310).
 #   North outputs to the bins in the memory arm, 100 to 200 um away, and to
 #   axi_regs: wire about 110 ps, bin logic about 250 ps, setup 30 ps and
-#   100 ps of skew, with margin (600, leaving 262 for clock-to-output).
+#   100 ps of skew, with margin (600, leaving 262 for clock-to-output). At
+#   18 Gsym/s the outside keeps its 490 ps and 110 ps of margin (600,
+#   leaving 208 inside, where clock-to-output and the drive take about 190).
 set adc [get_ports {adc_data[*] adc_valid}]
 set phase [get_ports phase_code[*]]
 set north_in [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
@@ -93,7 +97,7 @@ if {$shift} {
 
 # Core side, north edge
 set outside [at_mean_arrival core_clk]
-set_input_delay {*}$outside -max [expr {$shift ? 3000 : 500}] $north_in
+set_input_delay {*}$outside -max [expr {$shift ? 3000 : ($grade18 ? 480 : 500)}] $north_in
 set_input_delay {*}$outside -min 0 $north_in
 set_output_delay {*}$outside -max [expr {$shift ? 3000 : 600}] $north_out
 set_output_delay {*}$outside -min 0 $north_out

@@ -341,17 +341,17 @@ the bound for acquisition, and the grid and bumps are unchanged.
 Other measures were weighed and left out, because the gates alone reach
 the goal and each would add closure work:
 
-==================================  ================  =========================================
-Measure                             Estimate          Decision
-==================================  ================  =========================================
-memory port clock gates             83 mW             taken
-gates on the bank and bin registers 11 mW at most     not taken; the memory gates reach the
-                                                      goal, and these would put gates on the
-                                                      increment loop's clock
-hold and repair buffers             3.3 mW at most    not taken; all are needed for timing
-Vt swap by slack                    0.03 mW           not taken; leakage outside the memories
-                                                      is 0.04 mW
-==================================  ================  =========================================
+===================================  ================  =========================================
+Measure                              Estimate          Decision
+===================================  ================  =========================================
+memory port clock gates              83 mW             taken
+gates on the bank and bin registers  11 mW at most     not taken; the memory gates reach the
+                                                       goal, and these would put gates on the
+                                                       increment loop's clock
+hold and repair buffers              3.3 mW at most    not taken; all are needed for timing
+Vt swap by slack                     0.03 mW           not taken; leakage outside the memories
+                                                       is 0.04 mW
+===================================  ================  =========================================
 
 The register gates' bound counts the flops' internal power (9.3 mW) and the
 301 leaf buffers that clock only bank and bin flops (3.4 mW), both times the
@@ -754,6 +754,105 @@ of overlap and the 471 ps stretch, less one core cycle of release. That is
 synchronizer, and ``cfg_rst_n`` reaches no other clock. We keep the one rule
 for all three resets. Each clock that a reset reaches must run while it is
 asserted.
+
+Speed grade 18G
+---------------
+
+The 18 Gsym/s grade is the same block at faster clocks: the same RTL,
+outline, pins and floorplan, with its own constraints, layout and sign-off
+beside the 17 Gsym/s part. Its configurations are ``signoff/eye_lane_18g.toml``
+and ``signoff/travertine_eye_18g.toml``, and ``make GRADE=18g`` builds it in a
+folder of its own. Everything above holds at 18G except the figures in this
+section.
+
+===============  =========  ==========  ===========================================
+Clock            Level      Period      Setup uncertainty, 3%
+===============  =========  ==========  ===========================================
+``laneN_clk``    top        888.89 ps   26.7 ps (``lane_clk`` in the partition)
+``core_clk``     both       833.33 ps   25.0 ps
+``cfg_clk``      top        1666.66 ps  50.0 ps
+===============  =========  ==========  ===========================================
+
+``cfg_clk`` is constrained at exactly two ``core_clk`` periods. At the
+rounded 1666.67 ps its edges would drift 0.01 ps from ``core_clk``'s, and the
+timer would then see a 0.01 ps setup relation between the two. The hold
+uncertainty, the corners, the derates, the port delays at the top (ADC
+430/50 ps and phase code 420 ps from the lane clock pin, AXI4-Lite 800 ps,
+``arm`` and ``done`` 400 ps), the bounds on the Gray pointer buses (800 ps,
+150 ps of spread), skew, insertion, SLVT share, layers, IR drop, cell ceilings
+and die area are those of the 17G part.
+
+Throughput
+~~~~~~~~~~
+
+A lane delivers 4 symbols a lane cycle, 4.5 Gsym/s at 1.125 GHz and 18 Gsym/s
+over the four lanes. ``core_clk`` is 6.6% faster than the fastest lane
+(1.2 GHz against 1.125 GHz + 300 ppm), against 5.9% at 17G, so the buffer
+still drains faster than it fills and each bank takes one sample a lane cycle.
+
+Budgets at 18G
+~~~~~~~~~~~~~~
+
+Each budget of `Budgets`_ counted again at the grade's periods:
+
+===============================  =========================================================  ================
+Budget                           Count at 18G                                               Result
+===============================  =========================================================  ================
+elastic buffer round trip        400 + 3 x 833.33 + 833.33 + 400 + 3 x 888.62 (fastest      6,799 ps,
+                                 writer, +300 ppm)                                          7.65 lane cycles
+elastic buffer margin            8 x 888.62 - 6,799 = 310 ps; less 8 phase steps            102 ps, at most
+                                 (27.8 ps) and 180 ps of skew                               7 words seen
+drain                            800 ps, 4 slowest lane cycles (892.63 ps with a step)      C0 + 23, margin
+                                 and 400 ps: 4,771 ps, 5.72 core cycles, then as at 17G     17 cycles (14.2 ns)
+phase-code step                  888.89 / 256; tracks 3,906 ppm; 8 codes 27.8 ps against    3.47 ps
+                                 26.7 ps of uncertainty
+phase-code output                888.89 - 26.7 - 420 = 442.2 ps at the top's lane pin;       see below
+                                 at the partition's pin 888.89 - 26.7 - 480 = 382.2 ps
+timing-recovery loop             9 lane edges, unchanged, against the limit of 14           9 edges
+window spread                    one lane cycle and 30 ps at the lanes, 888.89 ps + 20 ps    about 909 ps
+                                 in the testbench
+reset minimum lengths            8 cycles of the slowest clock: lane at -300 ppm            7.11 ns, 13.33 ns
+                                 (889.16 ps), ``cfg_clk`` (1666.66 ps)                      and 13.33 ns
+===============================  =========================================================  ================
+
+The pointer buses keep their 400 ps bound: at 800 ps the round trip would
+again exceed eight lane cycles. The reset count's margin holds as at 17G: a
+lane reset needs 5 lane cycles, 800 ps of wire and the 128-code stretch
+(444 ps), less one core cycle, 4.86 ns against the 7.11 ns given.
+
+At 17G the lane tree was aimed at 250 ps to the phase-code flops. At 18G
+that would leave 442.2 ps less 262.5 (250 ps with OCV), 108 (clock to
+output) and 66 (drive to the pin), 5.7 ps, for the top's clock input buffer,
+phase-code port buffer and wires, which take about 50 ps. The 18G grade therefore aims
+the lane tree at 200 ps at SS to the phase-code flops, which leaves 58 ps.
+The built tree of release 1.2 reached them at 185 ps, so this is a limit on
+the tree rather than a change to it, and the clock report holds the 18G
+grade to it.
+
+Partition port budgets at 18G
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets come from the top's, as at 17G (see the partition's
+constraints), at the 18G periods:
+
+=====================  ===========  ===========  ==============================================================
+Ports                  17G          18G          Derivation at 18G
+=====================  ===========  ===========  ==============================================================
+ADC data and valid     440 / 40 ps  440 / 40 ps  the top's 430/50 ps and up to 10 ps more data buffer than
+                                                 clock buffer, absolute
+phase code             480 ps       480 ps       the top's 420 ps and about 60 ps of the top's port buffers,
+                                                 absolute; leaves 382 ps inside from the partition's pin
+north inputs           500 ps       480 ps       launch 60, wire 160 and skew 100 ps as at 17G, 160 ps of
+(register port)                                  margin (180 at 17G); leaves 328 ps inside (362 at 17G),
+                                                 where the hold buffers and decode take about 310
+north outputs          600 ps       600 ps       wire 110, bin logic 250, setup 30 and skew 100 ps as at 17G,
+(words, answers)                                 110 ps of margin; leaves 208 ps inside (262 at 17G), where
+                                                 clock to output and the drive take about 190
+scan ports             30%          30%          of each chain's clock period, as at 17G
+=====================  ===========  ===========  ==============================================================
+
+Flat timing across both levels, in both modes and at both corners, is the
+check of every budget.
 
 Verification
 ------------

@@ -100,7 +100,10 @@ if {$level eq "eye_lane"} {
   judge "lane_clk insertion from the partition pin" $insertion 350.0
   judge "lane_clk skew over every lane register" $skew 80.0
   if {$corner eq "slow"} {
-    judge "lane_clk insertion to the phase-code flops (SS)" [lindex [figures $phase] 3] 250.0
+    # The 18 Gsym/s grade aims the tree at 200 ps there (specification,
+    # Budgets at 18G), the 17 Gsym/s part at 250 ps.
+    set phase_target [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "18g" ? 200.0 : 250.0}]
+    judge "lane_clk insertion to the phase-code flops (SS)" [lindex [figures $phase] 3] $phase_target
   }
 } else {
   set core [clock_sinks core_clk]

@@ -22,7 +22,8 @@ vars = { GRADE = "18g" }
 name = "fakeregfile_128x64"
 model = ["rtl/model/fakeregfile_128x64.sv"]
 
-# Port budgets, derived from the top's in the partition's constraints
+# Port budgets, derived from the top's in the partition's constraints, at
+# the 18 Gsym/s grade's periods (specification, Speed grade 18G)
 [[timing.port]]
 name = ["adc_data*", "adc_valid"]
 modes = ["func"]
@@ -38,7 +39,7 @@ against = "pin"
 [[timing.port]]
 name = ["reg_req", "reg_write", "reg_addr*", "reg_wdata*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = ["word_valid", "word_data*", "word_window", "reg_ack", "reg_error", "reg_rdata*", "lane_in_reset", "overflow"]
