@@ -650,9 +650,12 @@ Window spread
 lane's synchronizer adds up to one lane cycle of uncertainty. The four lanes
 therefore stamp their first windowed words within one lane cycle plus 30 ps
 of each other, and likewise their last ones. In the testbench the arrivals
-are simultaneous, and the spread is within one nominal lane cycle plus at
-most 20 ps, which the ±300 ppm offsets and one phase step a cycle add over
-the synchronizer's cycles. ``WINDOW_FIRST`` and ``WINDOW_LAST`` give the word
+are simultaneous, and the spread is within one lane cycle plus at most
+20 ps, which the ±300 ppm offsets and one phase step a cycle add over the
+synchronizer's cycles. The testbench fails a spread above the slowest lane's
+period, so a seed in which two lanes sample the window about a whole cycle
+apart and their phase steps run the other way could fail it (about 0.3% of
+seeds by our count). ``WINDOW_FIRST`` and ``WINDOW_LAST`` give the word
 indices, and the testbench converts them to stamp times with its own record
 of each lane's words.
 
@@ -806,28 +809,39 @@ drain                            800 ps, 4 slowest lane cycles (892.63 ps with a
                                  and 400 ps: 4,771 ps, 5.72 core cycles, then as at 17G     17 cycles (14.2 ns)
 phase-code step                  888.89 / 256; tracks 3,906 ppm; 8 codes 27.8 ps against    3.47 ps
                                  26.7 ps of uncertainty
-phase-code output                888.89 - 26.7 - 420 = 442.2 ps at the top's lane pin;       see below
+phase-code output                888.89 - 26.7 - 420 = 442.2 ps at the top's lane pin;      see below
                                  at the partition's pin 888.89 - 26.7 - 480 = 382.2 ps
 timing-recovery loop             9 lane edges, unchanged, against the limit of 14           9 edges
-window spread                    one lane cycle and 30 ps at the lanes, 888.89 ps + 20 ps    about 909 ps
-                                 in the testbench
+window spread                    one lane cycle and 30 ps at the lanes; the testbench       889.16 ps in the
+                                 fails a spread above the slowest lane's period             testbench
 reset minimum lengths            8 cycles of the slowest clock: lane at -300 ppm            7.11 ns, 13.33 ns
                                  (889.16 ps), ``cfg_clk`` (1666.66 ps)                      and 13.33 ns
 ===============================  =========================================================  ================
 
-The pointer buses keep their 400 ps bound: at 800 ps the round trip would
-again exceed eight lane cycles. The reset count's margin holds as at 17G: a
+The count keeps 17G's four core cycles on the read side. The RTL's read
+pointer follows the second synchronizer stage a cycle sooner, so the real
+margin is larger. The pointer buses keep their 400 ps bound, which the Gray
+bus report holds at both grades. The reset count's margin holds as at 17G: a
 lane reset needs 5 lane cycles, 800 ps of wire and the 128-code stretch
 (444 ps), less one core cycle, 4.86 ns against the 7.11 ns given.
 
 At 17G the lane tree was aimed at 250 ps to the phase-code flops. At 18G
 that would leave 442.2 ps less 262.5 (250 ps with OCV), 108 (clock to
 output) and 66 (drive to the pin), 5.7 ps, for the top's clock input buffer,
-phase-code port buffer and wires, which take about 50 ps. The 18G grade therefore aims
-the lane tree at 200 ps at SS to the phase-code flops, which leaves 58 ps.
-The built tree of release 1.2 reached them at 185 ps, so this is a limit on
-the tree rather than a change to it, and the clock report holds the 18G
-grade to it.
+phase-code port buffer and wires. Those measure about 80 ps on both grades'
+layouts (33 ps of clock buffer and 46 ps of port buffer at SS), not the
+50 ps that the 17G count assumed. The 18G grade therefore aims the lane tree
+at 200 ps at SS to the phase-code flops, and the phase-code flops and their
+drivers must be SLVT. That brings the path from the flop's clock pin to the
+partition's pin from about 207 ps (SDFHx1 and INVx2 in LVT, BUFx3 in RVT)
+to about 106 ps, and leaves 442.2 - 210 - 106 - 80 = 46 ps. The flow's timing
+repair makes the swap. The clock report holds the tree to 200 ps, and flat
+timing gives the slack at the ``laneN_phase_code`` pins.
+
+The register port's bound of `Register port` in *Travertine-EYE interface*
+becomes 8 core cycles and 3 lane cycles, 9.35 ns with the slowest lane and a
+phase step, against 10.0 ns for 6 ``cfg_clk`` cycles, and a cfg reset of its
+minimum length (13.33 ns) still outlasts the withdrawn handshake.
 
 Partition port budgets at 18G
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -70,6 +70,40 @@ if {$gate_setup eq "" || $gate_hold eq ""} {
   lappend lines [format "%-10s %12.1f %10s %12.1f %10s  %s (%d enables)" gates $gate_setup "" $gate_hold "" $verdict [llength $gate_pins]]
 }
 
+# Outputs whose budget is tightest at the faster grade
+# Their paths are in the clock rows above too, and are named here so that
+# the figure at the pin can be read.
+foreach {label pattern} {"phase code" {lane*_phase_code*} "scan out" {scan_out*}} {
+  set ports [get_ports $pattern]
+  if {![llength $ports]} {
+    error "no output matches $pattern"
+  }
+  set figures {}
+  foreach side {max min} {
+    set ends [find_timing_paths -path_delay $side -to $ports -sort_by_slack -group_path_count 1]
+    if {![llength $ends]} {
+      if {$mode eq "func"} {
+        error "$label outputs have no constrained [dict get {max setup min hold} $side] check"
+      }
+      lappend figures "" 0
+      continue
+    }
+    lappend figures [get_property [lindex $ends 0] slack] [llength [find_timing_paths -path_delay $side -to $ports \
+      -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+  }
+  lassign $figures setup setup_count hold hold_count
+  if {$setup eq "" || $hold eq ""} {
+    lappend lines [format "%-10s %s" $label "not constrained in this mode"]
+    continue
+  }
+  set verdict pass
+  if {$setup < 0 || $hold < 0} {
+    set verdict FAIL
+    lappend failures "$label outputs"
+  }
+  lappend lines [format "%-10s %12.1f %10d %12.1f %10d  %s (%d ports)" $label $setup $setup_count $hold $hold_count $verdict [llength $ports]]
+}
+
 close $paths
 
 set title "Flat timing of $level, mode $mode, $corner corner ([dict get {slow SS fast FF} $corner]), slack in ps"

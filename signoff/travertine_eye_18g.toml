@@ -10,6 +10,12 @@ synth = "build/18g/travertine_eye/synth/travertine_eye.v"
 def = "build/18g/travertine_eye/final.def"
 gds = "build/18g/travertine_eye/final.gds"
 
+# The 17 Gsym/s part's power goal, 15% below release 1.1.1's 191.5 mW at TT
+# on the testbench's workload, holds at this grade too.
+[[goal]]
+figure = "power_mw"
+max = 162.8
+
 [timing]
 max_delay_ns = 0.8
 
