@@ -6,7 +6,9 @@ requirements and the plan, and who worked concrete cases through it step by
 step. Each row records a fault that they showed and the fix that went into
 the plan. Rows R1 to R9 come from the first review. Rows S1 to S6 are cases
 that a second review of the plan settled. Rows P1 to P3 come from the
-review of release 1.2's power plan (memory port clock gates). The runs are those of the
+review of release 1.2's power plan (memory port clock gates), and rows G1 to
+G6 from the review of the 18G speed grade's plan, which also had the grade's
+first layout reports. The runs are those of the
 top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
 
 .. list-table::
@@ -191,3 +193,64 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
        reach the goal while register gates would put gates on the increment
        loop's clock.
      - ``runs/power_1.rst`` and the specification's measures table.
+   * - G1
+     - At 18G the plan left 58 ps of the phase-code budget for the top's clock
+       input buffer, port buffer and wires, counted as about 50 ps. They
+       measure about 80 ps at both grades, so with the tree at its 200 ps aim
+       and LVT flops and RVT drivers the top misses by about 21 ps. The
+       grade's first lane layout missed its 480 ps budget by 27.5 ps at the
+       tree stage, and met only after repair swapped the flops and drivers
+       to SLVT.
+     - high
+     - The plan makes SLVT phase-code flops and drivers part of the 18G
+       budget beside the 200 ps tree (about 106 ps from the flop's clock pin
+       to the partition's pin, which leaves 46 ps), and the clock report
+       holds the tree to 200 ps at 18G.
+     - Own flat timing's ``phase code`` row (slack at the 32
+       ``laneN_phase_code`` pins, both modes and corners), the clock report
+       at SS, and sign-off setup at both levels.
+   * - G2
+     - With 17G's 500 ps on the register-port inputs, the partition kept
+       about 3 ps at global route at 18G, while the top used about 428 ps of
+       the budget.
+     - medium
+     - The budget is re-derived to 480 ps (328 ps inside), which keeps 160 ps
+       of margin outside.
+     - Lane sign-off setup at SS, whose worst path is inside the partition,
+       and own flat timing of ``core_clk`` across both levels.
+   * - G3
+     - ``scan_out[8]``, lane 3's lane-clock chain, crosses the die to the west
+       edge, and the 30% scan budget is 35 ps shorter at 18G. The flow's own
+       report after routing closed it by 3.4 ps.
+     - low
+     - None in the design; the flow's report counts the budget from the
+       clock's source, while sign-off and flat timing count it from the mean
+       arrival at the chain's registers.
+     - Top sign-off setup at SS and own flat timing's ``scan out`` row.
+   * - G4
+     - Power and IR drop at 18G: the grade's configuration had no power goal,
+       and at the higher clock rate release 1.1.1's drop no longer bounds
+       acquisition, when the top draws an estimated 198 mW or more.
+     - medium
+     - The 18G configuration holds the same power goal (162.8 mW). The
+       specification and the README give the grade's power at the workload
+       and with the window open, and the drop with the window open as an
+       estimate scaled from the workload's drop.
+     - Sign-off's ``power``, ``ir`` and ``goals`` at 18G on the ``workload``
+       run, and the window-open estimate of ``scripts/power_breakdown.py``
+       (``runs/grade_18g_2.rst``).
+   * - G5
+     - The plan said that the window spread stays within one lane cycle plus
+       20 ps, while the testbench fails a spread above the slowest lane's
+       period; a seed with two lanes about a whole cycle apart could fail it.
+     - low
+     - The specification states the bound that the testbench applies and the
+       chance of a failing seed (about 0.3%), at both grades.
+     - ``ppm`` (two seeds) at both grades.
+   * - G6
+     - The register port's bound and the cfg reset's minimum length were given
+       only at 17G.
+     - low
+     - The 18G section gives them: 9.35 ns against 10.0 ns for 6
+       ``cfg_clk`` cycles, and 13.33 ns.
+     - ``reset_timing`` and ``reset_min`` at 18G.
