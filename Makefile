@@ -89,7 +89,7 @@ signoff_config = signoff/$(1)$(GRADE_SUFFIX).toml
 QUICK_CHECKS ?= lock,design,bench,coverage,mutants
 quick: sources
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level$(GRADE_SUFFIX).toml -j $(THREADS) --only $(QUICK_CHECKS) --out $(BUILD)/signoff_$${level}_quick; \
+	  signoff run signoff/$${level}$(GRADE_SUFFIX).toml -j $(THREADS) --only $(QUICK_CHECKS) --out $(BUILD)/signoff_$${level}_quick; \
 	done
 
 # The lane's early checks read its placed netlist unless EARLY_LANE names another.
@@ -145,9 +145,20 @@ signoff-grade:
 # CI
 # At 17 Gsym/s: the quick checks, the lane through global placement with its
 # checks and equivalence, and the early checks. At 18 Gsym/s: lock, design
-# and bench, and the early checks on both levels' synthesized netlists.
-.PHONY: ci ci-18g
-ci: quick synth-lane layout-check equiv-lane synth-top early ci-18g
+# and bench, and the early checks on both levels' synthesized netlists. The
+# two grades build in folders of their own, so they run side by side.
+.PHONY: ci ci-17g ci-18g
+ci:
+	mkdir -p $(BUILD)/logs
+	$(MAKE) ci-18g > $(BUILD)/logs/ci_18g.log 2>&1 & grade18=$$!; \
+	status=0; \
+	$(MAKE) ci-17g || status=1; \
+	wait $$grade18 || status=1; \
+	echo "18 Gsym/s grade, from $(BUILD)/logs/ci_18g.log:"; \
+	cat $(BUILD)/logs/ci_18g.log; \
+	exit $$status
+
+ci-17g: quick synth-lane layout-check equiv-lane synth-top early
 
 ci-18g:
 	$(MAKE) GRADE=18g QUICK_CHECKS=lock,design,bench quick

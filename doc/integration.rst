@@ -61,6 +61,19 @@ Clock          SS           FF
 ``laneN_clk``  205.3 ps     110.5 ps
 =============  ===========  ===========
 
+The 18 Gsym/s grade runs the same block at 1.125 GHz on the lane clocks,
+1.2 GHz on ``core_clk`` and 600 MHz on ``cfg_clk``, with the same relations
+and the same outline and pins. Its own trees add (build of the 18G grade's
+sign-off, ``runs/grade_18g_2.rst``):
+
+=============  ===========  ===========
+Clock          SS           FF
+=============  ===========  ===========
+``core_clk``   376.8 ps     207.4 ps
+``cfg_clk``    366.6 ps     195.3 ps
+``laneN_clk``  208.8 ps     115.1 ps
+=============  ===========  ===========
+
 Resets
 ------
 
@@ -78,6 +91,9 @@ Reset              Clocks that must run                          Minimum
                    clocks
 ``cfg_rst_n``      ``cfg_clk``                                   14.22 ns
 =================  ============================================  ==========
+
+At 18G the minimum lengths are 7.11 ns for a lane reset and 13.33 ns for
+the core and cfg resets.
 
 The resets are independent. A lane reset affects only its own lane, and the
 other lanes and the histogram go on. After a core reset the block clears all
@@ -204,8 +220,11 @@ order that ATPG reads, and ``eye_lane_scan_chains.txt``, the partition's two
 chains flop by flop. Release 1.2 carries ECO 1's saturation flags in its
 RTL and gates each memory port's clock. Its top keeps the outline, pins,
 partition row and memory places of release 1.0.1, and the partition's views
-are unchanged. Release 1.1.1's views (ECO 2's top) are rebuilt from its tag
-v1.1.1 with ``make signoff`` and ``make eco2-views`` there.
+are unchanged. Release 1.1.1's views (ECO 2's top) are rebuilt at its commit
+59294e8 with ``make signoff`` and ``make eco2-views`` there. The 18G grade's
+views, of the same RTL laid out and signed off at its own clocks, are
+written by ``make GRADE=18g views`` into ``build/18g/views``, with the same
+names. A chip uses one grade's set whole.
 
 ==================================  ==============================================================
 File                                Use
