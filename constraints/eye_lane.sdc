@@ -111,8 +111,18 @@ foreach clock {lane_clk core_clk} {
     set budget [expr {0.3 * [get_property [get_clocks $clock] period]}]
     set_input_delay {*}$outside -max $budget [get_ports scan_in[$chain]]
     set_input_delay {*}$outside -min 0 [get_ports scan_in[$chain]]
-    set_output_delay {*}$outside -max $budget [get_ports scan_out[$chain]]
-    set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
+    if {$grade18 && !$shift} {
+        # At 18 Gsym/s the top times a chain's output from the partition's
+        # clock pin on its timing view, through up to 150 ps of its own
+        # buffers and wire from lane 3 to the west edge. The output's budget
+        # therefore counts from the clock pin here too, with 180 ps for the
+        # top added to the tester's 30%.
+        set_output_delay -clock $clock -max [expr {$budget + 180}] [get_ports scan_out[$chain]]
+        set_output_delay -clock $clock -min 0 [get_ports scan_out[$chain]]
+    } else {
+        set_output_delay {*}$outside -max $budget [get_ports scan_out[$chain]]
+        set_output_delay {*}$outside -min 0 [get_ports scan_out[$chain]]
+    }
     incr chain
 }
 

@@ -862,8 +862,19 @@ north inputs           500 ps       480 ps       launch 60, wire 160 and skew 10
 north outputs          600 ps       600 ps       wire 110, bin logic 250, setup 30 and skew 100 ps as at 17G,
 (words, answers)                                 110 ps of margin; leaves 208 ps inside (262 at 17G), where
                                                  clock to output and the drive take about 190
-scan ports             30%          30%          of each chain's clock period, as at 17G
+scan inputs            30%          30%          of each chain's clock period, as at 17G
+scan outputs           30%          30% + 180    the tester's 30%, and 180 ps for the top's buffers and wire
+                                    ps, from     from lane 3's north edge to the west edge (147 ps measured),
+                                    the clock    counted from the partition's clock pin as the top's timing
+                                    pin          view counts it (446.7 ps on the lane clock's chain, 430.0 ps
+                                                 on the core clock's)
 =====================  ===========  ===========  ==============================================================
+
+The scan outputs' budget is the one that the grade's first sign-off found
+short: with 17G's 30% counted from the mean arrival at the partition's
+registers, the partition kept the last flop of its lane-clock chain in RVT
+behind two BUFx2 (256 ps from its clock pin), and the top's ``scan_out[8]``
+missed by 3.1 ps at SS (``runs/grade_18g_2.rst``).
 
 Flat timing across both levels, in both modes and at both corners, is the
 check of every budget.

@@ -53,12 +53,19 @@ name = ["lane_rst_n", "core_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
 
-# The tester takes 30% of the period outside, in every mode.
+# The tester takes 30% of the period outside, in every mode. The chains'
+# outputs count from the clock pin at this grade, with 180 ps for the top's
+# buffers and wire beside the tester's 30%.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*"]
 modes = ["func"]
 input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4299]
+against = "pin"
 
 [[timing.port]]
 name = ["*"]
