@@ -22,19 +22,19 @@ eye_lane_18g,bench_peak_write_fill,4
 eye_lane_18g,bench_symbols_per_lane_cycle,4
 eye_lane_18g,bench_window_close_spread_ps,675.5
 eye_lane_18g,bench_window_open_spread_ps,707.2
-eye_lane_18g,cell_area_um2,2629.97
+eye_lane_18g,cell_area_um2,2617.21
 eye_lane_18g,core_area_um2,4258.73
 eye_lane_18g,die_area_um2,4545.31
 eye_lane_18g,excepted_endpoints,1304
 eye_lane_18g,exceptions,22
-eye_lane_18g,hold_slack_ns,0.010891
+eye_lane_18g,hold_slack_ns,0.011932
 eye_lane_18g,max_delays_ns,1.4
 eye_lane_18g,period_ns,0.83333
-eye_lane_18g,power_mw,10.6476
-eye_lane_18g,setup_slack_ns,0.034938
+eye_lane_18g,power_mw,10.4788
+eye_lane_18g,setup_slack_ns,0.029709
 eye_lane_18g,synth_cells,16360
 eye_lane_18g,timed_endpoints,10962
-eye_lane_18g,wire_length_um,76485.1
+eye_lane_18g,wire_length_um,76088.4
 travertine_eye,bench_dropped_symbols,0
 travertine_eye,bench_peak_write_fill,4
 travertine_eye,bench_symbols_per_lane_cycle,4
@@ -53,3 +53,21 @@ travertine_eye,setup_slack_ns,0.043982
 travertine_eye,synth_cells,21656
 travertine_eye,timed_endpoints,30430
 travertine_eye,wire_length_um,373202
+travertine_eye_18g,bench_dropped_symbols,0
+travertine_eye_18g,bench_peak_write_fill,4
+travertine_eye_18g,bench_symbols_per_lane_cycle,4
+travertine_eye_18g,bench_window_close_spread_ps,675.5
+travertine_eye_18g,bench_window_open_spread_ps,707.2
+travertine_eye_18g,cell_area_um2,5250.17
+travertine_eye_18g,core_area_um2,59148.1
+travertine_eye_18g,die_area_um2,61296.1
+travertine_eye_18g,excepted_endpoints,52
+travertine_eye_18g,exceptions,8
+travertine_eye_18g,hold_slack_ns,0.015825
+travertine_eye_18g,max_delays_ns,0.8
+travertine_eye_18g,period_ns,0.83333
+travertine_eye_18g,power_mw,112.16
+travertine_eye_18g,setup_slack_ns,0.040686
+travertine_eye_18g,synth_cells,21729
+travertine_eye_18g,timed_endpoints,30430
+travertine_eye_18g,wire_length_um,362710
