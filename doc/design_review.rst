@@ -222,11 +222,14 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
      - ``scan_out[8]``, lane 3's lane-clock chain, crosses the die to the west
        edge, and the 30% scan budget is 35 ps shorter at 18G. The flow's own
        report after routing closed it by 3.4 ps.
-     - low
-     - None in the design; the flow's report counts the budget from the
-       clock's source, while sign-off and flat timing count it from the mean
-       arrival at the chain's registers.
-     - Top sign-off setup at SS and own flat timing's ``scan out`` row.
+     - medium
+     - Sign-off, which times the top on the partition's timing view, missed it
+       by 3.1 ps where flat timing read +158 ps. The partition's scan outputs
+       are now budgeted from its clock pin, with 180 ps for the top's buffers
+       and wire beside the tester's 30%, and the partition's repair made the
+       chain's last flop and its driver SLVT (155 ps sooner).
+     - Top sign-off setup at SS (``output_setup/func/SS``) and own flat
+       timing's ``scan out`` row (``runs/grade_18g_2.rst``).
    * - G4
      - Power and IR drop at 18G: the grade's configuration had no power goal,
        and at the higher clock rate release 1.1.1's drop no longer bounds

@@ -63,15 +63,15 @@ Clock          SS           FF
 
 The 18 Gsym/s grade runs the same block at 1.125 GHz on the lane clocks,
 1.2 GHz on ``core_clk`` and 600 MHz on ``cfg_clk``, with the same relations
-and the same outline and pins. Its own trees add (build of the 18G grade's
-sign-off, ``runs/grade_18g_2.rst``):
+and the same outline and pins. Its own trees add (release 1.3's build,
+``runs/make_signoff_7.rst``):
 
 =============  ===========  ===========
 Clock          SS           FF
 =============  ===========  ===========
-``core_clk``   376.8 ps     207.4 ps
-``cfg_clk``    366.6 ps     195.3 ps
-``laneN_clk``  208.8 ps     115.1 ps
+``core_clk``   384.1 ps     218.4 ps
+``cfg_clk``    395.7 ps     210.6 ps
+``laneN_clk``  210.9 ps     114.2 ps
 =============  ===========  ===========
 
 Resets

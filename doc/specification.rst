@@ -843,6 +843,18 @@ becomes 8 core cycles and 3 lane cycles, 9.35 ns with the slowest lane and a
 phase step, against 10.0 ns for 6 ``cfg_clk`` cycles, and a cfg reset of its
 minimum length (13.33 ns) still outlasts the withdrawn handshake.
 
+Power at 18G
+~~~~~~~~~~~~
+
+The 18G grade keeps the power goal of 162.8 mW at TT on the testbench's
+workload. The workload runs 6.1% shorter at the faster clocks with the same
+window duty (14.7%), and the top with its partitions draws 112.2 mW there
+(a partition 10.5 mW). With the window open it draws an estimated 197 mW,
+above the goal, as the 17G part does with 188 mW (`Clock gating and
+power`_). The static drop with the window open is estimated from release
+1.1.1's measured drop at 191.5 mW, whose memory clocks switched every cycle:
+about 1.6% on VDD and 1.8% on VSS against the top's 2.2%.
+
 Partition port budgets at 18G
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

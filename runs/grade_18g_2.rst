@@ -106,3 +106,33 @@ and ``levels`` then recorded 112.16 mW.
 
 The whole sign-off of both final layouts, with every check and the release
 bars, is the release run (``runs/make_signoff_7.rst``).
+
+Power at 18G
+------------
+
+``scripts/power_breakdown.py`` on the top's power run and the lane's whole
+run above, whose totals equal sign-off's (112.160 and 10.479 mW):
+
+.. code-block:: text
+
+   fraction of the workload with the acquisition window open: 0.1472
+   While the window is open (estimate): the memory clock pins would draw 99.043 mW, each port
+   enabled at its duty over the window-open fraction; the level would draw at least 196.628 mW
+
+================================  ============  ============
+Top with its partitions, TT       17G (1.2)     18G
+================================  ============  ============
+workload average                  107.9 mW      112.2 mW
+a partition                       10.0 mW       10.5 mW
+window open, estimate             187.7 mW      196.6 mW
+================================  ============  ============
+
+The workload runs 6.1% shorter at 18G with the same window duty, so its
+average rises by 4%, well under the 162.8 mW goal. With the window open the
+top draws an estimated 197 mW or more, above the goal, as at 17G (design
+review P1 and G4). The static drop with the window open is not measured.
+Release 1.1.1 drew 191.5 mW on the workload with every memory clock pin
+switching every cycle, much as they do with the window open, and dropped
+1.55% on VDD and 1.73% on VSS on the same grid and bumps. Scaled to
+196.6 mW that is about 1.59% and 1.78%, under the top's 2.2%, as an
+estimate.
