@@ -233,7 +233,7 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
    * - G4
      - Power and IR drop at 18G: the grade's configuration had no power goal,
        and at the higher clock rate release 1.1.1's drop no longer bounds
-       acquisition, when the top draws an estimated 198 mW or more.
+       acquisition, when the top draws an estimated 197 mW or more.
      - medium
      - The 18G configuration holds the same power goal (162.8 mW). The
        specification and the README give the grade's power at the workload

@@ -45,6 +45,16 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `power_2`_                   travertine_eye    signed off       +44.0       0           +13.8        0           0      27,961
 `make_signoff_6`_            eye_lane          released         +34.6       0           +11.4        0           0      2,572
 `make_signoff_6`_            travertine_eye    released         +44.0       0           +13.8        0           0      27,961
+`grade_18g_1`_               eye_lane 18G      routed, GDS      +29.2       0           +11.2        0           n/a    2,630
+`grade_18g_1`_               top 18G           routed, GDS      +3.4        0           +8.6         0           n/a    28,079
+`grade_18g_2`_               eye_lane 18G      signed off       +34.9       0           +10.9        0           0      2,630
+`grade_18g_2`_               top 18G           sign-off fail    -3.1        -3.1        +7.7         0           0      28,079
+`grade_18g_2`_               eye_lane 18G      recorded         +29.7       0           +11.9        0           n/a    2,617
+`grade_18g_2`_               top 18G           recorded         +40.7       0           +15.8        0           n/a    28,112
+`make_signoff_7`_            eye_lane          released         +34.6       0           +11.4        0           0      2,572
+`make_signoff_7`_            travertine_eye    released         +44.0       0           +13.8        0           0      27,961
+`make_signoff_7`_            eye_lane 18G      released         +29.7       0           +11.9        0           0      2,617
+`make_signoff_7`_            top 18G           released         +40.7       0           +15.8        0           0      28,112
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
 The top's area counts the four partitions and the sixteen memories. Routed
@@ -66,6 +76,15 @@ on the partition's stale run and the unrecorded power, and its die had grown
 a row; the second, on the frozen outline and pins, passed and recorded its
 figures (`power_2`_). Run 6 of ``make signoff`` rebuilt both levels to the
 same final DEFs and signed them off with the release bars: release 1.2.
+The ``grade_18g`` rows are the 18 Gsym/s grade: its first layouts with
+release 1.2's flow, judged by the flow's own reports (`grade_18g_1`_); the
+first whole sign-off runs, in which the top missed ``scan_out[8]`` by 3.1 ps;
+and the final layouts after the partition's scan-output budget and the
+test-mode buffers, whose figures were recorded by runs of the checks that
+give them (`grade_18g_2`_). The top's area there is the flow's design area.
+Run 7 of ``make signoff`` rebuilt both grades' four layouts from a clean
+clone to the working build's final DEFs and signed them all off with the
+release bars: release 1.3.
 
 .. _eye_lane_place_1: eye_lane_place_1.rst
 .. _make_signoff_3: make_signoff_3.rst
@@ -73,6 +92,9 @@ same final DEFs and signed them off with the release bars: release 1.2.
 .. _make_signoff_5: make_signoff_5.rst
 .. _power_2: power_2.rst
 .. _make_signoff_6: make_signoff_6.rst
+.. _grade_18g_1: grade_18g_1.rst
+.. _grade_18g_2: grade_18g_2.rst
+.. _make_signoff_7: make_signoff_7.rst
 .. _eco1: eco1.rst
 .. _eco2: eco2.rst
 .. _travertine_eye_place_1: travertine_eye_place_1.rst
