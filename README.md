@@ -413,9 +413,11 @@ lane netlist with the RTL, and the sign-off command's early checks at both
 levels. For the 18G grade it runs, beside the 17G part in its own build
 folder, the lock, design and bench checks of both configurations and the
 early checks on both levels' synthesized netlists. A clean
-run of `.ci/run` at commit 34ca34a, with an empty HOME, passed in 19 min
-45 s, with the release run and drc runs sharing the machine (the 18G part
-alone took 4 min 7 s; at 7e0f5ca, before the 18G grade, CI took 19 min 21 s).
+run of `.ci/run` at commit d41e2ed (release 1.3) in a fresh clone, with an
+empty HOME and no other environment, passed in 19 min 10 s; at 34ca34a it
+took 19 min 45 s, with the release run and drc runs sharing the machine (the
+18G part alone took 4 min 7 s; at 7e0f5ca, before the 18G grade, CI took
+19 min 21 s).
 
 `make signoff` rebuilds both levels of both grades from a clean checkout to
 GDS, the 17G part in `build` and the 18G grade in `build/18g`. For each
