@@ -7,16 +7,28 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 4
 
-# Speed grade: 17g, the 17 Gsym/s part (the default), or 18g, the 18 Gsym/s
-# grade in the same outline. Each grade builds in a folder of its own, and
-# every tool session reads GRADE from the environment, as the constraints do.
+# Configuration: 17g, the 17 Gsym/s part (the default), 18g, the 18 Gsym/s
+# grade in the same outline, or rf64, the 17 Gsym/s derivative whose banks
+# each hold their counters in two 64x64 register files. Each builds in a
+# folder of its own, and every tool session reads GRADE from the
+# environment, as the constraints do. RF64 reuses the 17 Gsym/s part's lane
+# partition from build/eye_lane, so the lane's stamps keep the part's words.
 GRADE ?= 17g
+MEMORY := fakeregfile_128x64
+LANE_ROOT := $(BUILD)
 ifeq ($(GRADE),18g)
 BUILD := build/18g
+LANE_ROOT := $(BUILD)
 GRADE_SUFFIX := _18g
 GRADE_WORD := GRADE=18g
+LANE_GRADE_WORD := $(GRADE_WORD)
+else ifeq ($(GRADE),rf64)
+BUILD := build/rf64
+GRADE_SUFFIX := _rf64
+GRADE_WORD := GRADE=rf64
+MEMORY := fakeregfile_64x64
 else ifneq ($(GRADE),17g)
-$(error GRADE is 17g or 18g, not $(GRADE))
+$(error GRADE is 17g, 18g or rf64, not $(GRADE))
 endif
 export GRADE
 export FLOW_HOME ?= /opt/orfs/flow
@@ -24,19 +36,23 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Sources, as the design descriptions list them
 json_list = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+# RF64's top differs only in the memory wrapper, which its design patch swaps.
 TOP_RTL := $(call json_list,design.json,files)
+ifeq ($(GRADE),rf64)
+TOP_RTL := $(subst rtl/top/sram_1r1w_128x64.sv,rtl/top/rf64/sram_1r1w_128x64.sv,$(TOP_RTL))
+endif
 LANE_RTL := $(call json_list,designs/eye_lane.json,files)
 
 # Netlists and layouts
-LANE_SYNTH := $(BUILD)/eye_lane/synth
+LANE_SYNTH := $(LANE_ROOT)/eye_lane/synth
 TOP_SYNTH := $(BUILD)/travertine_eye/synth
 LANE_NETLIST := $(LANE_SYNTH)/eye_lane.v
 TOP_NETLIST := $(TOP_SYNTH)/travertine_eye.v
 LANE_SDC := constraints/eye_lane.sdc
 TOP_SDC := constraints/travertine_eye.sdc
-LANE_PLACED := $(BUILD)/eye_lane/global_place.def
-LANE_PLACED_NETLIST := $(BUILD)/eye_lane/global_place.v
-LANE_FINAL := $(BUILD)/eye_lane/final.def
+LANE_PLACED := $(LANE_ROOT)/eye_lane/global_place.def
+LANE_PLACED_NETLIST := $(LANE_ROOT)/eye_lane/global_place.v
+LANE_FINAL := $(LANE_ROOT)/eye_lane/final.def
 TOP_FINAL := $(BUILD)/travertine_eye/final.def
 
 # Content stamps
@@ -46,12 +62,20 @@ TOP_FINAL := $(BUILD)/travertine_eye/final.def
 # another build folder or a link give the same stamp.
 define content_sum
 	@mkdir -p $(@D)
-	@{ md5sum $(1) | cut -d ' ' -f 1; echo '$(strip $(2) $(GRADE_WORD))'; } > $@.new
+	@{ md5sum $(1) | cut -d ' ' -f 1; echo '$(strip $(2) $(if $(filter $(LANE_ROOT)/eye_lane/%,$@),$(LANE_GRADE_WORD),$(GRADE_WORD)))'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
 .PHONY: FORCE
 FORCE:
+
+# The own checks and views read the partition from BUILD/eye_lane, which
+# at RF64 is a link to the 17 Gsym/s part's.
+ifeq ($(GRADE),rf64)
+$(BUILD)/eye_lane:
+	mkdir -p $(BUILD)
+	ln -sfn ../eye_lane $@
+endif
 
 .PHONY: help
 help:

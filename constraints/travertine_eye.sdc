@@ -13,15 +13,16 @@ set lanes {0 1 2 3}
 
 # Speed grade
 # The 18 Gsym/s grade's configurations set GRADE; the layout and the own
-# checks read it from the environment. The default is the 17 Gsym/s part.
+# checks read it from the environment. The default is the 17 Gsym/s part,
+# whose clocks the RF64 derivative (rf64) keeps.
 set grade 17g
 if {[info exists ::GRADE]} {
     set grade $::GRADE
 } elseif {[info exists ::env(GRADE)]} {
     set grade $::env(GRADE)
 }
-if {$grade ni {17g 18g}} {
-    error "GRADE is 17g or 18g, not $grade"
+if {$grade ni {17g 18g rf64}} {
+    error "GRADE is 17g, 18g or rf64, not $grade"
 }
 set grade18 [expr {$grade eq "18g"}]
 
@@ -59,9 +60,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The memory has only a typical view, so it gets twice the design's derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# The memories have only a typical view, so they get twice the design's derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Test mode
 # Shift mode holds the scan enable and test mode high, the functional mode low.
@@ -151,7 +152,7 @@ if {$shift} {
     set_input_delay 0 -clock core_clk [get_ports {lane*_rst_n core_rst_n}]
     set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
 }
-set reset_ends [concat [all_registers -data_pins] [get_pins u_bank_*.u_memory.u_macro/*_in*] [get_pins *.u_icg/ENA]]
+set reset_ends [concat [all_registers -data_pins] [get_pins u_bank_*.u_memory.u_macro*/*_in*] [get_pins *.u_icg/ENA]]
 if {!$shift} {
     # Asynchronous reset ports, bounded to their synchronizers at the top
     set_max_delay 800 -ignore_clock_latency -from $reset_ports -to $reset_ends

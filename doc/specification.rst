@@ -891,6 +891,131 @@ missed by 3.1 ps at SS (``runs/grade_18g_2.rst``).
 Flat timing across both levels, in both modes and at both corners, is the
 check of every budget.
 
+RF64 derivative
+---------------
+
+RF64 is a second source of the 17 Gsym/s part for a kit that offers no
+128x64 two-port memory. Each histogram bank keeps its 128 words of two 32-bit
+counters in two of the kit's 64x64 two-port register files
+(``fakeregfile_64x64``, 8.36 x 28.0 um), 32 memories in all. Everything that
+a user sees stays as in the 17G part: the four lanes, the banks' 256
+saturating counters with read-increment-write and forwarding, the
+saturation flags, the register map, the clocks, the port budgets and the
+targets of this document. The lane partition is the released 17G
+``eye_lane``, used as a hard block with its pins and layout, and only the top
+is laid out again. Its configuration is ``signoff/travertine_eye_rf64.toml``,
+and ``make GRADE=rf64`` builds it in ``build/rf64`` on the 17G part's
+partition in ``build/eye_lane``.
+
+Memory wrapper
+~~~~~~~~~~~~~~
+
+The derivative's RTL is the part's RTL with one file swapped: the wrapper
+``sram_1r1w_128x64`` keeps its ports and is built from two macros
+(``rtl/top/rf64/sram_1r1w_128x64.sv``). Word address bit 6 picks the half,
+so words 0 to 63 (counters 0 to 127) are in the low macro and words 64 to
+127 in the high one. Both macros take address bits 5:0 and the whole word
+with its mask.
+
+=================  ==========================================  ===================================
+Signal             Low macro                                   High macro
+=================  ==========================================  ===================================
+read enable and    ``ren`` and not ``raddr[6]``                ``ren`` and ``raddr[6]``
+read clock gate
+write enable and   ``wen`` and not ``waddr[6]``                ``wen`` and ``waddr[6]``
+write clock gate
+clock gates' test  ``test_mode``                               ``test_mode``
+enable
+=================  ==========================================  ===================================
+
+Each port of each macro has its own clock gate, enabled only in the cycles
+that the port acts on that half, because the macro's Liberty charges every
+clock edge alike. In test mode ``test_mode`` opens all four gates, as it
+opens the part's two. The enables are one AND gate behind the bank address
+register, the same register that drives the part's gate enables.
+
+The read data is selected by the half of the last read, a flop that takes
+``raddr[6]`` at each read edge. Each macro holds its last read word, as the
+128x64 macro does, so the wrapper's output holds the last word read while
+``ren`` is low, exactly as the part's. The select sits between the macros'
+outputs and the read-data register (H+2 to H+3 in the bank pipeline above).
+It is not in the loop that closes in one cycle, which runs from the write
+register through forwarding and the increment back to the write register.
+At SS it adds one 2-input multiplexer and the wire to it to the memory read
+path, which had over 500 ps of slack at route in the part.
+
+The forwarding stays correct without change, because it compares whole
+word addresses. A read and a write of the same word fall into the same macro
+at the same edge, so the read returns the unusable result that the bank never
+uses, as in the part. A read and a write in different halves in one cycle
+reach different macros, and the read returns the stored word. The last word
+of the low half (63) and the first of the high half (64) are ordinary words
+of their macros, and a counter saturates in either half as in the part.
+
+The select flop has no reset, like the macros' contents. Every read writes
+it, and the bank uses the memory's data only after a read, so its value
+before the first read is never used. It is a scan flop like every other,
+and in shift mode ``test_mode`` keeps every memory clock running.
+
+Floorplan
+~~~~~~~~~
+
+The L keeps the part's proportions and rules: the width set by the
+partition row, the notch 35% of the width by 40% of the height, the outline
+derived from 52% starting utilization over the L's core with every flop
+counted at its scan twin's size, and the height raised a row at a time until
+the snapped notch leaves 52%. The partition row, the pins on the south and
+west edges and the clock pins at the notch's inner corner are as in the
+part.
+
+=====================  ===========================================================  ======================
+Quantity               Derivation                                                   Result
+=====================  ===========================================================  ======================
+partitions             4 x 67.34 x 67.50 um, as released                            18,181 um2
+memories               32 x 8.36 x 28.0 um                                          7,491 um2
+top cells              synthesized netlist, flops at their scan twins' size         3,977 um2
+L's core               placed area at 52%                                           57,043 um2
+width                  partition row, as in the part                                290.68 um
+height                 solved on the L's core, then raised a row at a time          235.44 um
+notch                  0.35 of the width by 0.40 of the height                      from (188.95, 141.48) um
+die                    bounding box of the L, against the goal of 69,500 um2        68,438 um2
+=====================  ===========================================================  ======================
+
+The arm is 91.8 um high inside the margin and holds two memories stacked
+(56 um). Each lane's eight memories form one group of four columns, two
+memories high. A bank's two halves face each other across a channel, the low
+half placed MY and the high half R0, so that a word's write data and both
+halves' read data meet in that channel. The lane's two such pairs stand back
+to back. Four memories side by side must fit in a quarter of the arm
+(46.4 um), which leaves 5.5 um for each channel, so the channels hold the
+read multiplexers and the memories' hold buffers, and the rest of the
+banks' logic lies in a fence under the group, sized at 50% density as in the
+part (about 30 um of rows). The groups stand in lane order from west to
+east, and ``axi_regs``, ``arm_unit`` and ``readout`` lie in the band under
+them. The memories block M1 to M4 only, so nets cross them on M5 to M7.
+
+Budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================================  ===============================================================
+Budget                               Plan
+===================================  ===============================================================
+memory read through the select       macro 218 ps with 10% derate, multiplexer and wire, within the
+                                     part's 500 ps of slack on this path; the increment loop keeps
+                                     its own budget (about +100 ps at SS in the part)
+hold at FF                           50 ps at every memory input, with hold buffers in the channels
+                                     and under the groups; 64 memory clock pins, each fed from its
+                                     gate beside the bank's nearest leaf, as in the part
+``core_clk`` skew and insertion      100 ps across both levels and to ``cfg_clk``, insertion at most
+                                     600 ps, with the 64 gated memory clock pins in the tree
+static IR drop                       2.2% at the top with 32 memories at 2.0 mW, from the part's bump
+                                     plan on the new outline (eight columns over the arm)
+power                                the part's goal of 162.8 mW at TT on the workload; the memories
+                                     add 32 mW against the part at the fixed 2.0 mW a macro
+SLVT share, Gray buses,              as in the part: at most 35%, 800 ps and 150 ps of spread, matched
+``window_open`` branches             branches
+===================================  ===============================================================
+
 Verification
 ------------
 

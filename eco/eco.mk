@@ -12,6 +12,10 @@ BENCH_PATCHES := eco/tb.patch
 ifeq ($(GRADE),18g)
 BENCH_PATCHES += eco/tb_18g.patch eco/design_18g.patch
 endif
+# The RF64 derivative's bench: the same bench on the design with its memory wrapper.
+ifeq ($(GRADE),rf64)
+BENCH_PATCHES += eco/design_rf64.patch
+endif
 SOURCES_INPUTS = $(sort $(shell find tb -type f)) design.json designs/eye_lane.json $(BENCH_PATCHES) scripts/eco_sources.py
 
 .PHONY: sources

@@ -50,8 +50,8 @@ if {$level eq "eye_lane"} {
 } else {
   set write_registers [objects cells {u_bank_lane*_pos*.s4_word*}]
   set read_registers [objects cells {u_bank_lane*_pos*.s3_rdata*}]
-  set memory_outputs [objects pins {u_bank_lane*_pos*.u_memory.u_macro/rdata_out*}]
-  set memory_inputs [objects pins {u_bank_lane*_pos*.u_memory.u_macro/w*_in* u_bank_lane*_pos*.u_memory.u_macro/r*_in*}]
+  set memory_outputs [objects pins {u_bank_lane*_pos*.u_memory.u_macro*/rdata_out*}]
+  set memory_inputs [objects pins {u_bank_lane*_pos*.u_memory.u_macro*/w*_in* u_bank_lane*_pos*.u_memory.u_macro*/r*_in*}]
   set lane_pins [objects pins {u_lane*/*}]
   set classes [list \
     "increment loops" [list -from $write_registers -to $write_registers] \

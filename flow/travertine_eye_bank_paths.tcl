@@ -14,8 +14,8 @@ estimate_parasitics -placement
 
 set write_registers [get_cells -hierarchical {u_bank_lane*_pos*.s4_word*}]
 set read_registers [get_cells -hierarchical {u_bank_lane*_pos*.s3_rdata*}]
-set memory_outputs [get_pins -hierarchical {u_bank_lane*_pos*.u_memory.u_macro/rdata_out*}]
-set memory_inputs [get_pins -hierarchical {u_bank_lane*_pos*.u_memory.u_macro/w*_in* u_bank_lane*_pos*.u_memory.u_macro/r*_in*}]
+set memory_outputs [get_pins -hierarchical {u_bank_lane*_pos*.u_memory.u_macro*/rdata_out*}]
+set memory_inputs [get_pins -hierarchical {u_bank_lane*_pos*.u_memory.u_macro*/w*_in* u_bank_lane*_pos*.u_memory.u_macro*/r*_in*}]
 foreach {name objects} [list "write registers" $write_registers "read registers" $read_registers \
     "memory outputs" $memory_outputs "memory inputs" $memory_inputs] {
   if {[llength $objects] == 0} {

@@ -47,8 +47,12 @@ proc net_driver {net} {
 }
 set memories {}
 set memory_gates {}
+set memory_split 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+  if {[string match *.u_macro_low [$inst getName]]} {
+    set memory_split 1
+  }
+  if {[string match fakeregfile_* [[$inst getMaster] getName]]} {
     foreach pin {wclk rclk} {
       set gate [net_driver [[$inst findITerm $pin] getNet]]
       if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
@@ -70,12 +74,28 @@ foreach inst [$block getInsts] {
 # port, and every core_clk sink goes to the tap of its column.
 set core_net [$block findNet core_clk]
 lassign [pin_center [lindex [$core_net getBTerms] 0]] port_x port_y
-set trunk_y 118.8
+# The trunk runs 7.83 um under the arm, the notch's south edge.
+set notch_y 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [[$block getDieArea] xMax] && [$box yMax] == [[$block getDieArea] yMax]} {
+    set notch_y [$box yMin]
+  }
+}
+if {$notch_y == 0} {
+  error "no notch blockage found"
+}
+set trunk_y [expr {round($notch_y / double($dbu) * 1000 - 7830) / 1000.0}]
 set columns {}
 for {set lane 0} {$lane < 4} {incr lane} {
-  set west [[[$block findInst u_bank_lane${lane}_pos0.u_memory.u_macro] getBBox] xMin]
-  set east [[[$block findInst u_bank_lane${lane}_pos2.u_memory.u_macro] getBBox] xMax]
-  lappend columns [expr {($west + $east) / 2.0 / $dbu}]
+  set edges {}
+  foreach memory $memories {
+    if {[string match u_bank_lane${lane}_pos* [$memory getName]]} {
+      lappend edges [[$memory getBBox] xMin] [[$memory getBBox] xMax]
+    }
+  }
+  set edges [lsort -integer $edges]
+  lappend columns [expr {([lindex $edges 0] + [lindex $edges end]) / 2.0 / $dbu}]
 }
 set pair_west [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
 set pair_east [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
@@ -318,14 +338,35 @@ dict for {tap clock} $tap_clocks {
 }
 # The first cell after a tap drives its tree, so it is as strong as the
 # tap; later ones drive one cell and add about 20 ps each.
+# The RF64 top's trees below the taps are about 80 ps shorter than the
+# part's, which left the partitions' registers 100 ps after the top's. There
+# the partitions' own registers count as the latest arrival too: the pin's
+# arrival and the partition's insertion from its report.
+set rounds 16
+set partition_inside 0.0
+if {$memory_split} {
+  set rounds 40
+  set file [open $::env(LANE_REPORT)]
+  if {![regexp {Clock core_clk\nrise -> rise\n.*?\n *([0-9.]+) +([0-9.]+) latency} [read $file] -> low high]} {
+    error "no core_clk latency in $::env(LANE_REPORT)"
+  }
+  close $file
+  set partition_inside [expr {($low + $high) / 2}]
+}
 set delayed {}
-for {set round 0} {$round < 16} {incr round} {
+for {set round 0} {$round < $rounds} {incr round} {
   estimate_parasitics -placement
   set means {}
   dict for {tap clock} $tap_clocks {
     dict set means $tap [mean_arrival [lrange [dict get $tap_pins $tap] 0 200] $clock]
   }
   set latest [tcl::mathfunc::max {*}[dict values $means]]
+  if {$memory_split} {
+    set partitions [expr {[mean_arrival [lmap iterm $partition_pins {
+      format %s/core_clk [[$iterm getInst] getName]}] core_clk] + $partition_inside}]
+    set latest [expr {max($latest, $partitions)}]
+    puts [format "Partition registers at the slow corner: %.1f" $partitions]
+  }
   puts "Tap means at the slow corner: [dict map {tap mean} $means {format %.1f $mean}]"
   set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
   if {$latest - [dict get $means $earliest] < 16.0} {

@@ -46,7 +46,7 @@ set groups {core_flops {} cfg_flops {} memories {} partitions {}}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {$master eq "fakeregfile_128x64"} {
+  if {[string match fakeregfile_* $master]} {
     dict lappend groups memories "$name/wclk" "$name/rclk"
   } elseif {$master eq "eye_lane"} {
     dict lappend groups partitions "$name/core_clk"

@@ -24,8 +24,12 @@ foreach {corner code} {slow SS fast FF} {
 
 # The memory has one typical view, so both corners read it; the
 # constraints derate it.
+set memory fakeregfile_128x64
+if {[info exists ::env(MEMORY)]} {
+  set memory $::env(MEMORY)
+}
 foreach corner {slow fast} {
-  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+  read_liberty -corner $corner $platform/lib/NLDM/$memory.lib
 }
 read_liberty -corner slow $::env(LANE_MODEL_SLOW)
 read_liberty -corner fast $::env(LANE_MODEL_FAST)

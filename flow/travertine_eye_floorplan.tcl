@@ -41,9 +41,19 @@ foreach inst [$block getInsts] {
 set lane_master [$db findMaster eye_lane]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
-set memory_master [$db findMaster fakeregfile_128x64]
+set memory_name fakeregfile_128x64
+if {[info exists ::env(MEMORY)]} {
+  set memory_name $::env(MEMORY)
+}
+set memory_master [$db findMaster $memory_name]
 set memory_width [microns [$memory_master getWidth]]
 set memory_height [microns [$memory_master getHeight]]
+set memory_count 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $memory_master} {
+    incr memory_count
+  }
+}
 
 # Die size
 # The width is set by the row of four partitions. The height is the larger
@@ -59,7 +69,7 @@ set utilization 0.52
 set notch_width_share 0.35
 set notch_height_share 0.40
 
-set used_area [expr {4 * $lane_width * $lane_height + 16 * $memory_width * $memory_height + $cell_area}]
+set used_area [expr {4 * $lane_width * $lane_height + $memory_count * $memory_width * $memory_height + $cell_area}]
 # The partitions' pins are on M5 and M4, so each partition stands on a
 # multiple of both pitches (0.048 um) and of the site (0.054 um).
 set lane_step [snap [expr {$lane_width + $lane_gap}] 0.432]
@@ -91,12 +101,15 @@ while 1 {
 # keep it. Their added cells (ECO 1's flags and the memory clock gates) would
 # raise the die by a row, and the 18 Gsym/s grade's netlist by two, so they
 # raise the starting utilization instead. A netlist that asks for more than
-# 2% more height fails here.
-set frozen_height 210.870
-if {abs($die_height - $frozen_height) > 0.02 * $frozen_height} {
-  error [format "the netlist asks for a die %.3f um high, more than 2%% off the frozen %.3f um" $die_height $frozen_height]
+# 2% more height fails here. The RF64 derivative's outline is derived from
+# its own netlist.
+if {$memory_name eq "fakeregfile_128x64"} {
+  set frozen_height 210.870
+  if {abs($die_height - $frozen_height) > 0.02 * $frozen_height} {
+    error [format "the netlist asks for a die %.3f um high, more than 2%% off the frozen %.3f um" $die_height $frozen_height]
+  }
+  set die_height $frozen_height
 }
-set die_height $frozen_height
 set notch_y [snap [expr {(1 - $notch_height_share) * $die_height}] $row_height]
 set l_core [l_core_area $die_width $die_height $notch_x $notch_y $margin]
 
@@ -104,7 +117,7 @@ set l_area [expr {$die_width * $die_height - ($die_width - $notch_x) * ($die_hei
 puts [format "Die %.3f x %.3f um (%.0f um2), notch from (%.3f, %.3f), L %.0f um2, L's core %.0f um2" \
   $die_width $die_height [expr {$die_width * $die_height}] $notch_x $notch_y $l_area $l_core]
 puts [format "Partitions %.0f, memories %.0f, cells %.0f um2: %.1f%% of the L's core" \
-  [expr {4 * $lane_width * $lane_height}] [expr {16 * $memory_width * $memory_height}] \
+  [expr {4 * $lane_width * $lane_height}] [expr {$memory_count * $memory_width * $memory_height}] \
   $cell_area [expr {100 * $used_area / $l_core}]]
 
 initialize_floorplan -site asap7sc7p5t \
@@ -225,21 +238,52 @@ for {set round 0} {$round < 4} {incr round} {
 }
 set memories {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64" &&
+  if {[$inst getMaster] eq $memory_master &&
       [regexp $memory_pattern [$inst getName] -> lane position]} {
-    dict set memories $lane $position $inst
+    dict lappend memories $lane [list $position $inst]
   }
 }
-dict for {lane positions} $memories {
+# RF64 memory groups
+# Each bank's two halves face each other across a channel of their own, the
+# low half MY and the high half R0, so that a word's write data and both
+# halves' read data meet in that channel. Two banks stand one above the
+# other, and the lane's two such pairs stand back to back. Four memories
+# side by side must fit in a quarter of the arm, which leaves 5.4 um for
+# each channel, and the banks' logic mostly goes below the group.
+set split [expr {$memory_count == 32}]
+if {$split} {
+  set channel 5.400
+  set pair_width [expr {2 * $memory_width + $channel}]
+  set group_width [expr {2 * $pair_width + 0.432}]
+}
+dict for {lane members} $memories {
   set group_x [snap [expr {$arm_west + $lane * $share + ($share - $group_width) / 2}] 0.432]
   # The R0 memory's pins lie on its west edge. With an M5 track through
   # them, every pin took its via on that one track, and the vias and wires
   # of neighbouring pins broke the spacing rules. 32 nm off the track, the
   # pins are reached as those of the MY memory are.
   set right_x [expr {[snap [expr {$group_x + $memory_width + $channel}] 0.432] + 0.032}]
-  dict for {position inst} $positions {
+  set pair_west [list $group_x]
+  set pair_east [list $right_x]
+  if {$split} {
+    set second_x [snap [expr {$right_x + $memory_width}] 0.432]
+    lappend pair_west $second_x
+    lappend pair_east [expr {[snap [expr {$second_x + $memory_width + $channel}] 0.432] + 0.032}]
+    set group_east [expr {[lindex $pair_east 1] + $memory_width}]
+  } else {
+    set group_east [expr {$right_x + $memory_width}]
+  }
+  foreach member $members {
+    lassign $member position inst
     set y [expr {$position % 2 ? $stack_bottom + $memory_height : $stack_bottom}]
-    if {$position < 2} {
+    if {$split} {
+      set pair [expr {$position / 2}]
+      if {[string match *_low [$inst getName]]} {
+        place_macro -macro_name [$inst getName] -location [list [lindex $pair_west $pair] $y] -orientation MY -exact
+      } else {
+        place_macro -macro_name [$inst getName] -location [list [lindex $pair_east $pair] $y] -orientation R0 -exact
+      }
+    } elseif {$position < 2} {
       place_macro -macro_name [$inst getName] -location [list $group_x $y] -orientation MY -exact
     } else {
       place_macro -macro_name [$inst getName] -location [list $right_x $y] -orientation R0 -exact
@@ -266,15 +310,19 @@ dict for {lane positions} $memories {
       set bank_area [expr {$bank_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
-  set channel_west [expr {$group_x + $memory_width + $halo}]
-  set channel_east [expr {$right_x - $halo}]
   set channel_bottom [expr {$stack_bottom - $halo}]
-  set channel_area [expr {($channel_east - $channel_west) * ($stack_top - $channel_bottom)}]
+  set channel_area 0.0
+  foreach west $pair_west east $pair_east {
+    set channel_area [expr {$channel_area + ($east - $west - $memory_width - 2 * $halo) * ($stack_top - $channel_bottom)}]
+  }
   set below_west [expr {$group_x - $halo}]
-  set below_east [expr {$right_x + $memory_width + $halo}]
+  set below_east [expr {$group_east + $halo}]
   set below_height [snap [expr {max(0.0, $bank_area / 0.5 - $channel_area) / ($below_east - $below_west)}] $row_height]
   set region [odb::dbRegion_create $block banks_lane$lane]
-  odb::dbBox_create $region [to_dbu $channel_west] [to_dbu $channel_bottom] [to_dbu $channel_east] [to_dbu $stack_top]
+  foreach west $pair_west east $pair_east {
+    odb::dbBox_create $region [to_dbu [expr {$west + $memory_width + $halo}]] [to_dbu $channel_bottom] \
+      [to_dbu [expr {$east - $halo}]] [to_dbu $stack_top]
+  }
   if {$below_height > 0} {
     odb::dbBox_create $region [to_dbu $below_west] [to_dbu [expr {$channel_bottom - $below_height}]] \
       [to_dbu $below_east] [to_dbu $channel_bottom]
@@ -283,8 +331,8 @@ dict for {lane positions} $memories {
   foreach inst $bank_insts {
     $group addInst $inst
   }
-  puts [format "Lane %d memories at x %.3f and %.3f, bank logic %.0f um2, %.2f um of rows below" \
-    $lane $group_x $right_x $bank_area $below_height]
+  puts [format "Lane %d memories at x %s and %s, bank logic %.0f um2, %.2f um of rows below" \
+    $lane [join [lmap x $pair_west {format %.3f $x}] /] [join [lmap x $pair_east {format %.3f $x}] /] $bank_area $below_height]
 }
 
 # Pins

@@ -39,7 +39,7 @@ define_pdn_grid -name lanes -macro -cells eye_lane -grid_over_pg_pins -voltage_d
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 # Memories: their M4 bars under the M5 straps
-define_pdn_grid -name memories -macro -cells fakeregfile_128x64 -voltage_domains CORE
+define_pdn_grid -name memories -macro -cells $memory_name -voltage_domains CORE
 add_pdn_stripe -grid memories -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 0.540
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}

@@ -18,7 +18,7 @@ define own_check
 	  test $$status -eq 0 && tail -n 1 $(CHECKS)/$(2).log | grep -q '^PASS'
 endef
 
-sta_session = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) $(2) $(STA) -no_init -threads $(THREADS) -exit scripts/$(1)
+sta_session = env PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) MEMORY=$(MEMORY) $(2) $(STA) -no_init -threads $(THREADS) -exit scripts/$(1)
 
 .PHONY: own-checks check-gray check-clocks check-flat check-utilization check-slvt check-scan
 
@@ -53,7 +53,7 @@ check-flat: $(FLAT_RUNS)
 
 # Utilization at the start and on the final layout
 check-utilization:
-	$(call own_check,env PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/utilization.tcl,utilization)
+	$(call own_check,env PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) MEMORY=$(MEMORY) $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/utilization.tcl,utilization)
 
 check-slvt:
 	$(call own_check,python3 scripts/slvt_share.py --report $(CHECKS)/slvt_share.txt \
@@ -65,5 +65,5 @@ check-slvt:
 # the saturation and refusal flags, which release 1.1.1 chained by ECO.
 SCAN_PROBE ?= u_bank_lane[0-3]_pos[0-3]\.(count_refused|saturated)\W_DFF_P_
 check-scan:
-	$(call own_check,env PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) THREADS=$(THREADS) SCAN_PROBE='$(SCAN_PROBE)' \
+	$(call own_check,env PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) MEMORY=$(MEMORY) THREADS=$(THREADS) SCAN_PROBE='$(SCAN_PROBE)' \
 	  scripts/scan_shift.sh eye_lane travertine_eye,scan_shift)

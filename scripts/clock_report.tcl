@@ -19,7 +19,7 @@ proc clock_sinks {clock} {
     }
     lappend pins $pin 1
   }
-  foreach memory [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] {
+  foreach memory [get_cells -quiet -filter "ref_name =~ fakeregfile_*" *] {
     foreach pin [get_pins -of_objects $memory -filter "direction == input"] {
       if {[sta::is_clock $pin]} {
         lappend pins $pin 0
@@ -108,7 +108,7 @@ if {$level eq "eye_lane"} {
 } else {
   set core [clock_sinks core_clk]
   set cfg [clock_sinks cfg_clk]
-  set memories [select $core {*.u_memory.u_macro/*}]
+  set memories [select $core {*.u_memory.u_macro*/*}]
   if {![dict size $memories]} {
     error "no memory clock pins on core_clk"
   }

@@ -39,7 +39,11 @@ foreach file $inputs {
 read_verilog $lane_netlist
 if {$level eq "travertine_eye"} {
   # The memory has one typical view, which both corners read.
-  read_liberty $lib_dir/fakeregfile_128x64.lib
+  set memory fakeregfile_128x64
+  if {[info exists ::env(MEMORY)]} {
+    set memory $::env(MEMORY)
+  }
+  read_liberty $lib_dir/$memory.lib
   read_verilog $top_netlist
   link_design travertine_eye
   read_spef $top_spef

@@ -48,7 +48,7 @@ for level in "${levels[@]}"; do
   model=$work/$level
   verilator --binary --timing -j "$threads" --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
     --top-module scan_shift_tb -Mdir "$model" "${defines[@]}" \
-    tests/scan_shift_tb.sv "$models/cells.v" "$models/clock_gates.v" rtl/model/fakeregfile_128x64.sv "${sources[@]}" \
+    tests/scan_shift_tb.sv "$models/cells.v" "$models/clock_gates.v" "rtl/model/${MEMORY:-fakeregfile_128x64}.sv" "${sources[@]}" \
     > "$work/build_$level.log" 2>&1 || { tail -n 20 "$work/build_$level.log"; echo "FAIL scan_shift: $level does not build"; exit 1; }
   if "$model/Vscan_shift_tb" +verilator+rand+reset+2 +verilator+seed+7 "${lengths[@]}" > "$work/run_$level.log" 2>&1 \
      && grep -q '^SCAN PASS' "$work/run_$level.log"; then

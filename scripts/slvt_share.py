@@ -9,7 +9,7 @@ LIMIT_PERCENT = 35.0
 KIT_CELL = re.compile(r"^[A-Za-z0-9_]+_ASAP7_75t_(R|L|SL)$")
 # Fillers, tap cells and decaps carry no logic and are left out.
 PHYSICAL_ONLY = ("FILLER", "TAPCELL", "DECAP")
-BLOCKS = {"fakeregfile_128x64", "eye_lane"}
+BLOCKS = {"fakeregfile_128x64", "fakeregfile_64x64", "eye_lane"}
 DECLARATIONS = ("module", "input", "output", "inout", "wire", "assign")
 INSTANCE = re.compile(r"^(\S+)\s+(\\\S+|\S+)\s*\(")
 

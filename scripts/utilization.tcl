@@ -16,7 +16,11 @@ set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {R L SL} {
   lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-lappend lefs $platform/lef/fakeregfile_128x64.lef $build/eye_lane/abstract/eye_lane.lef
+set memory fakeregfile_128x64
+if {[info exists ::env(MEMORY)]} {
+  set memory $::env(MEMORY)
+}
+lappend lefs $platform/lef/$memory.lef $build/eye_lane/abstract/eye_lane.lef
 
 proc um2 {rect dbu} {
   return [expr {double([$rect dx]) * [$rect dy] / $dbu / $dbu}]

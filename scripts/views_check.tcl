@@ -2,6 +2,7 @@
 
 set step $::env(VIEW)
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set memory [expr {[info exists ::env(MEMORY)] ? $::env(MEMORY) : "fakeregfile_128x64"}]
 set out $::env(VIEWS_CHECK)
 set modes {func shift}
 set corners {slow fast}
@@ -49,7 +50,7 @@ if {$step in {liberty flat}} {
     foreach vt {R L SL} {
       read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef $platform/lef/fakeregfile_128x64.lef
+    read_lef $platform/lef/$memory.lef
     read_lef $lane_lef
 
     suppress_message STA 1212
@@ -62,7 +63,7 @@ if {$step in {liberty flat}} {
     }
 
     # The memory has one typical view, which both corners read.
-    read_liberty $lib_dir/fakeregfile_128x64.lib
+    read_liberty $lib_dir/$memory.lib
     read_liberty $lane_model
     puts "partition model $lane_model"
     read_verilog $build/travertine_eye/final.v
@@ -107,7 +108,7 @@ if {$step in {liberty flat}} {
 
   proc on_memory {pin} {
     set cell [get_cells -quiet -of_objects $pin]
-    expr {[llength $cell] && [get_property $cell ref_name] eq "fakeregfile_128x64"}
+    expr {[llength $cell] && [string match fakeregfile_* [get_property $cell ref_name]]}
   }
 
   # The partition pins that a path crosses, as bus names. On the Liberty
