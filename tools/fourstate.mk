@@ -17,9 +17,9 @@ endef
 .PHONY: check-reset
 check-reset:
 	@mkdir -p $(RESET_CHECK)
-	@printf '%s\n' $(TOP_RTL) rtl/model/fakeregfile_128x64.sv tests/reset_four_state_tb.sv > $(RESET_CHECK)/rtl.f
+	@printf '%s\n' $(TOP_RTL) rtl/model/$(MEMORY).sv tests/reset_four_state_tb.sv > $(RESET_CHECK)/rtl.f
 	@env BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) scripts/gate_models.sh $(RESET_MODELS) eye_lane travertine_eye
-	@printf '%s\n' $(RESET_MODELS)/cells.v $(RESET_MODELS)/clock_gates.v $(abspath rtl/model/fakeregfile_128x64.sv) \
+	@printf '%s\n' $(RESET_MODELS)/cells.v $(RESET_MODELS)/clock_gates.v $(abspath rtl/model/$(MEMORY).sv) \
 	  $(RESET_MODELS)/eye_lane.v $(RESET_MODELS)/travertine_eye.v $(abspath tests/reset_four_state_tb.sv) > $(RESET_CHECK)/netlist.f
 	@status=0; \
 	$(foreach seed,$(RESET_SEEDS),$(call reset_run,rtl_seed_$(seed),$(RESET_CHECK)/rtl.f,$(seed),-v $(RESET_CELLS))) \

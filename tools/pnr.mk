@@ -7,15 +7,17 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-LANE_BUILD := $(BUILD)/eye_lane
+LANE_ROOT ?= $(BUILD)
+LANE_BUILD := $(LANE_ROOT)/eye_lane
 TOP_BUILD := $(BUILD)/travertine_eye
 LANE_NETLIST ?= $(LANE_BUILD)/synth/eye_lane.v
 TOP_NETLIST ?= $(TOP_BUILD)/synth/travertine_eye.v
 LANE_SDC ?= constraints/eye_lane.sdc
 TOP_SDC ?= constraints/travertine_eye.sdc
 
-MEMORY_LEF := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-MEMORY_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+MEMORY ?= fakeregfile_128x64
+MEMORY_LEF := $(PLATFORM_DIR)/lef/$(MEMORY).lef
+MEMORY_LIB := $(PLATFORM_DIR)/lib/NLDM/$(MEMORY).lib
 LANE_ABSTRACT := $(LANE_BUILD)/abstract/eye_lane.lef
 LANE_MODEL_SLOW := $(LANE_BUILD)/abstract/eye_lane_slow.lib
 LANE_MODEL_FAST := $(LANE_BUILD)/abstract/eye_lane_fast.lib
@@ -63,7 +65,7 @@ define scan_check
 endef
 
 LANE_VARS = NETLIST=$(abspath $(LANE_NETLIST)) SDC=$(abspath $(LANE_SDC))
-TOP_VARS = NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) \
+TOP_VARS = NETLIST=$(abspath $(TOP_NETLIST)) SDC=$(abspath $(TOP_SDC)) MEMORY=$(MEMORY) \
   MACRO_LEFS="$(MEMORY_LEF) $(abspath $(LANE_ABSTRACT))" \
   MACRO_LIBS="$(MEMORY_LIB) $(abspath $(LANE_LAYOUT_MODEL_SLOW))"
 TOP_MACRO_VIEWS = $(MEMORY_LEF) $(MEMORY_LIB) $(LANE_ABSTRACT) $(LANE_LAYOUT_MODEL_SLOW)

@@ -2,7 +2,8 @@
 
 SYNTH_VT ?= R L
 SYNTH_FLAGS = $(foreach vt,$(SYNTH_VT),-vt $(vt))
-MEMORY_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+MEMORY ?= fakeregfile_128x64
+MEMORY_LIB := $(PLATFORM_DIR)/lib/NLDM/$(MEMORY).lib
 SYNTH_VERSION := $(shell gatesyn --version)
 
 $(LANE_SYNTH)/inputs.sum: FORCE

@@ -21,7 +21,7 @@ define view_run
 endef
 
 LANE_VIEW_VARS = LEVEL=eye_lane RESULTS=$(abspath $(LANE_BUILD)) SDC=$(abspath $(LANE_SDC)) VIEWS=$(abspath $(LANE_VIEWS))
-TOP_VIEW_VARS = LEVEL=travertine_eye RESULTS=$(abspath $(TOP_BUILD)) SDC=$(abspath $(TOP_SDC)) VIEWS=$(abspath $(TOP_VIEWS)) \
+TOP_VIEW_VARS = LEVEL=travertine_eye RESULTS=$(abspath $(TOP_BUILD)) SDC=$(abspath $(TOP_SDC)) VIEWS=$(abspath $(TOP_VIEWS)) MEMORY=$(MEMORY) \
   MACRO_LEFS="$(MEMORY_LEF) $(abspath $(LANE_ABSTRACT))" \
   LANE_MODEL_SLOW=$(abspath $(LANE_MODEL_SLOW)) LANE_MODEL_FAST=$(abspath $(LANE_MODEL_FAST))
 VIEW_MODES := func shift
@@ -155,7 +155,7 @@ view_check_tool = $(if $(filter liberty,$(call view_word,1,$(1))),$(OPENROAD),$(
 $(VIEWS_CHECK_RUNS):
 	@mkdir -p $(VIEWS_CHECK)
 	@echo "views_check.tcl $(patsubst views-check-%,%,$@) -> $(call view_check_log,$@)"
-	@env PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) VIEWS_CHECK=$(VIEWS_CHECK) LANE_MODELS=$(VIEWS_CHECK_MODELS) \
+	@env PLATFORM_DIR=$(PLATFORM_DIR) BUILD=$(BUILD) MEMORY=$(MEMORY) VIEWS_CHECK=$(VIEWS_CHECK) LANE_MODELS=$(VIEWS_CHECK_MODELS) \
 	  VIEW=$(call view_word,1,$@) SIGNOFF_MODE=$(call view_word,2,$@) CORNER=$(call view_word,3,$@) \
 	  $(call view_check_tool,$@) -no_init -threads $(THREADS) -exit scripts/views_check.tcl > $(call view_check_log,$@) 2>&1 \
 	  || { tail -n 30 $(call view_check_log,$@); exit 1; }
