@@ -105,6 +105,10 @@ synth: synth-lane synth-top
 
 # Sign-off
 SIGNOFF_LEVELS := eye_lane travertine_eye
+# RF64 signs off its top alone, on the 17 Gsym/s part's partition.
+ifeq ($(GRADE),rf64)
+SIGNOFF_LEVELS := travertine_eye
+endif
 
 .PHONY: quick early signoff views views-check
 # Each grade has configurations of its own: signoff/LEVEL.toml at 17 Gsym/s,
@@ -118,9 +122,14 @@ quick: sources
 
 # The lane's early checks read its placed netlist unless EARLY_LANE names another.
 EARLY_LANE ?= $(LANE_PLACED)
+ifeq ($(GRADE),rf64)
+early: sources $(TOP_NETLIST)
+	signoff run $(call signoff_config,travertine_eye) -j $(THREADS) --early $(TOP_NETLIST)
+else
 early: sources $(EARLY_LANE) $(TOP_NETLIST)
 	signoff run $(call signoff_config,eye_lane) -j $(THREADS) --early $(EARLY_LANE)
 	signoff run $(call signoff_config,travertine_eye) -j $(THREADS) --early $(TOP_NETLIST)
+endif
 
 # Every step runs, and the target fails at the end if any of them failed.
 # make signoff builds and signs off both speed grades from a clean build, the
@@ -137,18 +146,39 @@ signoff_step = if { $(1) 2>&1 | tee $(call signoff_log,$(2)); }; then result="ex
 
 .PHONY: signoff-grade
 signoff:
-	rm -rf $(BUILD)/sources $(BUILD)/eye_lane $(BUILD)/travertine_eye $(BUILD)/signoff $(BUILD)/checks $(BUILD)/views $(BUILD)/18g
+	rm -rf $(BUILD)/sources $(BUILD)/eye_lane $(BUILD)/travertine_eye $(BUILD)/signoff $(BUILD)/checks $(BUILD)/views $(BUILD)/18g $(BUILD)/rf64
 	mkdir -p $(BUILD)/logs
 	{ echo "make signoff at $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), THREADS=$(THREADS)$(if $(filter 1,$(RELEASE)), RELEASE=1)"; \
 	  echo "start $$(date -u '+%Y-%m-%d %H:%M:%S') UTC"; } > $(SUMMARY)
 	status=0; \
 	$(MAKE) GRADE=17g SUMMARY=$(abspath $(SUMMARY)) signoff-grade || status=1; \
 	$(MAKE) GRADE=18g SUMMARY=$(abspath $(SUMMARY)) signoff-grade || status=1; \
+	$(MAKE) GRADE=rf64 SUMMARY=$(abspath $(SUMMARY)) signoff-grade || status=1; \
 	echo "end $$(date -u '+%Y-%m-%d %H:%M:%S') UTC, status $$status" >> $(SUMMARY); \
 	cat $(SUMMARY); \
 	exit $$status
 
 # One grade's layout, sign-off, own checks and views, into SUMMARY
+# RF64 lays out its top alone on the partition that the 17 Gsym/s part's
+# steps have just built and signed off, proves its routed netlist against its
+# own RTL, and runs its memory wrapper's unit test.
+ifeq ($(GRADE),rf64)
+signoff-grade:
+	mkdir -p $(BUILD)/logs
+	status=0; \
+	$(call signoff_step,$(MAKE) sources $(BUILD)/eye_lane,sources) \
+	$(call signoff_step,$(MAKE) unit-rf64,unit_rf64) \
+	$(call signoff_step,$(MAKE) route-top,layout_travertine_eye) \
+	$(call signoff_step,$(MAKE) equiv-top-final,equiv_top) \
+	$(call signoff_step,python3 scripts/power_sources.py $(call signoff_config,travertine_eye) $(TOP_BUILD)/power_sources.toml,power_sources) \
+	$(call signoff_step,$(SIGNOFF_RUN) $(call signoff_config,travertine_eye) -j $(THREADS) --out $(BUILD)/signoff/travertine_eye,travertine_eye) \
+	$(call signoff_step,$(MAKE) -k own-checks,own_checks) \
+	$(call signoff_step,$(MAKE) views-top,views) \
+	$(call signoff_step,$(MAKE) views-check,views_check) \
+	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,own_checks) $(call signoff_log,views_check) $(call signoff_log,unit_rf64) \
+	  | sed 's/^/$(GRADE) /' >> $(SUMMARY) || status=1; \
+	exit $$status
+else
 signoff-grade:
 	mkdir -p $(BUILD)/logs
 	status=0; \
@@ -165,21 +195,28 @@ signoff-grade:
 	$(call signoff_step,$(MAKE) views-check,views_check) \
 	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,own_checks) $(call signoff_log,views_check) | sed 's/^/$(GRADE) /' >> $(SUMMARY) || status=1; \
 	exit $$status
+endif
 
 # CI
 # At 17 Gsym/s: the quick checks, the lane through global placement with its
 # checks and equivalence, and the early checks. At 18 Gsym/s: lock, design
-# and bench, and the early checks on both levels' synthesized netlists. The
-# two grades build in folders of their own, so they run side by side.
-.PHONY: ci ci-17g ci-18g
+# and bench, and the early checks on both levels' synthesized netlists. At
+# RF64: the memory wrapper's unit test, lock, design and bench, and the early
+# checks on the top's synthesized netlist. The configurations build in
+# folders of their own, so they run side by side.
+.PHONY: ci ci-17g ci-18g ci-rf64
 ci:
 	mkdir -p $(BUILD)/logs
 	$(MAKE) ci-18g > $(BUILD)/logs/ci_18g.log 2>&1 & grade18=$$!; \
+	$(MAKE) ci-rf64 > $(BUILD)/logs/ci_rf64.log 2>&1 & rf64=$$!; \
 	status=0; \
 	$(MAKE) ci-17g || status=1; \
 	wait $$grade18 || status=1; \
+	wait $$rf64 || status=1; \
 	echo "18 Gsym/s grade, from $(BUILD)/logs/ci_18g.log:"; \
 	cat $(BUILD)/logs/ci_18g.log; \
+	echo "RF64 derivative, from $(BUILD)/logs/ci_rf64.log:"; \
+	cat $(BUILD)/logs/ci_rf64.log; \
 	exit $$status
 
 ci-17g: quick synth-lane layout-check equiv-lane synth-top early
@@ -187,6 +224,11 @@ ci-17g: quick synth-lane layout-check equiv-lane synth-top early
 ci-18g:
 	$(MAKE) GRADE=18g QUICK_CHECKS=lock,design,bench quick
 	$(MAKE) GRADE=18g EARLY_LANE=build/18g/eye_lane/synth/eye_lane.v early
+
+ci-rf64:
+	$(MAKE) GRADE=rf64 unit-rf64
+	$(MAKE) GRADE=rf64 QUICK_CHECKS=lock,design,bench quick
+	$(MAKE) GRADE=rf64 early
 
 # Drop maps of the top's rails from its last whole sign-off run
 TOP_SIGNOFF := $(BUILD)/signoff/travertine_eye

@@ -395,6 +395,87 @@ for {set round 0} {$round < $rounds} {incr round} {
   detailed_placement
 }
 
+# RF64 memory clock feeds
+# The RF64 top's trees below the taps are one or two cells deep, so the
+# driver two levels above a bank's leaf is often a trunk cell ahead of its
+# tap, and such memories were clocked 120 ps before the others. Fed from
+# the root of their column's tree instead, they came 70 ps after the
+# registers, because of the wire up to their pins, and fed from the tap's
+# delay cells they slowed the registers behind them. Each column therefore
+# gets a chain of its own for the memories: a strong buffer on the tap's
+# output and six BUFx4 after it, about 20 ps each. Each memory's buffer is
+# first fed from the chain's end, its delay to the pins is measured, and it
+# is then moved to the point of the chain (the tap itself, or a cell of the
+# chain) whose output arrives closest to the column's mean less that delay.
+if {$memory_split} {
+  set chain_master [$db findMaster BUFx4_ASAP7_75t_R]
+  set chains {}
+  for {set column 0} {$column < 4} {incr column} {
+    set tap_inst [$block findInst core_clk_tap$column]
+    lassign [$tap_inst getLocation] x y
+    set net [[$tap_inst findITerm Y] getNet]
+    set chain [list $tap_inst]
+    foreach step {0 1 2 3 4 5 6} {
+      set master [expr {$step ? $chain_master : $trunk_master}]
+      set net [trunk_buffer core_clk_tap${column}_memories$step $master [expr {$x / double($dbu) + 1.0 + $step}] \
+        [expr {$y / double($dbu) - 2.7}] $net]
+      lappend chain [$block findInst core_clk_tap${column}_memories$step]
+    }
+    dict set chains $column $chain
+  }
+  set memory_column {}
+  foreach memory $memories {
+    set column [column_of [expr {[lindex [pin_center [$memory findITerm wclk]] 0] / double($dbu)}] $columns]
+    dict set memory_column $memory $column
+    set feed [[$block findInst [$memory getName]_clk] findITerm A]
+    $feed disconnect
+    $feed connect [[[lindex [dict get $chains $column] end] findITerm Y] getNet]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set column_means {}
+  set chain_arrivals {}
+  for {set column 0} {$column < 4} {incr column} {
+    dict set column_means $column [mean_arrival [lrange [dict get $tap_pins core_clk_tap$column] 0 200] core_clk]
+    dict set chain_arrivals $column [lmap cell [dict get $chains $column] {
+      mean_arrival [list [$cell getName]/Y] core_clk}]
+  }
+  set chosen {}
+  foreach memory $memories {
+    set column [dict get $memory_column $memory]
+    set buffer [$memory getName]_clk
+    set pins [list [$memory getName]/rclk [$memory getName]/wclk]
+    set branch [expr {[mean_arrival $pins core_clk] - [mean_arrival [list $buffer/A] core_clk]}]
+    set wanted [expr {[dict get $column_means $column] - $branch}]
+    set best 0
+    set arrivals [dict get $chain_arrivals $column]
+    for {set index 1} {$index < [llength $arrivals]} {incr index} {
+      if {abs([lindex $arrivals $index] - $wanted) < abs([lindex $arrivals $best] - $wanted)} {
+        set best $index
+      }
+    }
+    dict set chosen $memory $best
+    puts [format "%s: %.1f ps to its pins, fed from %s (%.1f ps, wanted %.1f)" [$memory getName] $branch \
+      [[lindex [dict get $chains $column] $best] getName] [lindex $arrivals $best] $wanted]
+  }
+  dict for {memory best} $chosen {
+    set feed [[$block findInst [$memory getName]_clk] findITerm A]
+    $feed disconnect
+    $feed connect [[[lindex [dict get $chains [dict get $memory_column $memory]] $best] findITerm Y] getNet]
+  }
+  # Chain cells that feed nothing are taken out again.
+  for {set column 0} {$column < 4} {incr column} {
+    foreach cell [lreverse [lrange [dict get $chains $column] 1 end]] {
+      set output [[$cell findITerm Y] getNet]
+      if {[$output getITermCount] > 1} {
+        break
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+    }
+  }
+}
+
 # window_open branches
 # One flop feeds the four partitions. A buffer midway between the middle
 # two partitions' pins drives one buffer midway between each pair, and each

@@ -155,6 +155,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 
 # Partitions
+set gap_boxes {}
 # Lanes 0 to 3 stand west to east on the south edge, each under its ADC.
 # Rows under them hold the buffers of the lane ports, since every
 # port that switches needs one. The gaps between them are routing only,
@@ -169,6 +170,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     set gap_x [expr {$x + $lane_width}]
     odb::dbBlockage_create $block [to_dbu $gap_x] [to_dbu [expr {$lane_y - $halo}]] \
       [to_dbu [expr {$x + $lane_step}]] [to_dbu [expr {$lane_y + $lane_height + $halo}]]
+    lappend gap_boxes [list [to_dbu $gap_x] [to_dbu [expr {$x + $lane_step}]]]
   }
 }
 
@@ -251,7 +253,14 @@ foreach inst [$block getInsts] {
 # side by side must fit in a quarter of the arm, which leaves 5.4 um for
 # each channel, and the banks' logic mostly goes below the group.
 set split [expr {$memory_count == 32}]
+set channel_halo $halo
+set row_min_width 5
 if {$split} {
+  # The channels keep rows for the read multiplexers and the memories' hold
+  # buffers: with the part's halo and 5 um least row they had none, and the
+  # bank logic went under the group at 63% instead of 50%.
+  set channel_halo 0.540
+  set row_min_width 4
   set channel 5.400
   set pair_width [expr {2 * $memory_width + $channel}]
   set group_width [expr {2 * $pair_width + 0.432}]
@@ -313,15 +322,15 @@ dict for {lane members} $memories {
   set channel_bottom [expr {$stack_bottom - $halo}]
   set channel_area 0.0
   foreach west $pair_west east $pair_east {
-    set channel_area [expr {$channel_area + ($east - $west - $memory_width - 2 * $halo) * ($stack_top - $channel_bottom)}]
+    set channel_area [expr {$channel_area + ($east - $west - $memory_width - 2 * $channel_halo) * ($stack_top - $channel_bottom)}]
   }
   set below_west [expr {$group_x - $halo}]
   set below_east [expr {$group_east + $halo}]
   set below_height [snap [expr {max(0.0, $bank_area / 0.5 - $channel_area) / ($below_east - $below_west)}] $row_height]
   set region [odb::dbRegion_create $block banks_lane$lane]
   foreach west $pair_west east $pair_east {
-    odb::dbBox_create $region [to_dbu [expr {$west + $memory_width + $halo}]] [to_dbu $channel_bottom] \
-      [to_dbu [expr {$east - $halo}]] [to_dbu $stack_top]
+    odb::dbBox_create $region [to_dbu [expr {$west + $memory_width + $channel_halo}]] [to_dbu $channel_bottom] \
+      [to_dbu [expr {$east - $channel_halo}]] [to_dbu $stack_top]
   }
   if {$below_height > 0} {
     odb::dbBox_create $region [to_dbu $below_west] [to_dbu [expr {$channel_bottom - $below_height}]] \
@@ -381,8 +390,38 @@ foreach port [all_outputs] {
 # without a tap, so every row piece that has none gets one at its west end.
 # Row pieces under 5 um, as in the gaps between partitions, are dropped.
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -distance 25 -halo_width_x $halo -halo_width_y $halo -row_min_width 5
+  -distance 25 -halo_width_x $channel_halo -halo_width_y $halo -row_min_width $row_min_width
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]
+
+# The RF64 channels' smaller halo also leaves row pieces in the gaps
+# between partitions, which must stay empty, so those pieces and their end
+# caps and taps go again. The gaps get rows of their own further down.
+if {$split} {
+  set gap_low [to_dbu [expr {$lane_y - $halo}]]
+  set gap_high [to_dbu [expr {$lane_y + $lane_height + $halo}]]
+  set removed_rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $gap_low || [$box yMin] >= $gap_high} {
+      continue
+    }
+    foreach gap $gap_boxes {
+      lassign $gap west east
+      if {[$box xMin] >= $west && [$box xMax] <= $east} {
+        foreach inst [$block getInsts] {
+          lassign [$inst getLocation] x y
+          if {$y == [$box yMin] && $x >= [$box xMin] && $x < [$box xMax] && ![[$inst getMaster] isBlock]} {
+            odb::dbInst_destroy $inst
+          }
+        }
+        odb::dbRow_destroy $row
+        incr removed_rows
+        break
+      }
+    }
+  }
+  puts "Row pieces removed from the gaps between partitions: $removed_rows"
+}
 set taps_by_row {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] eq $tap_master} {

@@ -67,116 +67,144 @@ corners = ["WC", "TC", "BC"]
 # them against the build.
 [power]
 sources.VDD = [
-    ["M9", 16.535, 192.710], ["M9", 16.535, 194.710], ["M9", 16.535, 196.710], ["M9", 16.535, 198.710],
-    ["M9", 16.535, 200.710], ["M9", 16.535, 202.710], ["M9", 16.535, 204.710], ["M9", 16.535, 206.710],
-    ["M9", 16.535, 208.710], ["M9", 60.285, 192.710], ["M9", 60.285, 194.710], ["M9", 60.285, 196.710],
-    ["M9", 60.285, 198.710], ["M9", 60.285, 200.710], ["M9", 60.285, 202.710], ["M9", 60.285, 204.710],
-    ["M9", 60.285, 206.710], ["M9", 60.285, 208.710], ["M9", 104.035, 192.710], ["M9", 104.035, 194.710],
-    ["M9", 104.035, 196.710], ["M9", 104.035, 198.710], ["M9", 104.035, 200.710], ["M9", 104.035, 202.710],
-    ["M9", 104.035, 204.710], ["M9", 104.035, 206.710], ["M9", 104.035, 208.710], ["M9", 154.035, 192.710],
-    ["M9", 154.035, 194.710], ["M9", 154.035, 196.710], ["M9", 154.035, 198.710], ["M9", 154.035, 200.710],
-    ["M9", 154.035, 202.710], ["M9", 154.035, 204.710], ["M9", 154.035, 206.710], ["M9", 154.035, 208.710],
-    ["M9", 35.285, 157.710], ["M9", 35.285, 159.710], ["M9", 35.285, 161.710], ["M9", 35.285, 163.710],
-    ["M9", 35.285, 165.710], ["M9", 35.285, 167.710], ["M9", 35.285, 169.710], ["M9", 35.285, 171.710],
-    ["M9", 35.285, 173.710], ["M9", 85.285, 157.710], ["M9", 85.285, 159.710], ["M9", 85.285, 161.710],
-    ["M9", 85.285, 163.710], ["M9", 85.285, 165.710], ["M9", 85.285, 167.710], ["M9", 85.285, 169.710],
-    ["M9", 85.285, 171.710], ["M9", 85.285, 173.710], ["M9", 129.035, 157.710], ["M9", 129.035, 159.710],
-    ["M9", 129.035, 161.710], ["M9", 129.035, 163.710], ["M9", 129.035, 165.710], ["M9", 129.035, 167.710],
-    ["M9", 129.035, 169.710], ["M9", 129.035, 171.710], ["M9", 129.035, 173.710], ["M9", 179.035, 157.710],
-    ["M9", 179.035, 159.710], ["M9", 179.035, 161.710], ["M9", 179.035, 163.710], ["M9", 179.035, 165.710],
-    ["M9", 179.035, 167.710], ["M9", 179.035, 169.710], ["M9", 179.035, 171.710], ["M9", 179.035, 173.710],
-    ["M9", 16.535, 122.710], ["M9", 16.535, 124.710], ["M9", 16.535, 126.710], ["M9", 16.535, 128.710],
-    ["M9", 16.535, 130.710], ["M9", 16.535, 132.710], ["M9", 16.535, 134.710], ["M9", 16.535, 136.710],
-    ["M9", 16.535, 138.710], ["M9", 60.285, 122.710], ["M9", 60.285, 124.710], ["M9", 60.285, 126.710],
-    ["M9", 60.285, 128.710], ["M9", 60.285, 130.710], ["M9", 60.285, 132.710], ["M9", 60.285, 134.710],
-    ["M9", 60.285, 136.710], ["M9", 60.285, 138.710], ["M9", 104.035, 122.710], ["M9", 104.035, 124.710],
-    ["M9", 104.035, 126.710], ["M9", 104.035, 128.710], ["M9", 104.035, 130.710], ["M9", 104.035, 132.710],
-    ["M9", 104.035, 134.710], ["M9", 104.035, 136.710], ["M9", 104.035, 138.710], ["M9", 154.035, 122.710],
-    ["M9", 154.035, 124.710], ["M9", 154.035, 126.710], ["M9", 154.035, 128.710], ["M9", 154.035, 130.710],
-    ["M9", 154.035, 132.710], ["M9", 154.035, 134.710], ["M9", 154.035, 136.710], ["M9", 154.035, 138.710],
-    ["M9", 35.285, 87.710], ["M9", 35.285, 89.710], ["M9", 35.285, 91.710], ["M9", 35.285, 93.710],
-    ["M9", 35.285, 95.710], ["M9", 35.285, 97.710], ["M9", 35.285, 99.710], ["M9", 35.285, 101.710],
-    ["M9", 35.285, 103.710], ["M9", 85.285, 87.710], ["M9", 85.285, 89.710], ["M9", 85.285, 91.710],
-    ["M9", 85.285, 93.710], ["M9", 85.285, 95.710], ["M9", 85.285, 97.710], ["M9", 85.285, 99.710],
-    ["M9", 85.285, 101.710], ["M9", 85.285, 103.710], ["M9", 129.035, 87.710], ["M9", 129.035, 89.710],
-    ["M9", 129.035, 91.710], ["M9", 129.035, 93.710], ["M9", 129.035, 95.710], ["M9", 129.035, 97.710],
-    ["M9", 129.035, 99.710], ["M9", 129.035, 101.710], ["M9", 129.035, 103.710], ["M9", 179.035, 87.710],
-    ["M9", 179.035, 89.710], ["M9", 179.035, 91.710], ["M9", 179.035, 93.710], ["M9", 179.035, 95.710],
-    ["M9", 179.035, 97.710], ["M9", 179.035, 99.710], ["M9", 179.035, 101.710], ["M9", 179.035, 103.710],
-    ["M9", 222.785, 87.710], ["M9", 222.785, 89.710], ["M9", 222.785, 91.710], ["M9", 222.785, 93.710],
-    ["M9", 222.785, 95.710], ["M9", 222.785, 97.710], ["M9", 222.785, 99.710], ["M9", 222.785, 101.710],
-    ["M9", 222.785, 103.710], ["M9", 266.535, 87.710], ["M9", 266.535, 89.710], ["M9", 266.535, 91.710],
-    ["M9", 266.535, 93.710], ["M9", 266.535, 95.710], ["M9", 266.535, 97.710], ["M9", 266.535, 99.710],
-    ["M9", 266.535, 101.710], ["M9", 266.535, 103.710], ["M9", 16.535, 52.710], ["M9", 16.535, 54.710],
-    ["M9", 16.535, 56.710], ["M9", 16.535, 58.710], ["M9", 16.535, 60.710], ["M9", 16.535, 62.710],
-    ["M9", 16.535, 64.710], ["M9", 16.535, 66.710], ["M9", 16.535, 68.710], ["M9", 104.035, 52.710],
-    ["M9", 104.035, 54.710], ["M9", 104.035, 56.710], ["M9", 104.035, 58.710], ["M9", 104.035, 60.710],
-    ["M9", 104.035, 62.710], ["M9", 104.035, 64.710], ["M9", 104.035, 66.710], ["M9", 104.035, 68.710],
-    ["M9", 197.785, 52.710], ["M9", 197.785, 54.710], ["M9", 197.785, 56.710], ["M9", 197.785, 58.710],
-    ["M9", 197.785, 60.710], ["M9", 197.785, 62.710], ["M9", 197.785, 64.710], ["M9", 197.785, 66.710],
-    ["M9", 197.785, 68.710], ["M9", 60.285, 17.710], ["M9", 60.285, 19.710], ["M9", 60.285, 21.710],
-    ["M9", 60.285, 23.710], ["M9", 60.285, 25.710], ["M9", 60.285, 27.710], ["M9", 60.285, 29.710],
-    ["M9", 60.285, 31.710], ["M9", 60.285, 33.710], ["M9", 154.035, 17.710], ["M9", 154.035, 19.710],
-    ["M9", 154.035, 21.710], ["M9", 154.035, 23.710], ["M9", 154.035, 25.710], ["M9", 154.035, 27.710],
-    ["M9", 154.035, 29.710], ["M9", 154.035, 31.710], ["M9", 154.035, 33.710], ["M9", 247.785, 17.710],
-    ["M9", 247.785, 19.710], ["M9", 247.785, 21.710], ["M9", 247.785, 23.710], ["M9", 247.785, 25.710],
-    ["M9", 247.785, 27.710], ["M9", 247.785, 29.710], ["M9", 247.785, 31.710], ["M9", 247.785, 33.710],
+    ["M9", 16.535, 217.280], ["M9", 16.535, 219.280], ["M9", 16.535, 221.280], ["M9", 16.535, 223.280],
+    ["M9", 16.535, 225.280], ["M9", 16.535, 227.280], ["M9", 16.535, 229.280], ["M9", 16.535, 231.280],
+    ["M9", 16.535, 233.280], ["M9", 60.285, 217.280], ["M9", 60.285, 219.280], ["M9", 60.285, 221.280],
+    ["M9", 60.285, 223.280], ["M9", 60.285, 225.280], ["M9", 60.285, 227.280], ["M9", 60.285, 229.280],
+    ["M9", 60.285, 231.280], ["M9", 60.285, 233.280], ["M9", 104.035, 217.280], ["M9", 104.035, 219.280],
+    ["M9", 104.035, 221.280], ["M9", 104.035, 223.280], ["M9", 104.035, 225.280], ["M9", 104.035, 227.280],
+    ["M9", 104.035, 229.280], ["M9", 104.035, 231.280], ["M9", 104.035, 233.280], ["M9", 154.035, 217.280],
+    ["M9", 154.035, 219.280], ["M9", 154.035, 221.280], ["M9", 154.035, 223.280], ["M9", 154.035, 225.280],
+    ["M9", 154.035, 227.280], ["M9", 154.035, 229.280], ["M9", 154.035, 231.280], ["M9", 154.035, 233.280],
+    ["M9", 35.285, 182.280], ["M9", 35.285, 184.280], ["M9", 35.285, 186.280], ["M9", 35.285, 188.280],
+    ["M9", 35.285, 190.280], ["M9", 35.285, 192.280], ["M9", 35.285, 194.280], ["M9", 35.285, 196.280],
+    ["M9", 35.285, 198.280], ["M9", 85.285, 182.280], ["M9", 85.285, 184.280], ["M9", 85.285, 186.280],
+    ["M9", 85.285, 188.280], ["M9", 85.285, 190.280], ["M9", 85.285, 192.280], ["M9", 85.285, 194.280],
+    ["M9", 85.285, 196.280], ["M9", 85.285, 198.280], ["M9", 129.035, 182.280], ["M9", 129.035, 184.280],
+    ["M9", 129.035, 186.280], ["M9", 129.035, 188.280], ["M9", 129.035, 190.280], ["M9", 129.035, 192.280],
+    ["M9", 129.035, 194.280], ["M9", 129.035, 196.280], ["M9", 129.035, 198.280], ["M9", 179.035, 182.280],
+    ["M9", 179.035, 184.280], ["M9", 179.035, 186.280], ["M9", 179.035, 188.280], ["M9", 179.035, 190.280],
+    ["M9", 179.035, 192.280], ["M9", 179.035, 194.280], ["M9", 179.035, 196.280], ["M9", 179.035, 198.280],
+    ["M9", 16.535, 147.280], ["M9", 16.535, 149.280], ["M9", 16.535, 151.280], ["M9", 16.535, 153.280],
+    ["M9", 16.535, 155.280], ["M9", 16.535, 157.280], ["M9", 16.535, 159.280], ["M9", 16.535, 161.280],
+    ["M9", 16.535, 163.280], ["M9", 60.285, 147.280], ["M9", 60.285, 149.280], ["M9", 60.285, 151.280],
+    ["M9", 60.285, 153.280], ["M9", 60.285, 155.280], ["M9", 60.285, 157.280], ["M9", 60.285, 159.280],
+    ["M9", 60.285, 161.280], ["M9", 60.285, 163.280], ["M9", 104.035, 147.280], ["M9", 104.035, 149.280],
+    ["M9", 104.035, 151.280], ["M9", 104.035, 153.280], ["M9", 104.035, 155.280], ["M9", 104.035, 157.280],
+    ["M9", 104.035, 159.280], ["M9", 104.035, 161.280], ["M9", 104.035, 163.280], ["M9", 154.035, 147.280],
+    ["M9", 154.035, 149.280], ["M9", 154.035, 151.280], ["M9", 154.035, 153.280], ["M9", 154.035, 155.280],
+    ["M9", 154.035, 157.280], ["M9", 154.035, 159.280], ["M9", 154.035, 161.280], ["M9", 154.035, 163.280],
+    ["M9", 35.285, 112.280], ["M9", 35.285, 114.280], ["M9", 35.285, 116.280], ["M9", 35.285, 118.280],
+    ["M9", 35.285, 120.280], ["M9", 35.285, 122.280], ["M9", 35.285, 124.280], ["M9", 35.285, 126.280],
+    ["M9", 35.285, 128.280], ["M9", 85.285, 112.280], ["M9", 85.285, 114.280], ["M9", 85.285, 116.280],
+    ["M9", 85.285, 118.280], ["M9", 85.285, 120.280], ["M9", 85.285, 122.280], ["M9", 85.285, 124.280],
+    ["M9", 85.285, 126.280], ["M9", 85.285, 128.280], ["M9", 129.035, 112.280], ["M9", 129.035, 114.280],
+    ["M9", 129.035, 116.280], ["M9", 129.035, 118.280], ["M9", 129.035, 120.280], ["M9", 129.035, 122.280],
+    ["M9", 129.035, 124.280], ["M9", 129.035, 126.280], ["M9", 129.035, 128.280], ["M9", 179.035, 112.280],
+    ["M9", 179.035, 114.280], ["M9", 179.035, 116.280], ["M9", 179.035, 118.280], ["M9", 179.035, 120.280],
+    ["M9", 179.035, 122.280], ["M9", 179.035, 124.280], ["M9", 179.035, 126.280], ["M9", 179.035, 128.280],
+    ["M9", 222.785, 112.280], ["M9", 222.785, 114.280], ["M9", 222.785, 116.280], ["M9", 222.785, 118.280],
+    ["M9", 222.785, 120.280], ["M9", 222.785, 122.280], ["M9", 222.785, 124.280], ["M9", 222.785, 126.280],
+    ["M9", 222.785, 128.280], ["M9", 266.535, 112.280], ["M9", 266.535, 114.280], ["M9", 266.535, 116.280],
+    ["M9", 266.535, 118.280], ["M9", 266.535, 120.280], ["M9", 266.535, 122.280], ["M9", 266.535, 124.280],
+    ["M9", 266.535, 126.280], ["M9", 266.535, 128.280], ["M9", 16.535, 77.280], ["M9", 16.535, 79.280],
+    ["M9", 16.535, 81.280], ["M9", 16.535, 83.280], ["M9", 16.535, 85.280], ["M9", 16.535, 87.280],
+    ["M9", 16.535, 89.280], ["M9", 16.535, 91.280], ["M9", 16.535, 93.280], ["M9", 60.285, 77.280],
+    ["M9", 60.285, 79.280], ["M9", 60.285, 81.280], ["M9", 60.285, 83.280], ["M9", 60.285, 85.280],
+    ["M9", 60.285, 87.280], ["M9", 60.285, 89.280], ["M9", 60.285, 91.280], ["M9", 60.285, 93.280],
+    ["M9", 104.035, 77.280], ["M9", 104.035, 79.280], ["M9", 104.035, 81.280], ["M9", 104.035, 83.280],
+    ["M9", 104.035, 85.280], ["M9", 104.035, 87.280], ["M9", 104.035, 89.280], ["M9", 104.035, 91.280],
+    ["M9", 104.035, 93.280], ["M9", 154.035, 77.280], ["M9", 154.035, 79.280], ["M9", 154.035, 81.280],
+    ["M9", 154.035, 83.280], ["M9", 154.035, 85.280], ["M9", 154.035, 87.280], ["M9", 154.035, 89.280],
+    ["M9", 154.035, 91.280], ["M9", 154.035, 93.280], ["M9", 197.785, 77.280], ["M9", 197.785, 79.280],
+    ["M9", 197.785, 81.280], ["M9", 197.785, 83.280], ["M9", 197.785, 85.280], ["M9", 197.785, 87.280],
+    ["M9", 197.785, 89.280], ["M9", 197.785, 91.280], ["M9", 197.785, 93.280], ["M9", 247.785, 77.280],
+    ["M9", 247.785, 79.280], ["M9", 247.785, 81.280], ["M9", 247.785, 83.280], ["M9", 247.785, 85.280],
+    ["M9", 247.785, 87.280], ["M9", 247.785, 89.280], ["M9", 247.785, 91.280], ["M9", 247.785, 93.280],
+    ["M9", 60.285, 42.280], ["M9", 60.285, 44.280], ["M9", 60.285, 46.280], ["M9", 60.285, 48.280],
+    ["M9", 60.285, 50.280], ["M9", 60.285, 52.280], ["M9", 60.285, 54.280], ["M9", 60.285, 56.280],
+    ["M9", 60.285, 58.280], ["M9", 154.035, 42.280], ["M9", 154.035, 44.280], ["M9", 154.035, 46.280],
+    ["M9", 154.035, 48.280], ["M9", 154.035, 50.280], ["M9", 154.035, 52.280], ["M9", 154.035, 54.280],
+    ["M9", 154.035, 56.280], ["M9", 154.035, 58.280], ["M9", 247.785, 42.280], ["M9", 247.785, 44.280],
+    ["M9", 247.785, 46.280], ["M9", 247.785, 48.280], ["M9", 247.785, 50.280], ["M9", 247.785, 52.280],
+    ["M9", 247.785, 54.280], ["M9", 247.785, 56.280], ["M9", 247.785, 58.280], ["M9", 16.535, 7.280],
+    ["M9", 16.535, 9.280], ["M9", 16.535, 11.280], ["M9", 16.535, 13.280], ["M9", 16.535, 15.280],
+    ["M9", 16.535, 17.280], ["M9", 16.535, 19.280], ["M9", 16.535, 21.280], ["M9", 16.535, 23.280],
+    ["M9", 104.035, 7.280], ["M9", 104.035, 9.280], ["M9", 104.035, 11.280], ["M9", 104.035, 13.280],
+    ["M9", 104.035, 15.280], ["M9", 104.035, 17.280], ["M9", 104.035, 19.280], ["M9", 104.035, 21.280],
+    ["M9", 104.035, 23.280], ["M9", 197.785, 7.280], ["M9", 197.785, 9.280], ["M9", 197.785, 11.280],
+    ["M9", 197.785, 13.280], ["M9", 197.785, 15.280], ["M9", 197.785, 17.280], ["M9", 197.785, 19.280],
+    ["M9", 197.785, 21.280], ["M9", 197.785, 23.280],
 ]
 sources.VSS = [
-    ["M9", 38.410, 192.710], ["M9", 38.410, 194.710], ["M9", 38.410, 196.710], ["M9", 38.410, 198.710],
-    ["M9", 38.410, 200.710], ["M9", 38.410, 202.710], ["M9", 38.410, 204.710], ["M9", 38.410, 206.710],
-    ["M9", 38.410, 208.710], ["M9", 82.160, 192.710], ["M9", 82.160, 194.710], ["M9", 82.160, 196.710],
-    ["M9", 82.160, 198.710], ["M9", 82.160, 200.710], ["M9", 82.160, 202.710], ["M9", 82.160, 204.710],
-    ["M9", 82.160, 206.710], ["M9", 82.160, 208.710], ["M9", 132.160, 192.710], ["M9", 132.160, 194.710],
-    ["M9", 132.160, 196.710], ["M9", 132.160, 198.710], ["M9", 132.160, 200.710], ["M9", 132.160, 202.710],
-    ["M9", 132.160, 204.710], ["M9", 132.160, 206.710], ["M9", 132.160, 208.710], ["M9", 175.910, 192.710],
-    ["M9", 175.910, 194.710], ["M9", 175.910, 196.710], ["M9", 175.910, 198.710], ["M9", 175.910, 200.710],
-    ["M9", 175.910, 202.710], ["M9", 175.910, 204.710], ["M9", 175.910, 206.710], ["M9", 175.910, 208.710],
-    ["M9", 13.410, 157.710], ["M9", 13.410, 159.710], ["M9", 13.410, 161.710], ["M9", 13.410, 163.710],
-    ["M9", 13.410, 165.710], ["M9", 13.410, 167.710], ["M9", 13.410, 169.710], ["M9", 13.410, 171.710],
-    ["M9", 13.410, 173.710], ["M9", 57.160, 157.710], ["M9", 57.160, 159.710], ["M9", 57.160, 161.710],
-    ["M9", 57.160, 163.710], ["M9", 57.160, 165.710], ["M9", 57.160, 167.710], ["M9", 57.160, 169.710],
-    ["M9", 57.160, 171.710], ["M9", 57.160, 173.710], ["M9", 107.160, 157.710], ["M9", 107.160, 159.710],
-    ["M9", 107.160, 161.710], ["M9", 107.160, 163.710], ["M9", 107.160, 165.710], ["M9", 107.160, 167.710],
-    ["M9", 107.160, 169.710], ["M9", 107.160, 171.710], ["M9", 107.160, 173.710], ["M9", 150.910, 157.710],
-    ["M9", 150.910, 159.710], ["M9", 150.910, 161.710], ["M9", 150.910, 163.710], ["M9", 150.910, 165.710],
-    ["M9", 150.910, 167.710], ["M9", 150.910, 169.710], ["M9", 150.910, 171.710], ["M9", 150.910, 173.710],
-    ["M9", 38.410, 122.710], ["M9", 38.410, 124.710], ["M9", 38.410, 126.710], ["M9", 38.410, 128.710],
-    ["M9", 38.410, 130.710], ["M9", 38.410, 132.710], ["M9", 38.410, 134.710], ["M9", 38.410, 136.710],
-    ["M9", 38.410, 138.710], ["M9", 82.160, 122.710], ["M9", 82.160, 124.710], ["M9", 82.160, 126.710],
-    ["M9", 82.160, 128.710], ["M9", 82.160, 130.710], ["M9", 82.160, 132.710], ["M9", 82.160, 134.710],
-    ["M9", 82.160, 136.710], ["M9", 82.160, 138.710], ["M9", 132.160, 122.710], ["M9", 132.160, 124.710],
-    ["M9", 132.160, 126.710], ["M9", 132.160, 128.710], ["M9", 132.160, 130.710], ["M9", 132.160, 132.710],
-    ["M9", 132.160, 134.710], ["M9", 132.160, 136.710], ["M9", 132.160, 138.710], ["M9", 175.910, 122.710],
-    ["M9", 175.910, 124.710], ["M9", 175.910, 126.710], ["M9", 175.910, 128.710], ["M9", 175.910, 130.710],
-    ["M9", 175.910, 132.710], ["M9", 175.910, 134.710], ["M9", 175.910, 136.710], ["M9", 175.910, 138.710],
-    ["M9", 13.410, 87.710], ["M9", 13.410, 89.710], ["M9", 13.410, 91.710], ["M9", 13.410, 93.710],
-    ["M9", 13.410, 95.710], ["M9", 13.410, 97.710], ["M9", 13.410, 99.710], ["M9", 13.410, 101.710],
-    ["M9", 13.410, 103.710], ["M9", 57.160, 87.710], ["M9", 57.160, 89.710], ["M9", 57.160, 91.710],
-    ["M9", 57.160, 93.710], ["M9", 57.160, 95.710], ["M9", 57.160, 97.710], ["M9", 57.160, 99.710],
-    ["M9", 57.160, 101.710], ["M9", 57.160, 103.710], ["M9", 107.160, 87.710], ["M9", 107.160, 89.710],
-    ["M9", 107.160, 91.710], ["M9", 107.160, 93.710], ["M9", 107.160, 95.710], ["M9", 107.160, 97.710],
-    ["M9", 107.160, 99.710], ["M9", 107.160, 101.710], ["M9", 107.160, 103.710], ["M9", 150.910, 87.710],
-    ["M9", 150.910, 89.710], ["M9", 150.910, 91.710], ["M9", 150.910, 93.710], ["M9", 150.910, 95.710],
-    ["M9", 150.910, 97.710], ["M9", 150.910, 99.710], ["M9", 150.910, 101.710], ["M9", 150.910, 103.710],
-    ["M9", 200.910, 87.710], ["M9", 200.910, 89.710], ["M9", 200.910, 91.710], ["M9", 200.910, 93.710],
-    ["M9", 200.910, 95.710], ["M9", 200.910, 97.710], ["M9", 200.910, 99.710], ["M9", 200.910, 101.710],
-    ["M9", 200.910, 103.710], ["M9", 244.660, 87.710], ["M9", 244.660, 89.710], ["M9", 244.660, 91.710],
-    ["M9", 244.660, 93.710], ["M9", 244.660, 95.710], ["M9", 244.660, 97.710], ["M9", 244.660, 99.710],
-    ["M9", 244.660, 101.710], ["M9", 244.660, 103.710], ["M9", 57.160, 52.710], ["M9", 57.160, 54.710],
-    ["M9", 57.160, 56.710], ["M9", 57.160, 58.710], ["M9", 57.160, 60.710], ["M9", 57.160, 62.710],
-    ["M9", 57.160, 64.710], ["M9", 57.160, 66.710], ["M9", 57.160, 68.710], ["M9", 150.910, 52.710],
-    ["M9", 150.910, 54.710], ["M9", 150.910, 56.710], ["M9", 150.910, 58.710], ["M9", 150.910, 60.710],
-    ["M9", 150.910, 62.710], ["M9", 150.910, 64.710], ["M9", 150.910, 66.710], ["M9", 150.910, 68.710],
-    ["M9", 244.660, 52.710], ["M9", 244.660, 54.710], ["M9", 244.660, 56.710], ["M9", 244.660, 58.710],
-    ["M9", 244.660, 60.710], ["M9", 244.660, 62.710], ["M9", 244.660, 64.710], ["M9", 244.660, 66.710],
-    ["M9", 244.660, 68.710], ["M9", 13.410, 17.710], ["M9", 13.410, 19.710], ["M9", 13.410, 21.710],
-    ["M9", 13.410, 23.710], ["M9", 13.410, 25.710], ["M9", 13.410, 27.710], ["M9", 13.410, 29.710],
-    ["M9", 13.410, 31.710], ["M9", 13.410, 33.710], ["M9", 107.160, 17.710], ["M9", 107.160, 19.710],
-    ["M9", 107.160, 21.710], ["M9", 107.160, 23.710], ["M9", 107.160, 25.710], ["M9", 107.160, 27.710],
-    ["M9", 107.160, 29.710], ["M9", 107.160, 31.710], ["M9", 107.160, 33.710], ["M9", 200.910, 17.710],
-    ["M9", 200.910, 19.710], ["M9", 200.910, 21.710], ["M9", 200.910, 23.710], ["M9", 200.910, 25.710],
-    ["M9", 200.910, 27.710], ["M9", 200.910, 29.710], ["M9", 200.910, 31.710], ["M9", 200.910, 33.710],
+    ["M9", 38.410, 217.280], ["M9", 38.410, 219.280], ["M9", 38.410, 221.280], ["M9", 38.410, 223.280],
+    ["M9", 38.410, 225.280], ["M9", 38.410, 227.280], ["M9", 38.410, 229.280], ["M9", 38.410, 231.280],
+    ["M9", 38.410, 233.280], ["M9", 82.160, 217.280], ["M9", 82.160, 219.280], ["M9", 82.160, 221.280],
+    ["M9", 82.160, 223.280], ["M9", 82.160, 225.280], ["M9", 82.160, 227.280], ["M9", 82.160, 229.280],
+    ["M9", 82.160, 231.280], ["M9", 82.160, 233.280], ["M9", 132.160, 217.280], ["M9", 132.160, 219.280],
+    ["M9", 132.160, 221.280], ["M9", 132.160, 223.280], ["M9", 132.160, 225.280], ["M9", 132.160, 227.280],
+    ["M9", 132.160, 229.280], ["M9", 132.160, 231.280], ["M9", 132.160, 233.280], ["M9", 175.910, 217.280],
+    ["M9", 175.910, 219.280], ["M9", 175.910, 221.280], ["M9", 175.910, 223.280], ["M9", 175.910, 225.280],
+    ["M9", 175.910, 227.280], ["M9", 175.910, 229.280], ["M9", 175.910, 231.280], ["M9", 175.910, 233.280],
+    ["M9", 13.410, 182.280], ["M9", 13.410, 184.280], ["M9", 13.410, 186.280], ["M9", 13.410, 188.280],
+    ["M9", 13.410, 190.280], ["M9", 13.410, 192.280], ["M9", 13.410, 194.280], ["M9", 13.410, 196.280],
+    ["M9", 13.410, 198.280], ["M9", 57.160, 182.280], ["M9", 57.160, 184.280], ["M9", 57.160, 186.280],
+    ["M9", 57.160, 188.280], ["M9", 57.160, 190.280], ["M9", 57.160, 192.280], ["M9", 57.160, 194.280],
+    ["M9", 57.160, 196.280], ["M9", 57.160, 198.280], ["M9", 107.160, 182.280], ["M9", 107.160, 184.280],
+    ["M9", 107.160, 186.280], ["M9", 107.160, 188.280], ["M9", 107.160, 190.280], ["M9", 107.160, 192.280],
+    ["M9", 107.160, 194.280], ["M9", 107.160, 196.280], ["M9", 107.160, 198.280], ["M9", 150.910, 182.280],
+    ["M9", 150.910, 184.280], ["M9", 150.910, 186.280], ["M9", 150.910, 188.280], ["M9", 150.910, 190.280],
+    ["M9", 150.910, 192.280], ["M9", 150.910, 194.280], ["M9", 150.910, 196.280], ["M9", 150.910, 198.280],
+    ["M9", 38.410, 147.280], ["M9", 38.410, 149.280], ["M9", 38.410, 151.280], ["M9", 38.410, 153.280],
+    ["M9", 38.410, 155.280], ["M9", 38.410, 157.280], ["M9", 38.410, 159.280], ["M9", 38.410, 161.280],
+    ["M9", 38.410, 163.280], ["M9", 82.160, 147.280], ["M9", 82.160, 149.280], ["M9", 82.160, 151.280],
+    ["M9", 82.160, 153.280], ["M9", 82.160, 155.280], ["M9", 82.160, 157.280], ["M9", 82.160, 159.280],
+    ["M9", 82.160, 161.280], ["M9", 82.160, 163.280], ["M9", 132.160, 147.280], ["M9", 132.160, 149.280],
+    ["M9", 132.160, 151.280], ["M9", 132.160, 153.280], ["M9", 132.160, 155.280], ["M9", 132.160, 157.280],
+    ["M9", 132.160, 159.280], ["M9", 132.160, 161.280], ["M9", 132.160, 163.280], ["M9", 175.910, 147.280],
+    ["M9", 175.910, 149.280], ["M9", 175.910, 151.280], ["M9", 175.910, 153.280], ["M9", 175.910, 155.280],
+    ["M9", 175.910, 157.280], ["M9", 175.910, 159.280], ["M9", 175.910, 161.280], ["M9", 175.910, 163.280],
+    ["M9", 13.410, 112.280], ["M9", 13.410, 114.280], ["M9", 13.410, 116.280], ["M9", 13.410, 118.280],
+    ["M9", 13.410, 120.280], ["M9", 13.410, 122.280], ["M9", 13.410, 124.280], ["M9", 13.410, 126.280],
+    ["M9", 13.410, 128.280], ["M9", 57.160, 112.280], ["M9", 57.160, 114.280], ["M9", 57.160, 116.280],
+    ["M9", 57.160, 118.280], ["M9", 57.160, 120.280], ["M9", 57.160, 122.280], ["M9", 57.160, 124.280],
+    ["M9", 57.160, 126.280], ["M9", 57.160, 128.280], ["M9", 107.160, 112.280], ["M9", 107.160, 114.280],
+    ["M9", 107.160, 116.280], ["M9", 107.160, 118.280], ["M9", 107.160, 120.280], ["M9", 107.160, 122.280],
+    ["M9", 107.160, 124.280], ["M9", 107.160, 126.280], ["M9", 107.160, 128.280], ["M9", 150.910, 112.280],
+    ["M9", 150.910, 114.280], ["M9", 150.910, 116.280], ["M9", 150.910, 118.280], ["M9", 150.910, 120.280],
+    ["M9", 150.910, 122.280], ["M9", 150.910, 124.280], ["M9", 150.910, 126.280], ["M9", 150.910, 128.280],
+    ["M9", 200.910, 112.280], ["M9", 200.910, 114.280], ["M9", 200.910, 116.280], ["M9", 200.910, 118.280],
+    ["M9", 200.910, 120.280], ["M9", 200.910, 122.280], ["M9", 200.910, 124.280], ["M9", 200.910, 126.280],
+    ["M9", 200.910, 128.280], ["M9", 244.660, 112.280], ["M9", 244.660, 114.280], ["M9", 244.660, 116.280],
+    ["M9", 244.660, 118.280], ["M9", 244.660, 120.280], ["M9", 244.660, 122.280], ["M9", 244.660, 124.280],
+    ["M9", 244.660, 126.280], ["M9", 244.660, 128.280], ["M9", 38.410, 77.280], ["M9", 38.410, 79.280],
+    ["M9", 38.410, 81.280], ["M9", 38.410, 83.280], ["M9", 38.410, 85.280], ["M9", 38.410, 87.280],
+    ["M9", 38.410, 89.280], ["M9", 38.410, 91.280], ["M9", 38.410, 93.280], ["M9", 82.160, 77.280],
+    ["M9", 82.160, 79.280], ["M9", 82.160, 81.280], ["M9", 82.160, 83.280], ["M9", 82.160, 85.280],
+    ["M9", 82.160, 87.280], ["M9", 82.160, 89.280], ["M9", 82.160, 91.280], ["M9", 82.160, 93.280],
+    ["M9", 132.160, 77.280], ["M9", 132.160, 79.280], ["M9", 132.160, 81.280], ["M9", 132.160, 83.280],
+    ["M9", 132.160, 85.280], ["M9", 132.160, 87.280], ["M9", 132.160, 89.280], ["M9", 132.160, 91.280],
+    ["M9", 132.160, 93.280], ["M9", 175.910, 77.280], ["M9", 175.910, 79.280], ["M9", 175.910, 81.280],
+    ["M9", 175.910, 83.280], ["M9", 175.910, 85.280], ["M9", 175.910, 87.280], ["M9", 175.910, 89.280],
+    ["M9", 175.910, 91.280], ["M9", 175.910, 93.280], ["M9", 219.660, 77.280], ["M9", 219.660, 79.280],
+    ["M9", 219.660, 81.280], ["M9", 219.660, 83.280], ["M9", 219.660, 85.280], ["M9", 219.660, 87.280],
+    ["M9", 219.660, 89.280], ["M9", 219.660, 91.280], ["M9", 219.660, 93.280], ["M9", 269.660, 77.280],
+    ["M9", 269.660, 79.280], ["M9", 269.660, 81.280], ["M9", 269.660, 83.280], ["M9", 269.660, 85.280],
+    ["M9", 269.660, 87.280], ["M9", 269.660, 89.280], ["M9", 269.660, 91.280], ["M9", 269.660, 93.280],
+    ["M9", 13.410, 42.280], ["M9", 13.410, 44.280], ["M9", 13.410, 46.280], ["M9", 13.410, 48.280],
+    ["M9", 13.410, 50.280], ["M9", 13.410, 52.280], ["M9", 13.410, 54.280], ["M9", 13.410, 56.280],
+    ["M9", 13.410, 58.280], ["M9", 107.160, 42.280], ["M9", 107.160, 44.280], ["M9", 107.160, 46.280],
+    ["M9", 107.160, 48.280], ["M9", 107.160, 50.280], ["M9", 107.160, 52.280], ["M9", 107.160, 54.280],
+    ["M9", 107.160, 56.280], ["M9", 107.160, 58.280], ["M9", 200.910, 42.280], ["M9", 200.910, 44.280],
+    ["M9", 200.910, 46.280], ["M9", 200.910, 48.280], ["M9", 200.910, 50.280], ["M9", 200.910, 52.280],
+    ["M9", 200.910, 54.280], ["M9", 200.910, 56.280], ["M9", 200.910, 58.280], ["M9", 57.160, 7.280],
+    ["M9", 57.160, 9.280], ["M9", 57.160, 11.280], ["M9", 57.160, 13.280], ["M9", 57.160, 15.280],
+    ["M9", 57.160, 17.280], ["M9", 57.160, 19.280], ["M9", 57.160, 21.280], ["M9", 57.160, 23.280],
+    ["M9", 150.910, 7.280], ["M9", 150.910, 9.280], ["M9", 150.910, 11.280], ["M9", 150.910, 13.280],
+    ["M9", 150.910, 15.280], ["M9", 150.910, 17.280], ["M9", 150.910, 19.280], ["M9", 150.910, 21.280],
+    ["M9", 150.910, 23.280], ["M9", 244.660, 7.280], ["M9", 244.660, 9.280], ["M9", 244.660, 11.280],
+    ["M9", 244.660, 13.280], ["M9", 244.660, 15.280], ["M9", 244.660, 17.280], ["M9", 244.660, 19.280],
+    ["M9", 244.660, 21.280], ["M9", 244.660, 23.280],
 ]
 
 # The kit's view of the memory; its behaviour is the project's model.
