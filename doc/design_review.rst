@@ -6,9 +6,10 @@ requirements and the plan, and who worked concrete cases through it step by
 step. Each row records a fault that they showed and the fix that went into
 the plan. Rows R1 to R9 come from the first review. Rows S1 to S6 are cases
 that a second review of the plan settled. Rows P1 to P3 come from the
-review of release 1.2's power plan (memory port clock gates), and rows G1 to
+review of release 1.2's power plan (memory port clock gates), rows G1 to
 G6 from the review of the 18G speed grade's plan, which also had the grade's
-first layout reports. The runs are those of the
+first layout reports, and rows RF1 to RF6 from the review of the RF64
+derivative's plan, which had its first floorplan, clock tree and repair. The runs are those of the
 top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
 
 .. list-table::
@@ -257,3 +258,67 @@ top-level testbench (``+test=NAME``) or of sign-off and our own scripts.
      - The 18G section gives them: 9.35 ns against 10.0 ns for 6
        ``cfg_clk`` cycles, and 13.33 ns.
      - ``reset_timing`` and ``reset_min`` at 18G.
+   * - RF1
+     - The RF64 channels between facing memories are 5.5 um wide. With the
+       part's 1.08 um halo and 5 um least row they kept no rows, yet the
+       bank fences counted them, so 891 um2 of bank logic a lane went under
+       the group at 63% of the rows that existed (79% after repair), against
+       the 50% that the part chose.
+     - high
+     - The channels keep rows (0.54 um halo beside the memories, 4 um least
+       row), the pieces that this leaves in the gaps between partitions are
+       removed, and the fences are sized at 50% over the rows that exist.
+     - The floorplan log's row and fence figures, and the placed picture.
+   * - RF2
+     - After the first RF64 tree the memory clock pins arrived from 317.6 to
+       466.8 ps at SS against 375.5 to 400.7 ps at the registers, 149 ps of
+       skew against 100. The part's rule feeds a memory's gates two levels
+       above the bank's nearest leaf, which in RF64's shallow trees is often
+       a trunk cell ahead of the tap, and the gates stand 57 to 85 um below
+       the clock pins.
+     - high
+     - Each column's memories get a chain of their own behind the tap, and
+       each memory is fed from the point of that chain whose arrival best
+       meets the column's registers less its own measured delay to the pins.
+       The partitions also count in the taps' balance. Skew at the clock
+       stage fell to 79.0 ps at SS and 51.2 ps at FF.
+     - The clock report at every stage, the own clock report after routing,
+       sign-off's ``clocks`` check, and flat hold at FF.
+   * - RF3
+     - The RF64 configuration held the part's bump points, with none over the
+       top 25 um of the taller arm, so the drop check would have judged the
+       32 memories' 64 mW on a plan that the layout does not have.
+     - medium
+     - The bump points are written from the RF64 grid
+       (``scripts/power_sources.py --write``), and ``make signoff`` checks
+       them against the build.
+     - The ``power_sources`` step of ``make signoff`` and sign-off's ``ir``.
+   * - RF4
+     - A trial global route of the first RF64 repair found 1,761 gcell edges
+       over the adjusted capacity, 1,322 of them vertical over the lower
+       memory row, where each upper bank's read data, write data and clocks
+       must cross to reach the fence.
+     - medium
+     - With rows in the channels, the read multiplexers stand between the
+       halves, which halves the read-data nets that leave a bank's pair.
+     - The route stage's congestion report and sign-off's ``routing`` and
+       ``drc``.
+   * - RF5
+     - RF64 ran in no regular check: CI covered 17G and 18G, and the top's
+       equivalence compares with release 1.1.1's RTL, whose memory is not
+       RF64's. A select register loaded at every edge passed a bank-level
+       comparison of 40,140 cycles and failed only the wrapper's unit test.
+     - medium
+     - CI runs the RF64 unit test, lock, design, bench and early checks;
+       ``make signoff`` proves the RF64 routed netlist against its own RTL;
+       the unit test runs in every RF64 ``make signoff``.
+     - The CI log, ``make unit-rf64``, sign-off's ``mutants`` on the RF64
+       configuration.
+   * - RF6
+     - Window-open power and drop were estimated for 16 memories only; with
+       32 at 2.0 mW RF64 draws about 220 mW with the window open, and
+       ``scripts/power_breakdown.py`` found only the part's memory.
+     - low
+     - The script reads both wrappers, and the specification and README give
+       RF64's window-open power and drop as estimates.
+     - ``scripts/power_breakdown.py`` on RF64's sign-off run.

@@ -987,10 +987,11 @@ memories high. A bank's two halves face each other across a channel, the low
 half placed MY and the high half R0, so that a word's write data and both
 halves' read data meet in that channel. The lane's two such pairs stand back
 to back. Four memories side by side must fit in a quarter of the arm
-(46.4 um), which leaves 5.5 um for each channel, so the channels hold the
-read multiplexers and the memories' hold buffers, and the rest of the
-banks' logic lies in a fence under the group, sized at 50% density as in the
-part (about 30 um of rows). The groups stand in lane order from west to
+(46.4 um), which leaves 5.5 um for each channel. With a halo of 0.54 um
+beside the memories each channel keeps 4.4 um of rows, where the read
+multiplexers and the memories' hold buffers stand, and the rest of the
+banks' logic lies in a fence under the group, sized at 50% density over the
+channels' and its own rows as in the part (about 27.5 um of rows). The groups stand in lane order from west to
 east, and ``axi_regs``, ``arm_unit`` and ``readout`` lie in the band under
 them. The memories block M1 to M4 only, so nets cross them on M5 to M7.
 
@@ -1004,8 +1005,9 @@ memory read through the select       macro 218 ps with 10% derate, multiplexer a
                                      part's 500 ps of slack on this path; the increment loop keeps
                                      its own budget (about +100 ps at SS in the part)
 hold at FF                           50 ps at every memory input, with hold buffers in the channels
-                                     and under the groups; 64 memory clock pins, each fed from its
-                                     gate beside the bank's nearest leaf, as in the part
+                                     and under the groups; 64 memory clock pins, each pair of gates
+                                     beside the bank's nearest leaf, fed from a chain of the column's
+                                     own at the point that meets the column's registers
 ``core_clk`` skew and insertion      100 ps across both levels and to ``cfg_clk``, insertion at most
                                      600 ps, with the 64 gated memory clock pins in the tree
 static IR drop                       2.2% at the top with 32 memories at 2.0 mW, from the part's bump
