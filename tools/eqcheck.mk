@@ -108,3 +108,35 @@ $(TOP_EQUIV_SYNTH)/pass: $(TOP_NETLIST) tools/eqcheck_top_synth.yaml
 	cp -r $(TOP_SYNTH)/stages $(TOP_EQUIV_SYNTH)/in/stages
 	$(call top_equiv_runs,$(TOP_EQUIV_SYNTH),tools/eqcheck_top_synth.yaml,net.v)
 	touch $@
+
+# Equivalence of the top's routed netlist with its own RTL
+# Meant for RF64 (make GRADE=rf64 equiv-top-final), whose memory wrapper has
+# no counterpart in release 1.1.1. Both sides hold the same port clock gates,
+# so the macros' rclk and wclk pins are compared as built and the one run must
+# pass. Left to simulation at those pins: pulses that the RTL lacks (control
+# rule off), the gates with test_mode asserted (held at 0 here), and what each
+# register file does with the edges it gets, since the macros are boxes.
+TOP_EQUIV_FINAL := $(TOP_EQUIV)_final
+TOP_EQUIV_FINAL_NETLIST ?= $(BUILD)/travertine_eye/final.v
+
+.PHONY: equiv-top-final
+equiv-top-final: $(TOP_EQUIV_FINAL)/pass
+
+# The stamp holds the netlist's content, so that a pass is never taken for
+# another netlist named on the command line.
+$(TOP_EQUIV_FINAL)/inputs.sum: $(TOP_EQUIV_FINAL_NETLIST) FORCE
+	$(call content_sum,$(TOP_EQUIV_FINAL_NETLIST),)
+
+# Tap and filler cells have no pins, so they are taken out of the netlist's
+# copy, and no_guess then refuses anything else that eqcheck would drop.
+$(TOP_EQUIV_FINAL)/pass: $(TOP_EQUIV_FINAL)/inputs.sum $(TOP_RTL) $(TOP_NETLIST) tools/eqcheck_top_final.yaml tools/drop_port.py
+	rm -rf $(@D)/in $@ && mkdir -p $(@D)/in
+	gatesyn ref $(TOP_REF_FLAGS) --remove-port scan_out \
+	  --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(TOP_RTL) > $(@D)/ref.log 2>&1
+	python3 tools/drop_port.py $(TOP_EQUIV_FINAL_NETLIST) scan_out $(@D)/in/net.v
+	sed -i -E '/^ *(TAPCELL|FILLER)[A-Za-z0-9_]* [^ ]+ \(\);$$/d' $(@D)/in/net.v
+	cp -r $(TOP_SYNTH)/stages $(@D)/in/stages
+	sed "s|LIBERTY|[$(subst $(space),$(comma) ,$(foreach lib,$(TOP_EQUIV_LIBS),'$(lib)'))]|" tools/eqcheck_top_final.yaml > $(@D)/job.yaml
+	cd $(@D) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
+	tail -3 $(@D)/eqcheck.log
+	touch $@
