@@ -85,6 +85,8 @@ help:
 	@echo "make floorplan-top place-top route-top"
 	@echo "make equiv-lane                placed lane netlist against the RTL"
 	@echo "make equiv-top-rtl equiv-top-synth  the top's RTL and netlist against ECO 1's patched RTL"
+	@echo "make GRADE=rf64 equiv-top-final  the RF64 top's routed netlist against its own RTL"
+	@echo "make GRADE=rf64 unit-rf64       the RF64 memory wrapper's unit test"
 	@echo "make early                     sign-off's early checks on both levels"
 	@echo "make quick                     sign-off's lock, design, bench, coverage and mutant checks"
 	@echo "make ci                        what CI runs"

@@ -21,6 +21,8 @@ PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 BANK = re.compile(r"^(u_bank_lane(\d+)_pos(\d+))\.")
 BIN = re.compile(r"^(u_bin_lane(\d+)_pos(\d+))\.")
 MEMORY_PORTS = (("rclk", "ren_in"), ("wclk", "wen_in"))
+MACRO_MW = {"fakeregfile_128x64": 2.0, "fakeregfile_64x64": 2.0}
+MACRO_ORDER = ("u_macro", "u_macro_low", "u_macro_high")
 TOLERANCE_MW = 0.1
 
 
@@ -199,6 +201,16 @@ def vt_of(cell):
     return VT_SUFFIX.get(cell.rsplit("_", 1)[-1], "no Vt (macros, partitions)")
 
 
+def is_macro(row, partition_cell):
+    cell = row["cell"]
+    return cell != partition_cell and not VT_SUFFIX.get(cell.rsplit("_", 1)[-1]) and not PHYSICAL_CELL.match(cell)
+
+
+def macro_order(name):
+    short = name.rsplit(".", 1)[-1]
+    return (MACRO_ORDER.index(short) if short in MACRO_ORDER else len(MACRO_ORDER), name)
+
+
 # Printing
 
 def table(title, header, lines):
@@ -219,6 +231,17 @@ def load_level(folder, partition_cell, partition_mw, macro_mw):
     level = {"folder": folder, "report": read_report(folder), "rows": read_instances(folder), "activity": read_activity(folder)}
     level["groups"], level["clocks"] = read_groups(folder)
     level["pins"], level["unannotated"] = read_pins(folder)
+
+    # Fixed figure of each macro cell, by default that of the cells found
+    found = sorted({row["cell"] for row in level["rows"] if is_macro(row, partition_cell)})
+    if macro_mw is None:
+        macro_mw = {cell: MACRO_MW[cell] for cell in found if cell in MACRO_MW}
+    unknown = [cell for cell in found if cell not in macro_mw]
+    if unknown:
+        raise InputError(f"{folder / 'power' / 'instances.tsv'} holds the macro {', '.join(unknown)}, "
+                         f"which has no fixed figure (give --macro-mw CELL=MW)")
+    level["macro_mw"] = macro_mw
+
     level["partitions"] = {row["name"]: partition_mw for row in level["rows"] if row["cell"] == partition_cell}
     level["fixed"] = {row["name"]: macro_mw[row["cell"]] for row in level["rows"] if row["cell"] in macro_mw}
     level["extra"] = level["partitions"] | level["fixed"]
@@ -250,7 +273,7 @@ def print_units(level, partition_cell, macro_mw):
             if row["cell"] in macro_mw:
                 entry["macro"] += row["total"]
                 entry["macro_mw"] += level["extra"][row["name"]]
-            elif row["name"].startswith(bank[1] + ".u_memory."):
+            elif row["name"].startswith(bank[1] + ".u_memory.") and level["groups"].get(row["name"]) == "clock":
                 entry["buffer"] += row["total"]
             else:
                 entry["logic"] += row["total"]
@@ -388,20 +411,44 @@ def print_activity(level, clock_port):
     prefixes = ("u_bank_", "u_bin_") if banks else ("",)
     flops, missing = flop_activity(level, prefixes, cycle_rate)
     if banks:
-        lines, duties = [], {}
+        found = {}
+        for row in level["rows"]:
+            if row["cell"] in level["macro_mw"] and (match := BANK.match(row["name"])) \
+                    and row["name"].startswith(match[1] + ".u_memory."):
+                found.setdefault(match[1], []).append(row)
+
+        # One macro a bank (u_macro), or a low and a high half (u_macro_low, u_macro_high)
+        lines, memories, layouts = [], [], {}
         for bank in banks:
-            macro = f"{bank}.u_memory.u_macro"
-            values = [activity.get(f"{macro}.{pin}") for clock, enable in MEMORY_PORTS for pin in (enable, clock)]
-            duties[bank] = values
+            rows = sorted(found.get(bank, []), key=lambda row: macro_order(row["name"]))
+            if not rows:
+                raise InputError(f"{bank} has no macro under u_memory")
+            shorts = tuple(row["name"].rsplit(".", 1)[-1] for row in rows)
+            layouts.setdefault(shorts, []).append(bank)
+            line = [bank]
+            for row in rows:
+                ports = []
+                for clock, enable in MEMORY_PORTS:
+                    values = [activity.get(f"{row['name']}.{pin}") for pin in (enable, clock)]
+                    if None in values:
+                        pin = enable if values[0] is None else clock
+                        raise InputError(f"{level['folder'] / 'activity' / 'activity.tcl'} has no entry for {row['name']}.{pin}")
+                    ports.append((clock, *values))
+                    line += [f"{values[0][1]:.4f}", f"{values[1][0]:.4g}"]
+                memories.append({"name": row["name"], "cell": row["cell"], "ports": ports})
             bank_flops = flops.get(bank, [0, 0, 0.0])
-            lines.append([bank] + [("no entry" if value is None else f"{value[1]:.4f}" if index % 2 == 0 else f"{value[0]:.4g}")
-                                   for index, value in enumerate(values)]
-                         + [bank_flops[0], bank_flops[1], f"{bank_flops[2]:.2f}"])
+            lines.append(line + [bank_flops[0], bank_flops[1], f"{bank_flops[2]:.2f}"])
+        if len(layouts) > 1:
+            raise InputError("the banks hold different macros under u_memory: "
+                             + "; ".join(f"{', '.join(shorts)} in {', '.join(names)}" for shorts, names in layouts.items()))
+        labels = [short.removeprefix("u_macro").lstrip("_") for short in shorts]
+        columns = [f"{label} {name}".strip() for label in labels for clock, enable in MEMORY_PORTS
+                   for name in (f"{enable.split('_')[0]} duty", f"{clock} toggles/s")]
         table(f"Banks: memory enable duty, memory clock toggles/s, flop outputs changing per {clock_port} cycle",
-              ["bank", "ren duty", "rclk toggles/s", "wen duty", "wclk toggles/s", "flops", "no entry", "changes/cycle"], lines)
+              ["bank"] + columns + ["flops", "no entry", "changes/cycle"], lines)
         lines = [[unit] + entry[:2] + [f"{entry[2]:.2f}"] for unit, entry in sorted(flops.items()) if unit.startswith("u_bin_")]
         table(f"Bins: flop outputs changing per {clock_port} cycle", ["bin", "flops", "no entry", "changes/cycle"], lines)
-        result["duties"] = duties
+        result["memories"] = memories
         result["bank_flops"] = flops
         scope = "Bank and bin flops"
     else:
@@ -462,33 +509,30 @@ def print_savings(level, groups, leakage, activity, macro_mw):
 
     # Memory port clock gating
     macros = [row for row in level["rows"] if row["cell"] in macro_mw]
-    unknown = [bank for bank, values in activity.get("duties", {}).items() if None in values]
-    if unknown:
-        print(f"\n  Memory clock gating can't be estimated: {', '.join(unknown)} lack an enable or clock entry in activity.tcl.")
-    elif macros and "duties" in activity:
-        cells = sorted({row["cell"] for row in macros})
-        if len(cells) > 1:
-            raise InputError(f"more than one memory cell ({', '.join(cells)}); the clock energy is read for one")
-        energy = clock_pin_energy(level["folder"], cells[0], [clock for clock, _ in MEMORY_PORTS])
+    memories = activity.get("memories", [])
+    if macros and memories:
+        cells = sorted({memory["cell"] for memory in memories})
+        energy = {cell: clock_pin_energy(level["folder"], cell, [clock for clock, _ in MEMORY_PORTS]) for cell in cells}
         port_power, saving = 0.0, 0.0
-        for bank, values in activity["duties"].items():
-            for (clock, _), enable, toggles in zip(MEMORY_PORTS, values[0::2], values[1::2]):
-                power = energy[clock] * 1e-12 * toggles[0] * 1e3
+        for memory in memories:
+            for clock, enable, toggles in memory["ports"]:
+                power = energy[memory["cell"]][clock] * 1e-12 * toggles[0] * 1e3
                 port_power += power
                 saving += power * (1 - enable[1])
         internal = sum(row["internal"] for row in macros)
         cost, note = gate_cost(level, 2 * len(macros), activity["cycle_rate"])
-        pins = ", ".join(f"{pin} {value:.4g} pJ per edge" for pin, value in energy.items())
+        pins = "; ".join((f"{cell} " if len(cells) > 1 else "")
+                         + ", ".join(f"{pin} {value:.4g} pJ per edge" for pin, value in energy[cell].items()) for cell in cells)
         if activity.get("window"):
             in_window = 0.0
-            for bank, values in activity["duties"].items():
-                for (clock, _), enable in zip(MEMORY_PORTS, values[0::2]):
-                    in_window += energy[clock] * 1e-12 * 2 * activity["cycle_rate"] * 1e3 * min(1.0, enable[1] / activity["window"])
+            for memory in memories:
+                for clock, enable, _ in memory["ports"]:
+                    in_window += (energy[memory["cell"]][clock] * 1e-12 * 2 * activity["cycle_rate"] * 1e3
+                                  * min(1.0, enable[1] / activity["window"]))
             print(f"\n  While the window is open (estimate): the memory clock pins would draw {in_window:.3f} mW, "
                   f"each port enabled at its duty over the window-open fraction; the level would draw at least "
                   f"{level['total'] - port_power + in_window:.3f} mW, the rest taken at its workload average")
-        gated = [toggles[0] < 0.99 * 2 * activity["cycle_rate"]
-                 for values in activity["duties"].values() for toggles in values[1::2]]
+        gated = [toggles[0] < 0.99 * 2 * activity["cycle_rate"] for memory in memories for _, _, toggles in memory["ports"]]
         if all(gated):
             print(f"\n  Every memory port's clock is gated already: the clock pins draw {port_power:.3f} mW "
                   f"(Liberty energy, {pins}, times toggles/s) of the {internal:.3f} mW macro internal power.")
@@ -546,8 +590,8 @@ def breakdown(level, partition_cell, macro_mw, clock_port):
 
 
 def run(arguments):
-    macro_mw = {}
-    for item in arguments.macro_mw or ["fakeregfile_128x64=2.0"]:
+    macro_mw = {} if arguments.macro_mw else None
+    for item in arguments.macro_mw:
         cell, _, value = item.partition("=")
         try:
             macro_mw[cell] = float(value)
@@ -563,6 +607,7 @@ def run(arguments):
     levels = []
     if arguments.top:
         top = load_level(arguments.top, partition_cell, partition_mw, macro_mw)
+        macro_mw = top["macro_mw"]
         if arguments.top_netlist:
             top["register_leaves"] = register_leaves(need(arguments.top_netlist))
         levels.append(("Top", top, partition_cell, macro_mw, "core_clk"))
@@ -587,7 +632,8 @@ def main():
     parser.add_argument("--lane", type=Path, required=True, help="sign-off run folder of the lane partition")
     parser.add_argument("--top-netlist", type=Path, help="the top's routed netlist, to find the leaf buffers of the bank and bin registers")
     parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW",
-                        help="fixed mW per copy of a macro at the top (default fakeregfile_128x64=2.0)")
+                        help="fixed mW per copy of a macro at the top (default 2.0 for fakeregfile_128x64 or "
+                             "fakeregfile_64x64, whichever the top holds)")
     arguments = parser.parse_args()
 
     # Nothing is printed unless every input could be read.
