@@ -187,7 +187,15 @@ set share [expr {($arm_east - $arm_west) / 4}]
 set stack_top [expr {$die_height - $margin}]
 # The memories' pins are on M4, so each memory stands on multiples of the
 # M4 and M5 pitches (0.048 um), and in x of the site too.
-set stack_bottom [expr {floor(($stack_top - 2 * $memory_height) / 0.048 + 1e-9) * 0.048}]
+# The 64x64 memory is 28.0 um high, no multiple of 0.048 um, so the upper
+# one of a stack stands a whole number of pitches above the lower one. With
+# 32 nm between them, their M4 obstructions broke the spacing rule at
+# detailed routing, so they keep at least 0.1 um apart.
+set memory_pitch $memory_height
+if {$memory_count == 32} {
+  set memory_pitch [expr {ceil(($memory_height + 0.1) / 0.048 - 1e-9) * 0.048}]
+}
+set stack_bottom [expr {floor(($stack_top - $memory_height - $memory_pitch) / 0.048 + 1e-9) * 0.048}]
 set memory_pattern {u_bank_lane([0-3])_pos([0-3])\.}
 
 # Lane of each bank cell
@@ -284,7 +292,7 @@ dict for {lane members} $memories {
   }
   foreach member $members {
     lassign $member position inst
-    set y [expr {$position % 2 ? $stack_bottom + $memory_height : $stack_bottom}]
+    set y [expr {$position % 2 ? $stack_bottom + $memory_pitch : $stack_bottom}]
     if {$split} {
       set pair [expr {$position / 2}]
       if {[string match *_low [$inst getName]]} {

@@ -164,14 +164,20 @@ macros, unconnected supplies, and the floorplan and scan targets), the
 equivalence of the placed lane netlist with the RTL, and the sign-off
 command's early checks at both levels. For the 18G grade it runs, in its own
 build folder, the lock, design and bench checks of both configurations and
-the early checks on both levels' synthesized netlists. At d41e2ed (release
-1.3), `.ci/run` passed in 19 min 10 s in a fresh clone with an empty HOME
-and no other environment.
+the early checks on both levels' synthesized netlists. For RF64 it runs, in
+`build/rf64` beside the other two, the memory wrapper's unit test (`make
+GRADE=rf64 unit-rf64`), the lock, design and bench checks of
+`signoff/travertine_eye_rf64.toml` and the early checks on the RF64 top's
+synthesized netlist. At d41e2ed (release 1.3), before RF64 was added,
+`.ci/run` passed in 19 min 10 s in a fresh clone with an empty HOME and no
+other environment.
 
-`make signoff` rebuilds both levels of both grades from a clean checkout to
-GDS, the 17G part in `build` and the 18G grade in `build/18g`. For each
+`make signoff` rebuilds both levels of both grades and the RF64 top from a
+clean checkout to GDS, the 17G part in `build`, the 18G grade in
+`build/18g` and RF64 in `build/rf64` on the 17G part's partition. For each
 grade it proves the top's RTL and netlist against ECO 1's patched RTL as far
-as the tool can pair them, runs the whole sign-off at both levels and the
+as the tool can pair them (RF64's routed netlist against its own RTL, with
+the wrapper's unit test), runs the whole sign-off at each level and the
 own checks (`make own-checks`), and writes and checks the hand-off views.
 With `RELEASE=1` each whole sign-off run carries the release bars. Sign-off
 reads the locked testbench with ECO 1's bench patch, which `make sources`
