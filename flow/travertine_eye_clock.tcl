@@ -1,6 +1,7 @@
 # Top clock trees
 
 source $::env(FLOW_DIR)/travertine_eye_corners.tcl
+source $::env(FLOW_DIR)/travertine_eye_fences.tcl
 read_db $::env(RESULTS)/stitch.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -198,6 +199,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   $pin connect $output
 }
 
+join_fences
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match *clk_root [$inst getName]] || [string match core_clk_* [$inst getName]] ||
@@ -213,6 +215,43 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr none
+
+# RF64 leaves inside the bank fences
+# The tree builder keeps its buffers out of the fences, and in RF64, whose
+# fences fill the arm, leaves of registers in the channels landed up to 60 um
+# away and clocked them 60 to 80 ps late. A leaf whose registers all belong
+# to one fence joins it and moves to their centre, and the legalizer then
+# finds it a place among them.
+if {$memory_split} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set fences {}
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      dict set fences [[$iterm getInst] getGroup] 1
+      lassign [pin_center $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    set fence [lindex [dict keys $fences] 0]
+    if {$count && [dict size $fences] == 1 && $fence ne "NULL"} {
+      $fence addInst $inst
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      incr moved
+    }
+  }
+  puts "Leaves moved into their registers' fence: $moved"
+}
 
 # Memory clock gates onto the register tree
 # Both gates of a memory sit beside the driver of the net that feeds the
@@ -285,6 +324,7 @@ foreach iterm $partition_pins {
   $iterm connect $net
   puts "[[$iterm getInst] getName]/core_clk on core_clk_tap$column"
 }
+join_fences
 detailed_placement
 
 # Balance across taps
@@ -340,12 +380,16 @@ dict for {tap clock} $tap_clocks {
 # tap; later ones drive one cell and add about 20 ps each.
 # The RF64 top's trees below the taps are about 80 ps shorter than the
 # part's, which left the partitions' registers 100 ps after the top's. There
-# the partitions' own registers count as the latest arrival too: the pin's
-# arrival and the partition's insertion from its report.
+# each partition's own registers take part in the balance like a tap: the
+# pin's arrival and the partition's insertion from its report.
 set rounds 16
+set window 16.0
 set partition_inside 0.0
 if {$memory_split} {
+  # With ten branches and delay cells of about 23 ps, a 16 ps window was
+  # never met and the whole tree climbed by 150 ps.
   set rounds 40
+  set window 30.0
   set file [open $::env(LANE_REPORT)]
   if {![regexp {Clock core_clk\nrise -> rise\n.*?\n *([0-9.]+) +([0-9.]+) latency} [read $file] -> low high]} {
     error "no core_clk latency in $::env(LANE_REPORT)"
@@ -362,15 +406,31 @@ for {set round 0} {$round < $rounds} {incr round} {
   }
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   if {$memory_split} {
-    set partitions [expr {[mean_arrival [lmap iterm $partition_pins {
-      format %s/core_clk [[$iterm getInst] getName]}] core_clk] + $partition_inside}]
-    set latest [expr {max($latest, $partitions)}]
-    puts [format "Partition registers at the slow corner: %.1f" $partitions]
+    foreach iterm $partition_pins {
+      set name [[$iterm getInst] getName]
+      dict set means $name [expr {[mean_arrival [list $name/core_clk] core_clk] + $partition_inside}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
   }
   puts "Tap means at the slow corner: [dict map {tap mean} $means {format %.1f $mean}]"
   set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
-  if {$latest - [dict get $means $earliest] < 16.0} {
+  if {$latest - [dict get $means $earliest] < $window} {
     break
+  }
+  # An RF64 partition, when earliest, gets one delay cell ahead of the
+  # buffer that drives its branch. Lane 3's branch is the longest (144 um
+  # from its column's tap), so the others and the taps are brought up to it.
+  if {[string match u_lane* $earliest]} {
+    set far [$block findInst ${earliest}_core_clk_far]
+    set input [$far findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    lassign [$far getLocation] x y
+    $input connect [trunk_buffer [$far getName]_delay$round $delay_master [expr {$x / double($dbu) - 1.0}] \
+      [expr {$y / double($dbu)}] $net]
+    join_fences
+    detailed_placement
+    continue
   }
   set tap $earliest
   set tap_inst [$block findInst $tap]
@@ -378,7 +438,7 @@ for {set round 0} {$round < $rounds} {incr round} {
   set loads {}
   foreach iterm [$output getITerms] {
     set load [$iterm getInst]
-    if {$load ne $tap_inst && ![string match u_lane*_core_clk_far [$load getName]] &&
+    if {$load ne $tap_inst && ![string match u_lane*_core_clk_far* [$load getName]] &&
         [$load getName] ne "cfg_clk_gate"} {
       lappend loads $iterm
       $iterm disconnect
@@ -392,6 +452,7 @@ for {set round 0} {$round < $rounds} {incr round} {
   foreach iterm $loads {
     $iterm connect $net
   }
+  join_fences
   detailed_placement
 }
 
@@ -405,8 +466,9 @@ for {set round 0} {$round < $rounds} {incr round} {
 # gets a chain of its own for the memories: a strong buffer on the tap's
 # output and six BUFx4 after it, about 20 ps each. Each memory's buffer is
 # first fed from the chain's end, its delay to the pins is measured, and it
-# is then moved to the point of the chain (the tap itself, or a cell of the
-# chain) whose output arrives closest to the column's mean less that delay.
+# is then moved to the point of the chain (the trunk cell ahead of the tap,
+# the tap, or a cell of the chain) whose output arrives closest to the
+# column's mean less that delay.
 if {$memory_split} {
   set chain_master [$db findMaster BUFx4_ASAP7_75t_R]
   set chains {}
@@ -414,7 +476,7 @@ if {$memory_split} {
     set tap_inst [$block findInst core_clk_tap$column]
     lassign [$tap_inst getLocation] x y
     set net [[$tap_inst findITerm Y] getNet]
-    set chain [list $tap_inst]
+    set chain [list [net_driver [[$tap_inst findITerm A] getNet]] $tap_inst]
     foreach step {0 1 2 3 4 5 6} {
       set master [expr {$step ? $chain_master : $trunk_master}]
       set net [trunk_buffer core_clk_tap${column}_memories$step $master [expr {$x / double($dbu) + 1.0 + $step}] \
@@ -431,41 +493,51 @@ if {$memory_split} {
     $feed disconnect
     $feed connect [[[lindex [dict get $chains $column] end] findITerm Y] getNet]
   }
+  join_fences
+  join_fences
   detailed_placement
-  estimate_parasitics -placement
-  set column_means {}
-  set chain_arrivals {}
-  for {set column 0} {$column < 4} {incr column} {
-    dict set column_means $column [mean_arrival [lrange [dict get $tap_pins core_clk_tap$column] 0 200] core_clk]
-    dict set chain_arrivals $column [lmap cell [dict get $chains $column] {
-      mean_arrival [list [$cell getName]/Y] core_clk}]
-  }
-  set chosen {}
-  foreach memory $memories {
-    set column [dict get $memory_column $memory]
-    set buffer [$memory getName]_clk
-    set pins [list [$memory getName]/rclk [$memory getName]/wclk]
-    set branch [expr {[mean_arrival $pins core_clk] - [mean_arrival [list $buffer/A] core_clk]}]
-    set wanted [expr {[dict get $column_means $column] - $branch}]
-    set best 0
-    set arrivals [dict get $chain_arrivals $column]
-    for {set index 1} {$index < [llength $arrivals]} {incr index} {
-      if {abs([lindex $arrivals $index] - $wanted) < abs([lindex $arrivals $best] - $wanted)} {
-        set best $index
-      }
+  # A second pass measures again with the loads that the first pass left on
+  # the chain, which made its cells about 25 ps slower. Placement parasitics
+  # read the memories' long clock wires (57 to 85 um, routed on M5 to M7)
+  # slower than extraction does: memories level with their registers here
+  # came 26 to 44 ps before them after routing. So they aim 40 ps later.
+  set memory_lag 40.0
+  foreach pass {1 2} {
+    estimate_parasitics -placement
+    set column_means {}
+    set chain_arrivals {}
+    for {set column 0} {$column < 4} {incr column} {
+      dict set column_means $column [mean_arrival [lrange [dict get $tap_pins core_clk_tap$column] 0 200] core_clk]
+      dict set chain_arrivals $column [lmap cell [dict get $chains $column] {
+        mean_arrival [list [$cell getName]/Y] core_clk}]
     }
-    dict set chosen $memory $best
-    puts [format "%s: %.1f ps to its pins, fed from %s (%.1f ps, wanted %.1f)" [$memory getName] $branch \
-      [[lindex [dict get $chains $column] $best] getName] [lindex $arrivals $best] $wanted]
-  }
-  dict for {memory best} $chosen {
-    set feed [[$block findInst [$memory getName]_clk] findITerm A]
-    $feed disconnect
-    $feed connect [[[lindex [dict get $chains [dict get $memory_column $memory]] $best] findITerm Y] getNet]
+    set chosen {}
+    foreach memory $memories {
+      set column [dict get $memory_column $memory]
+      set buffer [$memory getName]_clk
+      set pins [list [$memory getName]/rclk [$memory getName]/wclk]
+      set branch [expr {[mean_arrival $pins core_clk] - [mean_arrival [list $buffer/A] core_clk]}]
+      set wanted [expr {[dict get $column_means $column] - $branch + $memory_lag}]
+      set best 0
+      set arrivals [dict get $chain_arrivals $column]
+      for {set index 1} {$index < [llength $arrivals]} {incr index} {
+        if {abs([lindex $arrivals $index] - $wanted) < abs([lindex $arrivals $best] - $wanted)} {
+          set best $index
+        }
+      }
+      dict set chosen $memory $best
+      puts [format "Pass %d, %s: %.1f ps to its pins, fed from %s (%.1f ps, wanted %.1f)" $pass [$memory getName] $branch \
+        [[lindex [dict get $chains $column] $best] getName] [lindex $arrivals $best] $wanted]
+    }
+    dict for {memory best} $chosen {
+      set feed [[$block findInst [$memory getName]_clk] findITerm A]
+      $feed disconnect
+      $feed connect [[[lindex [dict get $chains [dict get $memory_column $memory]] $best] findITerm Y] getNet]
+    }
   }
   # Chain cells that feed nothing are taken out again.
   for {set column 0} {$column < 4} {incr column} {
-    foreach cell [lreverse [lrange [dict get $chains $column] 1 end]] {
+    foreach cell [lreverse [lrange [dict get $chains $column] 2 end]] {
       set output [[$cell findITerm Y] getNet]
       if {[$output getITermCount] > 1} {
         break
@@ -498,6 +570,7 @@ foreach {side first} {west 0 east 2} {
   [lindex $window_pins $first] connect $net
   [lindex $window_pins $second] connect $net
 }
+join_fences
 detailed_placement
 
 # Cells placed by hand and the clock nets stay as they are
@@ -527,6 +600,7 @@ while {[llength $todo]} {
 set_dont_touch [get_nets $clock_nets]
 puts "Clock nets held: [llength $clock_nets]"
 
+join_fences
 detailed_placement
 check_placement
 

@@ -332,8 +332,10 @@ dict for {lane members} $memories {
   foreach west $pair_west east $pair_east {
     set channel_area [expr {$channel_area + ($east - $west - $memory_width - 2 * $channel_halo) * ($stack_top - $channel_bottom)}]
   }
-  set below_west [expr {$group_x - $halo}]
-  set below_east [expr {$group_east + $halo}]
+  # RF64's groups stand 2 um apart, so their fences keep to the smaller halo
+  # there; with the part's they overlapped by 0.18 um.
+  set below_west [expr {$group_x - $channel_halo}]
+  set below_east [expr {$group_east + $channel_halo}]
   set below_height [snap [expr {max(0.0, $bank_area / 0.5 - $channel_area) / ($below_east - $below_west)}] $row_height]
   set region [odb::dbRegion_create $block banks_lane$lane]
   foreach west $pair_west east $pair_east {

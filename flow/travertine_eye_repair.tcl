@@ -1,6 +1,7 @@
 # Top timing repair behind the clock tree
 
 source $::env(FLOW_DIR)/travertine_eye_corners.tcl
+source $::env(FLOW_DIR)/travertine_eye_fences.tcl
 read_db $::env(RESULTS)/clock.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -65,6 +66,7 @@ if {[llength $gate_pins] > 8} {
   puts "test_mode: [llength $gate_pins] clock gate test enables behind four buffers"
 }
 
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement

@@ -1,6 +1,7 @@
 # Top routing, signals on M2 to M7
 
 source $::env(FLOW_DIR)/travertine_eye_corners.tcl
+source $::env(FLOW_DIR)/travertine_eye_fences.tcl
 read_db $::env(RESULTS)/shift_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -25,6 +26,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 3
+join_fences
 detailed_placement
 global_route -end_incremental
 

@@ -1,6 +1,7 @@
 # Top hold repair in the shift mode
 
 source $::env(FLOW_DIR)/travertine_eye_corners.tcl
+source $::env(FLOW_DIR)/travertine_eye_fences.tcl
 read_db $::env(RESULTS)/repair.odb
 set ::clock_tree_built 1
 
@@ -18,6 +19,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 20
+join_fences
 detailed_placement
 check_placement
 

@@ -1,6 +1,7 @@
 # Top scan chains by location
 
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/travertine_eye_fences.tcl
 read_db $::env(RESULTS)/gpl.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -139,6 +140,7 @@ unset_case_analysis [get_ports scan_en]
 # Repairs
 repair_timing -setup
 
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement
