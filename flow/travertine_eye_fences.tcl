@@ -1,10 +1,11 @@
 # Cells that the tree and the repairs add inside the RF64 bank fences
 
-# The legalizer keeps cells of no group out of the bank fences. In RF64's
-# narrow channels it moved a tree leaf of lane 1's channel registers 130 um
-# away, which clocked them 80 ps late. So before each legalization a cell of
-# no group that stands inside a fence joins that fence's group. The 17G and
-# 18G tops, laid out before this, are left as released.
+# The legalizer keeps cells of no group out of the bank fences, and RF64's
+# fences fill the arm, so a buffer that a repair puts beside a bank register
+# would be moved out of the arm. Before each legalization a cell of no group
+# that stands inside a fence joins that fence's group (1,983 buffers of the
+# stitch stage's repairs on the first RF64 layout that did this). The 17G
+# and 18G tops, laid out before this, are left as released.
 proc join_fences {} {
   set block [ord::get_db_block]
   if {[$block findInst u_bank_lane0_pos0.u_memory.u_macro_low] eq "NULL"} {
