@@ -942,7 +942,10 @@ outputs and the read-data register (H+2 to H+3 in the bank pipeline above).
 It is not in the loop that closes in one cycle, which runs from the write
 register through forwarding and the increment back to the write register.
 At SS it adds one 2-input multiplexer and the wire to it to the memory read
-path, which had over 500 ps of slack at route in the part.
+path, which had over 500 ps of slack at route in the part. On the RF64
+layout synthesis merged the select into an AO32 cell of 65 ps at SS with
+its wire, and the memory read kept +432 ps at global routing
+(``runs/rf64_1.rst``).
 
 The forwarding stays correct without change, because it compares whole
 word addresses. A read and a write of the same word fall into the same macro
@@ -1087,7 +1090,20 @@ SLVT share                      at most 35% of cells at each level
 flat timing                     setup and hold across both levels in both modes
 scan shift                      a pattern through each of the ten chains in shift mode
 four-state reset check          no control output unknown after the resets, in the simulator
+RF64 wrapper unit test          the RF64 memory wrapper against the 128x64 macro model, cycle by cycle
+                                (random reads and masked writes over both halves, words 63 and 64, a
+                                read and a write to different halves and to one word in a cycle,
+                                ``test_mode``), each macro clock pulsing exactly when its port acts
+                                on its half; a copy with the read select inverted must fail
+RF64 equivalence                the RF64 routed netlist against its own RTL, scan ports and test
+                                mode held inactive
 ==============================  ======================================================================
+
+At RF64 the equivalence check compares the gated memory clock pins as
+built. It leaves to simulation the pulses that the RTL lacks, the gates with
+``test_mode`` asserted, and what each register file does with the edges it
+gets, since the macros are boxes. The unit test and the testbench cover
+those.
 
 The findings of the plan's review, and the run that covers each, are listed
 in *Travertine-EYE design review*.

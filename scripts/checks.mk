@@ -4,6 +4,10 @@ STA ?= sta
 OPENROAD ?= openroad
 CHECKS := $(BUILD)/checks
 CHECK_LEVELS := eye_lane travertine_eye
+# RF64's partition is the 17 Gsym/s part's, whose own checks time it.
+ifeq ($(GRADE),rf64)
+CHECK_LEVELS := travertine_eye
+endif
 CHECK_CORNERS := slow fast
 CHECK_MODES := func shift
 
