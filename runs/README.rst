@@ -55,6 +55,9 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `make_signoff_7`_            travertine_eye    released         +44.0       0           +13.8        0           0      27,961
 `make_signoff_7`_            eye_lane 18G      released         +29.7       0           +11.9        0           0      2,617
 `make_signoff_7`_            top 18G           released         +40.7       0           +15.8        0           0      28,112
+`rf64_1`_                    top RF64          routed, GDS      +25.8       0           +12.9        0           0      31,322
+`rf64_1`_                    top RF64          sign-off fail    +22.5       0           +15.3        0           0      31,619
+`rf64_1`_                    top RF64          recorded         +22.5       0           +15.3        0           0      31,619
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
 The top's area counts the four partitions and the sixteen memories. Routed
@@ -85,6 +88,12 @@ give them (`grade_18g_2`_). The top's area there is the flow's design area.
 Run 7 of ``make signoff`` rebuilt both grades' four layouts from a clean
 clone to the working build's final DEFs and signed them all off with the
 release bars: release 1.3.
+The ``rf64_1`` rows are the RF64 derivative's top on the 17G partition: its
+first clean route, judged by the flow's report (the memory stacks on the
+track grid, before the fences and the tree were reworked), and the final
+layout's whole sign-off, which failed only ``levels`` for want of the
+partition's own run, then passed it and recorded the power with the
+partition's run beside it. Its area is the flow's design area.
 
 .. _eye_lane_place_1: eye_lane_place_1.rst
 .. _make_signoff_3: make_signoff_3.rst
@@ -95,6 +104,7 @@ release bars: release 1.3.
 .. _grade_18g_1: grade_18g_1.rst
 .. _grade_18g_2: grade_18g_2.rst
 .. _make_signoff_7: make_signoff_7.rst
+.. _rf64_1: rf64_1.rst
 .. _eco1: eco1.rst
 .. _eco2: eco2.rst
 .. _travertine_eye_place_1: travertine_eye_place_1.rst

@@ -71,3 +71,21 @@ travertine_eye_18g,setup_slack_ns,0.040686
 travertine_eye_18g,synth_cells,21729
 travertine_eye_18g,timed_endpoints,30430
 travertine_eye_18g,wire_length_um,362710
+travertine_eye_rf64,bench_dropped_symbols,0
+travertine_eye_rf64,bench_peak_write_fill,4
+travertine_eye_rf64,bench_symbols_per_lane_cycle,4
+travertine_eye_rf64,bench_window_close_spread_ps,775.1
+travertine_eye_rf64,bench_window_open_spread_ps,725.7
+travertine_eye_rf64,cell_area_um2,5770.4
+travertine_eye_rf64,core_area_um2,66184
+travertine_eye_rf64,die_area_um2,68438.2
+travertine_eye_rf64,excepted_endpoints,52
+travertine_eye_rf64,exceptions,8
+travertine_eye_rf64,hold_slack_ns,0.015273
+travertine_eye_rf64,max_delays_ns,0.8
+travertine_eye_rf64,period_ns,0.88889
+travertine_eye_rf64,power_mw,144.551
+travertine_eye_rf64,setup_slack_ns,0.022479
+travertine_eye_rf64,synth_cells,22585
+travertine_eye_rf64,timed_endpoints,35038
+travertine_eye_rf64,wire_length_um,444979

@@ -60,37 +60,40 @@ release 1.3 rebuilt at d41e2ed beside it fails only the `lock` check.
 The 17G and 18G columns come from the `make signoff RELEASE=1` run of
 release 1.3 (`runs/make_signoff_7.rst`), which rebuilt all four layouts to
 the final DEFs of the working build, and from the own checks of that run.
+The RF64 column comes from the RF64 working build's whole sign-off run, its
+power and drop run with the partition's run beside it, and its own checks
+(`runs/rf64_1.rst`, final DEF `f7cb43cf`).
 Timing is at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV, on routed
 and extracted layouts. Figures that rest on the memory's typical-only model
 are estimates.
 
 | Target | Specification | 17G | 18G | RF64 | Source |
 |---|---|---|---|---|---|
-| Sign-off, lane and top | SIGNOFF PASS | SIGNOFF PASS with the release bars, lane 28 checks, top 30 (`record` and the power goal included) | the same | not yet measured | whole sign-off runs |
-| Power goal (TT, workload) | 162.8 mW at most, top with partitions | 107.9 mW; 10.0 mW a partition | 112.2 mW; 10.5 mW a partition | not yet measured | sign-off power and goals, estimate |
-| Power with the window open | no target; estimate | at least 188 mW | at least 197 mW | not yet measured | `scripts/power_breakdown.py`, estimate (`runs/power_2.rst`, `runs/grade_18g_2.rst`) |
-| Lane clock (941.18 / 888.89 ps) | slack at least 0, every mode and corner | setup +34.6 ps (SS), hold +11.4 ps (FF) | setup +29.7 ps (SS), hold +11.9 ps (FF) | not yet measured | lane sign-off |
-| Core clock (888.89 / 833.33 ps) | slack at least 0 | setup +44.0 ps, hold +13.8 ps; flat, func: +44.8 ps (SS), +11.7 ps (FF) | setup +40.7 ps, hold +15.8 ps; flat, func: +36.1 ps (SS), +12.8 ps (FF) | not yet measured | top sign-off; own flat timing |
-| Configuration clock (1777.78 / 1666.66 ps) | slack at least 0 | flat, func: setup +64.7 ps (SS), hold +14.5 ps (FF) | flat, func: setup +77.2 ps (SS), hold +15.5 ps (FF) | not yet measured | own flat timing |
-| Lane clocks across both levels | slack at least 0 | flat, func: setup +27.7 ps (SS), hold +11.8 ps (FF); shift: +76.9 ps, +11.8 ps | flat, func: setup +22.5 ps (SS), hold +12.3 ps (FF); shift: +106.9 ps, +12.3 ps | not yet measured | own flat timing |
-| Phase-code and scan outputs across both levels | slack at least 0 | flat, func, setup at SS: phase code +81.3 ps, scan outputs +165.3 ps | flat, func, setup at SS: phase code +60.2 ps, scan outputs +183.1 ps | not yet measured | own flat timing |
-| Memory clock gate enables | slack at least 0, both modes | setup +309.7 ps (func) and +320.1 ps (shift) at SS, hold +76.1 ps at FF | setup +257.0 ps (func) and +326.7 ps (shift) at SS, hold +76.0 ps at FF | not yet measured | own flat timing |
-| Throughput | 4 symbols per lane cycle a lane, none dropped | 4.0, 0 dropped (17 Gsym/s) | 4.0, 0 dropped (18 Gsym/s) | not yet measured | bench check, both levels |
-| Elastic buffer write-side fill | 7 of 8 at most | peak 4 (bench `ppm`, ±300 ppm, random phase) | peak 4 | not yet measured | bench check |
-| Window open and close spread | within one lane cycle | 725.7 ps and 775.1 ps | 707.2 ps and 675.5 ps | not yet measured | bench check |
-| Gray pointer buses | 800 ps to the first synchronizer flop, 150 ps bit spread | 135.9 ps, spread 18.6 ps (SS); 62.1 ps, 6.5 ps (FF) | 127.5 ps, spread 12.1 ps (SS); 58.3 ps, 3.3 ps (FF) | not yet measured | own Gray bus report |
-| `window_open` branches | 30 ps spread | 11.3 ps (SS), 7.1 ps (FF) | 6.4 ps (SS), 4.5 ps (FF) | not yet measured | own Gray bus report |
-| Lane clock insertion and skew | 350 ps from the pin, to the phase-code flops 250 ps (17G) or 200 ps (18G), 80 ps skew | 186.8 ps, 184.6 ps (limit 250), 7.7 ps (SS) | 195.8 ps, 192.9 ps (limit 200), 7.7 ps (SS) | not yet measured | own clock report |
-| Core and cfg clock insertion and skew | 600 ps; 100 ps across both levels and between the two | core 412.5 ps, cfg 412.3 ps; skew 69.4 ps and 72.3 ps (SS) | core 384.1 ps, cfg 395.7 ps; skew 48.1 ps and 62.6 ps (SS) | not yet measured | own clock report |
-| Static IR drop | 3% in all: 0.8% lane, 2.2% top | lane 0.30%; top 0.92% VDD, 1.23% VSS | lane 0.47%; top 0.96% VDD, 0.94% VSS | not yet measured | sign-off IR checks, at the workload's average power |
-| SLVT share | 35% at most | lane 9.3%, top 5.4% | lane 7.9%, top 4.4% | not yet measured | own SLVT check |
-| Starting utilization | 58% partition, 52% top over the L's core | 57.8%, 52.05% | 58.8%, 52.1% | not yet measured | own utilization check |
-| Die area goals | 4,560 um2 lane, 61,500 um2 top | 4,545 um2, 61,296 um2 | the same outline | not yet measured | sign-off goals |
-| Cells | lane 24,000 planned, 48,000 ceiling; top's own logic 18,000 planned, 36,000 ceiling | lane 15,695, top 21,656 | lane 16,360, top 21,729 | not yet measured | sign-off size check |
-| Coverage | 90% of lines and branches | lane 96.1% and 94.8%, top 97.4% and 95.9% | the same | not yet measured | sign-off coverage check |
-| Mutants | every one caught, or listed | lane 29 of 30 (bit 27 of `window_last`, listed), top all | the same (lane 29 of 30, the same survivor) | not yet measured | sign-off mutant check |
-| Scan | every chain shifts | all 10 chains, chain 0 6,038 flops with ECO 1's 32 flops holding their shifted bits | all 10 chains, the same lengths, 0 wrong bits | not yet measured | own scan shift simulation |
-| Four-state reset | no control output unknown after reset | none, RTL and final netlist | none, RTL and final netlist | not yet measured | own four-state check |
+| Sign-off, lane and top | SIGNOFF PASS | SIGNOFF PASS with the release bars, lane 28 checks, top 30 (`record` and the power goal included) | the same | top: every check passed (28) in the working build, `levels` in a second run once the partition's own run stood beside it | whole sign-off runs |
+| Power goal (TT, workload) | 162.8 mW at most, top with partitions | 107.9 mW; 10.0 mW a partition | 112.2 mW; 10.5 mW a partition | 144.6 mW; 10.0 mW a partition (the 17G partition) | sign-off power and goals, estimate |
+| Power with the window open | no target; estimate | at least 188 mW | at least 197 mW | at least 224 mW | `scripts/power_breakdown.py`, estimate (`runs/power_2.rst`, `runs/grade_18g_2.rst`) |
+| Lane clock (941.18 / 888.89 ps) | slack at least 0, every mode and corner | setup +34.6 ps (SS), hold +11.4 ps (FF) | setup +29.7 ps (SS), hold +11.9 ps (FF) | the 17G partition's | lane sign-off |
+| Core clock (888.89 / 833.33 ps) | slack at least 0 | setup +44.0 ps, hold +13.8 ps; flat, func: +44.8 ps (SS), +11.7 ps (FF) | setup +40.7 ps, hold +15.8 ps; flat, func: +36.1 ps (SS), +12.8 ps (FF) | setup +22.5 ps, hold +15.3 ps; flat, func: +20.3 ps (SS), +11.7 ps (FF) | top sign-off; own flat timing |
+| Configuration clock (1777.78 / 1666.66 ps) | slack at least 0 | flat, func: setup +64.7 ps (SS), hold +14.5 ps (FF) | flat, func: setup +77.2 ps (SS), hold +15.5 ps (FF) | flat, func: setup +178.4 ps (SS), hold +16.8 ps (FF) | own flat timing |
+| Lane clocks across both levels | slack at least 0 | flat, func: setup +27.7 ps (SS), hold +11.8 ps (FF); shift: +76.9 ps, +11.8 ps | flat, func: setup +22.5 ps (SS), hold +12.3 ps (FF); shift: +106.9 ps, +12.3 ps | flat, func: setup +27.7 ps (SS), hold +11.8 ps (FF); shift: +76.9 ps, +11.8 ps | own flat timing |
+| Phase-code and scan outputs across both levels | slack at least 0 | flat, func, setup at SS: phase code +81.3 ps, scan outputs +165.3 ps | flat, func, setup at SS: phase code +60.2 ps, scan outputs +183.1 ps | flat, func, setup at SS: phase code +89.0 ps, scan outputs +208.1 ps | own flat timing |
+| Memory clock gate enables | slack at least 0, both modes | setup +309.7 ps (func) and +320.1 ps (shift) at SS, hold +76.1 ps at FF | setup +257.0 ps (func) and +326.7 ps (shift) at SS, hold +76.0 ps at FF | setup +137.2 ps (func) and +320.1 ps (shift) at SS, hold +102.2 ps at FF (69 enables) | own flat timing |
+| Throughput | 4 symbols per lane cycle a lane, none dropped | 4.0, 0 dropped (17 Gsym/s) | 4.0, 0 dropped (18 Gsym/s) | 4.0, 0 dropped (17 Gsym/s) | bench check, both levels |
+| Elastic buffer write-side fill | 7 of 8 at most | peak 4 (bench `ppm`, ±300 ppm, random phase) | peak 4 | peak 4 | bench check |
+| Window open and close spread | within one lane cycle | 725.7 ps and 775.1 ps | 707.2 ps and 675.5 ps | 725.7 ps and 775.1 ps | bench check |
+| Gray pointer buses | 800 ps to the first synchronizer flop, 150 ps bit spread | 135.9 ps, spread 18.6 ps (SS); 62.1 ps, 6.5 ps (FF) | 127.5 ps, spread 12.1 ps (SS); 58.3 ps, 3.3 ps (FF) | the 17G partition's | own Gray bus report |
+| `window_open` branches | 30 ps spread | 11.3 ps (SS), 7.1 ps (FF) | 6.4 ps (SS), 4.5 ps (FF) | 20.3 ps (SS), 17.0 ps (FF) | own Gray bus report |
+| Lane clock insertion and skew | 350 ps from the pin, to the phase-code flops 250 ps (17G) or 200 ps (18G), 80 ps skew | 186.8 ps, 184.6 ps (limit 250), 7.7 ps (SS) | 195.8 ps, 192.9 ps (limit 200), 7.7 ps (SS) | the 17G partition's; 7.7 ps skew (SS) where it stands | own clock report |
+| Core and cfg clock insertion and skew | 600 ps; 100 ps across both levels and between the two | core 412.5 ps, cfg 412.3 ps; skew 69.4 ps and 72.3 ps (SS) | core 384.1 ps, cfg 395.7 ps; skew 48.1 ps and 62.6 ps (SS) | core 435.7 ps, cfg 421.8 ps; skew 87.1 ps and 87.1 ps (SS), 42.4 ps (FF) | own clock report |
+| Static IR drop | 3% in all: 0.8% lane, 2.2% top | lane 0.30%; top 0.92% VDD, 1.23% VSS | lane 0.47%; top 0.96% VDD, 0.94% VSS | lane 0.30% (17G partition); top 1.11% VDD, 1.26% VSS; about 1.7% and 1.9% with the window open, scaled | sign-off IR checks, at the workload's average power |
+| SLVT share | 35% at most | lane 9.3%, top 5.4% | lane 7.9%, top 4.4% | lane 9.3%, top 7.0% | own SLVT check |
+| Starting utilization | 58% partition, 52% top over the L's core | 57.8%, 52.05% | 58.8%, 52.1% | the 17G partition's 57.8%, top 52.0% | own utilization check |
+| Die area goals | 4,560 um2 lane, 61,500 um2 top | 4,545 um2, 61,296 um2 | the same outline | top 68,438 um2 against 69,500 | sign-off goals |
+| Cells | lane 24,000 planned, 48,000 ceiling; top's own logic 18,000 planned, 36,000 ceiling | lane 15,695, top 21,656 | lane 16,360, top 21,729 | top 22,582 | sign-off size check |
+| Coverage | 90% of lines and branches | lane 96.1% and 94.8%, top 97.4% and 95.9% | the same | top 97.4% and 95.9% | sign-off coverage check |
+| Mutants | every one caught, or listed | lane 29 of 30 (bit 27 of `window_last`, listed), top all | the same (lane 29 of 30, the same survivor) | top 30 of 30 and 20 of 20 control, 5 of them in the RF64 wrapper and its gates | sign-off mutant check |
+| Scan | every chain shifts | all 10 chains, chain 0 6,038 flops with ECO 1's 32 flops holding their shifted bits | all 10 chains, the same lengths, 0 wrong bits | all 10 chains, chain 0 6,054 flops, 0 wrong bits | own scan shift simulation |
+| Four-state reset | no control output unknown after reset | none, RTL and final netlist | none, RTL and final netlist | none, RTL and final netlist | own four-state check |
 
 The layout pictures of both grades and the 17G top's drop maps are in
 `doc/images` (`make GRADE=18g doc/images/eye_lane_18g_routed.png` draws the
@@ -168,9 +171,10 @@ the early checks on both levels' synthesized netlists. For RF64 it runs, in
 `build/rf64` beside the other two, the memory wrapper's unit test (`make
 GRADE=rf64 unit-rf64`), the lock, design and bench checks of
 `signoff/travertine_eye_rf64.toml` and the early checks on the RF64 top's
-synthesized netlist. At d41e2ed (release 1.3), before RF64 was added,
-`.ci/run` passed in 19 min 10 s in a fresh clone with an empty HOME and no
-other environment.
+synthesized netlist. At 155cee7, with RF64 added, `.ci/run` passed in
+18 min 43 s in a fresh clone with an empty HOME and no other environment,
+while the machine also ran an RF64 layout and sign-off (19 min 10 s at
+d41e2ed, release 1.3, before RF64).
 
 `make signoff` rebuilds both levels of both grades and the RF64 top from a
 clean checkout to GDS, the 17G part in `build`, the 18G grade in
