@@ -314,3 +314,25 @@ The memories are the kit's ``fakeregfile_128x64``, which has no drawn layout
 and only a typical timing view. A production memory of the same size and pins
 must take its place in the GDS. Every timing figure that involves the
 memories is an estimate, derated by 10%.
+
+RF64 derivative
+---------------
+
+The RF64 derivative keeps the part's ports, pin order and edges, clocks and
+relations, registers and timing at the pins, and holds its histogram memory
+in 32 of the kit's ``fakeregfile_64x64`` (no drawn layout, typical-only
+timing, derated by 10% like the part's). Its box is taller: 290.682 x
+235.440 um, with the notch from (188.946, 141.480) um to the box's corner,
+and its lane pins on the south edge and its pins on the west edge stand
+exactly where the part's do, while ``core_clk`` and ``cfg_clk`` follow the
+notch, just below its south edge as in the part. Its views are written by ``make GRADE=rf64 views-top``
+into ``build/rf64/views`` and checked by ``make GRADE=rf64 views-check``,
+and its partitions are the part's, whose views come with the part. Its own
+trees add (working build of the final RF64 layout, ``runs/rf64_1.rst``):
+
+=============  ===========  ===========
+Clock          SS           FF
+=============  ===========  ===========
+``core_clk``   435.7 ps     243.6 ps
+``cfg_clk``    421.8 ps     224.6 ps
+=============  ===========  ===========

@@ -124,6 +124,8 @@ these stand beside every SIGNOFF PASS above:
   (release 1.2's layout, `scripts/drc_windows.py`,
   `runs/make_signoff_6.rst`) and 340 of the 18G top's
   (`runs/make_signoff_7.rst`), and the other 310 and 320 were not judged.
+  The RF64 top's deck runs on 144 of its 720 windows in a run; its further
+  seeds are listed in the RF64 record (`runs/rf64_1.rst`).
 * Power and IR drop are taken at the workload's average, with the window
   open for 14.7% of it. While the window is open the memory ports are
   enabled in nearly every cycle, and the 1.2 top draws an estimated 188 mW,
@@ -132,7 +134,13 @@ these stand beside every SIGNOFF PASS above:
   the bound for acquisition (design review P1 and P2, `runs/power_2.rst`).
   At 18G the drop with the window open is not measured, and scaled from
   release 1.1.1's it is about 1.6% VDD and 1.8% VSS (design review G4,
-  `runs/grade_18g_2.rst`).
+  `runs/grade_18g_2.rst`). RF64 draws an estimated 224 mW or more with the
+  window open, above the goal, since its 32 memories count 2.0 mW each; its
+  drop with the window open is not measured, and scaled from its workload's
+  drop it is about 1.7% VDD and 1.9% VSS against 2.2% (design review RF6).
+* RF64's recorded power and drop come from a run of those checks with the
+  partition's own run beside it, and its other recorded figures from its
+  whole run, in which only `levels` failed for want of that run.
 * Equivalence with ECO 1's patched RTL: the equivalence tool pairs every
   register of the 1.2 RTL with it and proves them equal with the 32 memory
   clock pins tied back to `core_clk`, and finds exactly those 32 pins
@@ -140,6 +148,12 @@ these stand beside every SIGNOFF PASS above:
   equiv-top-rtl equiv-top-synth`). That each memory sees the edges it acts
   on rests on the testbench, sign-off's gate-level simulation and the
   four-state reset check.
+* RF64's equivalence (`make GRADE=rf64 equiv-top-final`) compares the
+  routed netlist with its own RTL at the outputs and at the 36 blocks' pins,
+  gated memory clock pins included, with `scan_en` and `test_mode` held at
+  0. Glitches on the gated clocks, the gates with `test_mode` high, and what
+  each register file does with its edges are left to the wrapper's unit
+  test, the testbench and gate-level simulation.
 * RTL equivalence of the lane: 38 of 8,187 compare points (the
   `u_ctle.out_sample` bits) rest on 64 random runs of 20,000 cycles, not a
   proof. The equivalence tool proves the lane's routed netlist equal to the
