@@ -85,6 +85,18 @@ doc/images/travertine_eye$(GRADE_SUFFIX)_routed.png: $(TOP_STAMPS)/image_routed.
 	  MACRO_LEFS="$(MEMORY_LEF) $(abspath $(LANE_ABSTRACT))" \
 	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/image.tcl > $(TOP_BUILD)/logs/image_final.log 2>&1
 
+# The placement at global routing, drawn to judge the floorplan before
+# detailed routing
+$(TOP_STAMPS)/image_global_route.sum: FORCE $(TOP_BUILD)/route.odb $(MEMORY_LEF) $(LANE_ABSTRACT) flow/image.tcl
+	$(call stage_sum,STAGE=global_route $(IMAGE_WORDS))
+
+doc/images/travertine_eye$(GRADE_SUFFIX)_global_route.png: $(TOP_STAMPS)/image_global_route.sum
+	@mkdir -p doc/images $(TOP_BUILD)/logs
+	env FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(abspath $(TOP_BUILD)) STAGE=global_route \
+	  IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  MACRO_LEFS="$(MEMORY_LEF) $(abspath $(LANE_ABSTRACT))" \
+	  $(OPENROAD) -no_init -threads $(PNR_THREADS) -exit flow/image.tcl > $(TOP_BUILD)/logs/image_global_route.log 2>&1
+
 stitch-top: $(TOP_BUILD)/stitch.odb
 clock-top: $(TOP_BUILD)/clock.odb
 repair-top: $(TOP_BUILD)/repair.odb
