@@ -52,6 +52,15 @@ Global routing never overflowed the raw tracks: the first route stage left
 36 gcell edges over the adjusted capacity, all with free tracks, and the
 final one 3.
 
+.. image:: ../doc/images/travertine_eye_rf64_global_route.png
+
+The final RF64 top at global routing (``make GRADE=rf64
+doc/images/travertine_eye_rf64_global_route.png``): each lane's eight
+memories as two back-to-back facing pairs, the channels between the halves
+filled with the read multiplexers, hold buffers and channel registers, the
+bank fences under the groups, and the band between them and the partition
+row nearly empty, since the outline follows from 52% over the whole L.
+
 Measures
 --------
 
