@@ -169,3 +169,36 @@ window-open fraction, the rest at the workload's average. The drop with the
 window open was not measured; scaled from the workload's drop by the power
 it is about 1.7% on VDD and 1.9% on VSS. The drc deck judged 144 of 720
 windows in this run; the further seeds are listed in the release record.
+
+Own checks
+----------
+
+``make GRADE=rf64 own-checks`` on the working build's final layout, with the
+partitions' own netlists and parasitics in flat timing. The partition's
+level checks are the 17G part's, whose constraints know no RF64, so at RF64
+they run on the top alone.
+
+=================================  ===================================================  =======
+Check                              Result                                               Verdict
+=================================  ===================================================  =======
+flat timing, func, SS              ``core_clk`` +20.3 ps, ``cfg_clk`` +178.4, lanes      PASS
+                                   +27.7, phase code +89.0, scan out +208.1, 69 clock
+                                   gate enables +137.2 (hold +206.0)
+flat timing, func, FF              hold: ``core_clk`` +11.7 ps, ``cfg_clk`` +16.8,       PASS
+                                   lanes +11.8, enables +102.2
+flat timing, shift, SS and FF      lanes +76.9 ps setup, hold +11.7 ps at FF, enables    PASS
+                                   +320.1 setup
+clock report, SS                   ``core_clk`` insertion 435.7 ps, skew 87.1 ps over    PASS
+                                   both levels and to ``cfg_clk`` (memories 316.8 to
+                                   435.7, top registers 342.3 to 425.2, partition
+                                   registers 339.9 to 395.3)
+clock report, FF                   insertion 243.6 ps, skew 42.4 ps                      PASS
+Gray bus report                    ``window_open`` spread 20.3 ps at SS, 17.0 at FF      PASS
+SLVT share                         top 7.0%, partition 9.3%                              PASS
+utilization                        top 52.0% at the start, 55.1% final                   PASS
+scan shift                         10 chains, chain 0 of 6,054 flops, 0 wrong bits       PASS
+four-state reset                   RTL (3 seeds) and final netlist, 0 unknown            PASS
+unit test of the wrapper           3,344 reads compared, the inverted copy fails         PASS
+equivalence with the RTL           equivalent at 74 outputs and 4,936 block pins        PASS
+views check                        Liberty view against flat within 10 ps, LEF clean     PASS
+=================================  ===================================================  =======
