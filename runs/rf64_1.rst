@@ -168,7 +168,13 @@ power run: every memory clock pin drawing at its port's duty over the
 window-open fraction, the rest at the workload's average. The drop with the
 window open was not measured; scaled from the workload's drop by the power
 it is about 1.7% on VDD and 1.9% on VSS. The drc deck judged 144 of 720
-windows in this run; the further seeds are listed in the release record.
+windows in this run. Seeds 2 to 8 (``signoff run ... --only drc --seed N``,
+4 jobs each, on the same layout in the working build) all passed, with no
+violation outside the rules that stock blocks break too. Together the eight
+runs judged 309 of the 720 windows with vias (``scripts/drc_windows.py
+--die 290.682 235.440 --grid 30 24``): 140 in the first run, then 43, 32,
+23, 20, 21, 17 and 13 new ones a seed, so the draws overlap more with each
+seed. The other 411 windows were not judged.
 
 Own checks
 ----------

@@ -124,8 +124,9 @@ these stand beside every SIGNOFF PASS above:
   (release 1.2's layout, `scripts/drc_windows.py`,
   `runs/make_signoff_6.rst`) and 340 of the 18G top's
   (`runs/make_signoff_7.rst`), and the other 310 and 320 were not judged.
-  The RF64 top's deck runs on 144 of its 720 windows in a run; its further
-  seeds are listed in the RF64 record (`runs/rf64_1.rst`).
+  The RF64 top's deck runs on 144 of its 720 windows in a run; seed 1 in
+  its whole run and seeds 2 to 8 on the same layout all passed and judged
+  309 of them, and the other 411 were not judged (`runs/rf64_1.rst`).
 * Power and IR drop are taken at the workload's average, with the window
   open for 14.7% of it. While the window is open the memory ports are
   enabled in nearly every cycle, and the 1.2 top draws an estimated 188 mW,
