@@ -4,6 +4,57 @@ Travertine-EYE release notes
 Each release is a commit, and the README's "Rebuilding a release" gives the
 command that rebuilds it.
 
+Release 1.4 (8ebda12): RF64 derivative
+--------------------------------------
+
+Release 1.4 is commit 8ebda12: the RF64 derivative beside the 17 Gsym/s part
+and the 18 Gsym/s grade, which are unchanged. RF64 holds each histogram
+bank's 128 words in two of the kit's 64x64 two-port register files, 32
+memories in all, behind the same wrapper ports (``rtl/top/rf64``), reuses
+the released 17G partition as a hard block, and has its top laid out anew
+at 52% over the L (290.68 x 235.44 um, 68,438 um2 against the goal of
+69,500). ``make signoff RELEASE=1``, run once as one command in a fresh
+clone of 8ebda12 with an empty ``build/``, 12 sign-off threads and 4 layout
+threads and the specification's lock beside the clone, rebuilt the 17G
+part, the 18G grade and the RF64 top from the RTL to GDS and gave **SIGNOFF PASS** with the release bars for ``eye_lane`` and ``eye_lane_18g`` (28 checks each) and for ``travertine_eye``, ``travertine_eye_18g`` and ``travertine_eye_rf64`` (30 checks each, ``record`` and the power goal included); every own check, the views check of each configuration, the RF64 unit test and each equivalence passed, and the run's status is 0, from 13:18:25 to 16:27:17 UTC
+(``runs/make_signoff_8.rst``). Tag v1.4. The 17G and 18G final DEFs are
+release 1.3's (lane ``bd4e1d53`` and ``b23948ba``, top ``3db0717f`` and
+``ce604787``), and the RF64 top's is ``f7cb43cf``.
+
+* The RF64 wrapper gives each port of each half its own clock gate, enabled
+  only when the port acts on that half, with ``test_mode`` as test enable,
+  and selects the read data by the half of the last read, registered at the
+  read edge. The select sits between the memories and the read-data
+  register, outside the increment loop; it is an AO32 cell of 65 ps at SS,
+  and the memory read keeps +432 ps at global routing.
+* The locked bench with ECO 1's patch passes on RF64 with only the design
+  description's memory file and model swapped (``eco/design_rf64.patch``).
+  A unit test compares the wrapper with the 128x64 model cycle by cycle and
+  counts each macro clock's pulses, and a copy with the read select inverted
+  must fail it (``make GRADE=rf64 unit-rf64``). Sign-off's mutant check drew
+  five mutants in the wrapper and its gates and caught all 30 and 20.
+* A fresh review of the plan with the first layout found six faults (design
+  review RF1 to RF6): rows missing in the channels, memory clock skew of
+  149 ps, the part's bump points in the RF64 configuration, vertical demand
+  over the lower memory row, RF64 in no regular check, and window-open power
+  for 16 memories only. Each has its fix and its check.
+* The layout (``runs/rf64_1.rst``): channel rows, a memory clock chain of
+  each column's own with feed points chosen in two passes, leaves of the
+  channel registers inside their fences, the partitions balanced like taps,
+  and the upper memories on the M4 track grid. ``core_clk`` skew 87.1 ps at
+  SS and 42.4 ps at FF against 100, insertion 435.7 ps.
+* Power at TT on the workload: 144.6 mW with the partitions against the goal
+  of 162.8 mW; with the window open an estimated 224 mW or more, above the
+  goal. Static drop 1.11% VDD and 1.26% VSS against 2.2% (about 1.7% and
+  1.9% with the window open, scaled).
+* The RF64 routed netlist is proved equal to its own RTL at the outputs and
+  the blocks' pins, gated memory clock pins included
+  (``make GRADE=rf64 equiv-top-final``).
+* CI runs RF64's unit test, lock, design, bench and early checks beside the
+  17G and 18G jobs: 18 min 43 s at 155cee7.
+* The README keeps the product, the status of each configuration, the
+  targets and how to build and test; each release's notes moved here.
+
 Release 1.3 (d41e2ed): speed grade 18G
 --------------------------------------
 

@@ -58,6 +58,11 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `rf64_1`_                    top RF64          routed, GDS      +25.8       0           +12.9        0           0      31,322
 `rf64_1`_                    top RF64          sign-off fail    +22.5       0           +15.3        0           0      31,619
 `rf64_1`_                    top RF64          recorded         +22.5       0           +15.3        0           0      31,619
+`make_signoff_8`_            eye_lane          released         +34.6       0           +11.4        0           0      2,572
+`make_signoff_8`_            travertine_eye    released         +44.0       0           +13.8        0           0      27,961
+`make_signoff_8`_            eye_lane 18G      released         +29.7       0           +11.9        0           0      2,617
+`make_signoff_8`_            top 18G           released         +40.7       0           +15.8        0           0      28,112
+`make_signoff_8`_            top RF64          released         +22.5       0           +15.3        0           0      31,619
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
 The top's area counts the four partitions and the sixteen memories. Routed
@@ -94,6 +99,9 @@ track grid, before the fences and the tree were reworked), and the final
 layout's whole sign-off, which failed only ``levels`` for want of the
 partition's own run, then passed it and recorded the power with the
 partition's run beside it. Its area is the flow's design area.
+Run 8 of ``make signoff`` rebuilt all five layouts from a clean clone to the
+working builds' final DEFs and signed them all off with the release bars:
+release 1.4.
 
 .. _eye_lane_place_1: eye_lane_place_1.rst
 .. _make_signoff_3: make_signoff_3.rst
@@ -105,6 +113,7 @@ partition's run beside it. Its area is the flow's design area.
 .. _grade_18g_2: grade_18g_2.rst
 .. _make_signoff_7: make_signoff_7.rst
 .. _rf64_1: rf64_1.rst
+.. _make_signoff_8: make_signoff_8.rst
 .. _eco1: eco1.rst
 .. _eco2: eco2.rst
 .. _travertine_eye_place_1: travertine_eye_place_1.rst

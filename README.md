@@ -11,13 +11,13 @@ elastic buffer. The top (`travertine_eye`) counts them in sixteen histogram
 banks, each a 128x64 two-port memory of 256 saturating 32-bit counters, and
 serves them over AXI4-Lite. The same RTL is delivered in two speed grades,
 each laid out in the same outline and signed off at its own clocks, and a
-derivative, RF64, is in work:
+derivative, RF64:
 
 | Configuration | Lane clocks | `core_clk` | `cfg_clk` | Sign-off configurations | Status |
 |---|---|---|---|---|---|
 | 17G, 17 Gsym/s | 1.0625 GHz | 1.125 GHz | 562.5 MHz | `signoff/eye_lane.toml`, `signoff/travertine_eye.toml` | release 1.3, d41e2ed |
 | 18G, 18 Gsym/s | 1.125 GHz | 1.2 GHz | 600 MHz | `signoff/eye_lane_18g.toml`, `signoff/travertine_eye_18g.toml` | release 1.3, d41e2ed |
-| RF64, 17 Gsym/s | 1.0625 GHz | 1.125 GHz | 562.5 MHz | `signoff/eye_lane.toml`, `signoff/travertine_eye_rf64.toml` | in work, not released |
+| RF64, 17 Gsym/s | 1.0625 GHz | 1.125 GHz | 562.5 MHz | `signoff/eye_lane.toml`, `signoff/travertine_eye_rf64.toml` | release 1.4, 8ebda12 |
 
 ![Routed top level](doc/images/travertine_eye_small.png)
 
@@ -27,11 +27,14 @@ in the northeast corner.
 
 RF64 holds each histogram bank in two 64x64 two-port register files (32
 memories), reuses the released 17G lane partition and has its top laid out
-anew. It will be release 1.4.
+anew (release 1.4).
 
-**Status.** Release 1.3 is signed off at both levels of both grades. What
-stays open is listed under "What sign-off leaves out", and every release is
-described in the [release notes](doc/release_notes.rst).
+**Status.** Release 1.4 (commit 8ebda12) is signed off at both levels of
+both grades and at the RF64 top, from one `make signoff RELEASE=1` run of a
+fresh clone (status 0, `runs/make_signoff_8.rst`); the 17G and 18G layouts
+are release 1.3's. What stays open is listed under "What sign-off leaves
+out", and every release is described in the [release
+notes](doc/release_notes.rst).
 
 ## Rebuilding a release
 
@@ -40,6 +43,7 @@ does not carry them unless they are fetched, so the commits are given here:
 
 | Release | Commit | Rebuild |
 |---|---|---|
+| 1.4 | 8ebda12 | `git checkout 8ebda12 && make signoff RELEASE=1` (both grades and RF64) |
 | 1.3 | d41e2ed | `git checkout d41e2ed && make signoff RELEASE=1` (both grades) |
 | 1.2 | 7e0f5ca | `git checkout 7e0f5ca && make signoff RELEASE=1` |
 | 1.1.1 | 59294e8 | `git checkout 59294e8 && make signoff RELEASE=1` (the release top, ECO 1 and ECO 2) |
@@ -62,14 +66,16 @@ release 1.3 (`runs/make_signoff_7.rst`), which rebuilt all four layouts to
 the final DEFs of the working build, and from the own checks of that run.
 The RF64 column comes from the RF64 working build's whole sign-off run, its
 power and drop run with the partition's run beside it, and its own checks
-(`runs/rf64_1.rst`, final DEF `f7cb43cf`).
+(`runs/rf64_1.rst`, final DEF `f7cb43cf`); the `make signoff RELEASE=1` run
+of release 1.4 (`runs/make_signoff_8.rst`) rebuilt that DEF, passed every
+check with the release bars and gave the same figures.
 Timing is at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV, on routed
 and extracted layouts. Figures that rest on the memory's typical-only model
 are estimates.
 
 | Target | Specification | 17G | 18G | RF64 | Source |
 |---|---|---|---|---|---|
-| Sign-off, lane and top | SIGNOFF PASS | SIGNOFF PASS with the release bars, lane 28 checks, top 30 (`record` and the power goal included) | the same | top: every check passed (28) in the working build, `levels` in a second run once the partition's own run stood beside it | whole sign-off runs |
+| Sign-off, lane and top | SIGNOFF PASS | SIGNOFF PASS with the release bars, lane 28 checks, top 30 (`record` and the power goal included) | the same | top SIGNOFF PASS with the release bars, 30 checks (`levels`, `record` and the power goal included), on the 17G partition | whole sign-off runs |
 | Power goal (TT, workload) | 162.8 mW at most, top with partitions | 107.9 mW; 10.0 mW a partition | 112.2 mW; 10.5 mW a partition | 144.6 mW; 10.0 mW a partition (the 17G partition) | sign-off power and goals, estimate |
 | Power with the window open | no target; estimate | at least 188 mW | at least 197 mW | at least 224 mW | `scripts/power_breakdown.py`, estimate (`runs/power_2.rst`, `runs/grade_18g_2.rst`) |
 | Lane clock (941.18 / 888.89 ps) | slack at least 0, every mode and corner | setup +34.6 ps (SS), hold +11.4 ps (FF) | setup +29.7 ps (SS), hold +11.9 ps (FF) | the 17G partition's | lane sign-off |
