@@ -192,9 +192,9 @@ the early checks on both levels' synthesized netlists. For RF64 it runs, in
 `build/rf64` beside the other two, the memory wrapper's unit test (`make
 GRADE=rf64 unit-rf64`), the lock, design and bench checks of
 `signoff/travertine_eye_rf64.toml` and the early checks on the RF64 top's
-synthesized netlist. At 155cee7, with RF64 added, `.ci/run` passed in
-18 min 43 s in a fresh clone with an empty HOME and no other environment,
-while the machine also ran an RF64 layout and sign-off (19 min 10 s at
+synthesized netlist. At 9fb8ed6 (release 1.4 and its record), `.ci/run`
+passed in 17 min 4 s in a fresh clone with an empty HOME and no other
+environment (18 min 43 s at 155cee7 on a shared machine, 19 min 10 s at
 d41e2ed, release 1.3, before RF64).
 
 `make signoff` rebuilds both levels of both grades and the RF64 top from a
