@@ -178,9 +178,15 @@ partition takes it at the next core edge and answers within the bound of its
 register port, and the slave sees ``reg_ack`` at the next ``cfg_clk`` edge.
 That adds up to 8 core cycles and 3 lane cycles, 9.95 ns with the slowest
 lane, while 6 ``cfg_clk`` cycles take 10.67 ns. A refused access is answered
-sooner. A cfg reset can withdraw an access, but even at its minimum length of
-14.22 ns it outlasts the withdrawn handshake, so the next access finds the
-port idle.
+sooner. A cfg reset can withdraw an access. While the lane's clock runs,
+even a cfg reset of its minimum length (14.22 ns) outlasts the withdrawn
+handshake, so the next access finds the port idle. If the lane's clock
+stands, the next access to that lane waits until the withdrawn one has
+finished.
+
+Bits outside a register's fields read 0 and are ignored on write, and a
+range check applies to the field alone. For example, ``FFE_CURSOR`` written
+with 0x9 is set to 1, and ``BIN_SHIFT`` bits 31:3 read 0.
 
 Global registers, in ``cfg_clk`` flops:
 
@@ -206,13 +212,15 @@ Bit     Name                  Meaning
 3       ``window``            the window is open
 4       ``draining``          the drain is running
 5       ``core_in_reset``     the core side is in reset
-11:8    ``lane_in_reset``     one bit a lane
+11:8    ``lane_in_reset``     one bit a lane, set by that lane's own reset only; a core
+                              reset leaves it 0
 15:12   ``overflow``          one bit a lane: its elastic buffer refused a word
 31:16   ``saturated``         from release 1.1, one bit a bank (see below); 0 before it
 ======  ====================  ==========================================================
 
 Responses:
 
+* A write to ``ID`` or ``STATUS`` answers OKAY and changes nothing.
 * ``WINDOW_LENGTH`` written with a value under 2: SLVERR, the register keeps
   its value.
 * ``CONTROL`` with ``arm`` set while a run is active (clear after an arm,
@@ -240,13 +248,21 @@ r      Name                  Access  Reset        Contents
 14     ``PHASE``             RO                   bits 7:0 ``phase_code``
 15     ``WORD_INDEX``        RO                   valid words since the lane reset, low 32 bits (the first
                                                   valid word after a lane reset has index 0)
-16     ``WINDOW_FIRST``      RO                   word index of the first windowed word of the last window
-17     ``WINDOW_LAST``       RO                   word index of the last windowed word of the last window
-18     ``LANE_STATUS``       RO                   bit 0 a window has been seen since the lane reset; bits 11:8
-                                                  peak write-side fill of the elastic buffer since the lane
-                                                  reset (write pointer less the synchronized read pointer,
-                                                  0 to 8); bit 16 the buffer has refused a valid word
+16     ``WINDOW_FIRST``      RO                   word index of the first windowed word since the lane
+                                                  last saw ``window_open`` low or was reset
+17     ``WINDOW_LAST``       RO                   word index of the latest windowed word
+18     ``LANE_STATUS``       RO                   bit 0 the lane has seen ``window_open`` high at one of its
+                                                  edges since the lane reset, with or without a valid word;
+                                                  bits 11:8 peak write-side fill of the elastic buffer since
+                                                  the lane reset (write pointer less the synchronized read
+                                                  pointer, 0 to 8); bit 16 the buffer has refused a valid
+                                                  word
 =====  ====================  ======  ===========  =============================================
+
+``WINDOW_FIRST`` and ``WINDOW_LAST`` are 0 after a lane reset. A window
+without a valid word leaves both unchanged. Read during a window that has
+had a windowed word, they give that window's first and latest words. A lane
+whose clock stands through the gap between two windows takes them as one.
 
 ``ADAPT`` bit 4 is the low bit of ``mu``, so the reset value 0x1F means all
 adaptation frozen and ``mu`` = 1. The tap registers reset to 64 for tap ``m``
@@ -303,10 +319,9 @@ counter read never sets it. Only a refused count does, so a counter preset
 to 0xFFFFFFFF sets the flag at the first count that the run sends to it.
 
 The flags are read-only, and ``STATUS`` can be read at any time, during a
-run too. A write to ``STATUS`` is refused as before. The flags are kept on
-``core_clk`` and read on ``cfg_clk``, which is synchronous to it, so they
-need no synchronizer, and a read returns them as they stood a few
-``core_clk`` cycles before its response.
+run too. The flags are kept on ``core_clk`` and read on ``cfg_clk``, which
+is synchronous to it, so they need no synchronizer, and a read returns them
+as they stood a few ``core_clk`` cycles before its response.
 
 Set and clear in one cycle. When a refused count and the start of a run meet
 in the same ``core_clk`` cycle, the clear wins and the flag is clear after
@@ -332,21 +347,27 @@ arm or a core reset.
 * An arm that arrives while a run is active is ignored (the register answers
   SLVERR).
 * After every core reset the clear pass runs first. An arm during that clear
-  is held, and the run starts when the clear ends. A counter read during it
-  answers SLVERR.
+  is held, and a counter read during it answers SLVERR. Further arms during
+  that clear join it, and the run takes ``keep_counts`` from the last of them
+  (the bit written with a register arm, the register's value at a pin arm).
 * A held arm starts one cycle after the clear ends, with its own clear pass
-  unless ``keep_counts`` is set. Further arms during that clear join it, and
-  the last written ``keep_counts`` applies.
+  unless ``keep_counts`` is set. A counter access that arrives in the cycle
+  in which a held arm would start is served first, and the run starts when
+  it ends.
 * A pin arm and a register arm in the same cycle start one run, and the
   register write answers OKAY.
 * A counter read or preset and a pin arm in the same cycle: the access is
-  served first and the arm waits until it is done (a few cycles). A counter
-  access that arrives after an arm was taken answers SLVERR.
-* ``WINDOW_LENGTH`` bits 31:24 are ignored. A new length applies from the
-  next window that opens. ``BIN_SHIFT`` and ``BIN_CENTER`` apply at once,
-  also during a window, so software changes them only while idle.
+  served first and the arm waits until it is done (a few cycles). Any other
+  counter access that arrives after an arm was taken answers SLVERR.
+* The window takes ``WINDOW_LENGTH`` as it stands when it opens, so a length
+  written during the clear applies to that run. ``BIN_SHIFT`` and
+  ``BIN_CENTER`` apply at once, also during a window, so software changes
+  them only while idle.
 * A lane in reset or without valid words during the window cannot hold the
   run back: the drain has a fixed length.
+* A windowed word that reaches its bank after the drain, because its lane's
+  clock stopped during the window, is counted when it arrives, also after
+  ``done``. One that meets the next run's clear may be erased by it.
 
 Histogram address
 -----------------
