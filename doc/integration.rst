@@ -131,10 +131,12 @@ increasing code must delay the lane clock edge, and with it every sampling
 instant, by one code a step. Out of reset the code changes by at most one
 step a lane cycle.
 
-A lane reset returns the code to 0 in one step while the lane is in reset.
-The interpolator should then move by the shorter way around, so the lane
-cycle in which it moves is stretched or shortened by at most 128 codes
-(471 ps). The code is 0 after the reset and the lane reacquires from there.
+A lane reset returns the code to 0 in one step. The interpolator must apply
+each code within five lane cycles of the edge that launches it, so that the
+return to 0 at a lane reset falls while the lane is in reset. It should take
+that step the shorter way around, so the lane cycle in which it moves is
+stretched or shortened by at most 128 codes (471 ps). The code is 0 after
+the reset and the lane reacquires from there.
 
 Run control and registers
 -------------------------

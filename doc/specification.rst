@@ -142,9 +142,11 @@ let the buffer fill (see `Elastic buffer fill`_). Both halves of the buffer
 are placed together at the partition's north edge.
 
 A word that meets a full buffer is dropped and sets the sticky overflow flag,
-which only a lane reset clears. In normal operation this cannot happen. While
-the write side is held in reset (during a lane or a core reset) words are
-discarded without setting the flag.
+which only a lane reset clears. In normal operation the buffer never fills,
+but ``core_clk`` and ``cfg_clk`` may stop while the lanes run. Words that then
+meet a full buffer are dropped and set the flag. While the write side is held
+in reset (during a lane or a core reset) words are discarded without setting
+the flag.
 
 Register port
 ~~~~~~~~~~~~~
@@ -235,7 +237,9 @@ These rules settle the cases where arms meet other activity:
 * An arm is taken only while no clear, window or drain is running. Otherwise
   it is ignored, ``STATUS.busy`` shows why, and a register arm answers SLVERR.
 * An arm during the clear that follows a core reset is held, and the run
-  starts when that clear ends.
+  starts when that clear ends. A counter access that arrives in the cycle in
+  which the held arm would start is served first, and the run starts when it
+  ends.
 * An arm that meets a counter read or preset in progress waits until the
   access ends.
 * With ``CONTROL.keep_counts`` set, an arm skips the clear, so a counter
@@ -686,7 +690,8 @@ phase code still follows its loop at the first two lane edges after
 ``laneN_rst_n`` falls and is 0 after the third, and ``done`` falls at the
 third core edge after ``core_rst_n``. In test mode the bypass resets the
 domain at the first edge. Release goes through the synchronizer in both
-modes.
+modes. On release the domain's flops take their reset values at the first
+two edges after the pin rises and run from the third.
 
 A crossing that has state on both sides (the elastic buffer, the register
 port's handshake) is reset when either of its two domains is reset, so that
@@ -714,11 +719,12 @@ Reset               Effect
                     ``STATUS.core_in_reset``. After release all banks are cleared (128 cycles). Counter
                     reads answer SLVERR and an arm is held until the clear ends.
 ``cfg_rst_n``       The AXI4-Lite slave and the global registers return to their reset values, and a
-                    transaction in progress is lost. A run in progress goes on with the window length it
-                    started with, and bins use the reset values of ``BIN_CENTER`` and ``BIN_SHIFT`` from
-                    then on. A lane register access that was already accepted completes with its held
-                    values. After the reset ``axi_regs`` issues no new request until the previous
-                    handshake has returned to idle.
+                    transaction in progress is lost. A write that the slave has taken may or may not be
+                    performed, and it gets no response. A run whose window is open keeps its length. A run
+                    still in its clear opens its window with the reset value. Bins use the reset values of
+                    ``BIN_CENTER`` and ``BIN_SHIFT`` from then on. A lane register access that the
+                    partition has already accepted completes with its held values. After the reset
+                    ``axi_regs`` issues no new request until the previous handshake has returned to idle.
 ==================  =====================================================================================
 
 Minimum lengths
@@ -746,17 +752,23 @@ The count leaves out two effects, and we checked that its margin covers
 them. The wire from a reset pin to a first synchronizer flop is bounded at
 400 ps at the top, and we allow as much again inside a partition. A lane
 reset also moves the phase code to 0 in one step, which can stretch one lane
-cycle by up to 128 codes (471 ps) while the lane is in reset. Because each
-pin is synchronized directly in each domain, the far side does not wait for
-the near side, and the release is delayed by at least one cycle as well. A
-lane reset then needs 3 lane cycles to assert, 800 ps of wire, 2 lane cycles
-of overlap and the 471 ps stretch, less one core cycle of release. That is
-5.09 ns against the 7.53 ns given. On the same count the core reset needs
-4.62 ns for the lane clocks. The ``cfg_clk`` figures are generous, because
-``cfg_clk`` samples the core reset on a timed path rather than through a
-synchronizer, and ``cfg_rst_n`` reaches no other clock. We keep the one rule
-for all three resets. Each clock that a reset reaches must run while it is
-asserted.
+cycle by up to 128 codes (471 ps). Both edges of the pin pass the same
+synchronizer, so at the minimum length the lane stays in reset for at least
+six lane cycles (5.6 ns) after the code changes. The interpolator must apply
+each code within five lane cycles of the edge that launches it
+(*Travertine-EYE integration notes*, section Phase code), so the stretch
+falls while the lane is in reset.
+
+Because each pin is synchronized directly in each domain, the far side does
+not wait for the near side, and the release is delayed by at least one cycle
+as well. A lane reset then needs 3 lane cycles to assert, 800 ps of wire, 2
+lane cycles of overlap and the 471 ps stretch, less one core cycle of
+release. That is 5.09 ns against the 7.53 ns given. On the same count the
+core reset needs 4.62 ns for the lane clocks. The ``cfg_clk`` figures are
+generous, because ``cfg_clk`` samples the core reset on a timed path rather
+than through a synchronizer, and ``cfg_rst_n`` reaches no other clock. We
+keep the one rule for all three resets. Each clock that a reset reaches must
+run while it is asserted.
 
 Speed grade 18G
 ---------------
@@ -823,7 +835,9 @@ pointer follows the second synchronizer stage a cycle sooner, so the real
 margin is larger. The pointer buses keep their 400 ps bound, which the Gray
 bus report holds at both grades. The reset count's margin holds as at 17G: a
 lane reset needs 5 lane cycles, 800 ps of wire and the 128-code stretch
-(444 ps), less one core cycle, 4.86 ns against the 7.11 ns given.
+(444 ps), less one core cycle, 4.86 ns against the 7.11 ns given. At that
+minimum the lane stays in reset for 5.3 ns after the code changes, six lane
+cycles, so the interpolator's five lane cycles fall within it.
 
 At 17G the lane tree was aimed at 250 ps to the phase-code flops. At 18G
 that would leave 442.2 ps less 262.5 (250 ps with OCV), 108 (clock to
@@ -840,8 +854,9 @@ timing gives the slack at the ``laneN_phase_code`` pins.
 
 The register port's bound of `Register port` in *Travertine-EYE interface*
 becomes 8 core cycles and 3 lane cycles, 9.35 ns with the slowest lane and a
-phase step, against 10.0 ns for 6 ``cfg_clk`` cycles, and a cfg reset of its
-minimum length (13.33 ns) still outlasts the withdrawn handshake.
+phase step, against 10.0 ns for 6 ``cfg_clk`` cycles. While the lane's clock
+runs, a cfg reset of its minimum length (13.33 ns) still outlasts the
+withdrawn handshake.
 
 Power at 18G
 ~~~~~~~~~~~~
@@ -1069,10 +1084,10 @@ Two parts of the state are not reached in these runs. ``WORD_INDEX``,
 ``WINDOW_FIRST`` and ``WINDOW_LAST`` count valid words since the lane reset,
 and no run makes 2^17 words in a lane, so their bits 17 to 31 stay 0. Bit 27
 alone would take 2^27 words, 0.126 s of lane time. The rule that a withdrawn
-lane register access is finished without an answer is not exercised either,
-because a new request can meet the withdrawn handshake only after a cfg
-reset shorter than its minimum (see the register port in
-*Travertine-EYE interface*).
+lane register access is finished without an answer is not exercised either.
+A new request meets the withdrawn handshake at legal timing when the lane's
+clock stops during the access that a cfg reset withdraws (see Top registers
+in *Travertine-EYE interface*), and no run stops a lane clock.
 
 Sign-off runs the installed ``signoff`` command on each level's configuration
 in modes ``func`` and ``shift``, with setup and hold at the slow and fast

@@ -8,8 +8,7 @@ mutants survived it. A decode mutant of ``axi_regs`` that survived the first
 draw is caught since commit 368d97a by writes to unmapped addresses. None of
 the survivors is answered by a change of the design or of the draw. Two new
 testbench runs answer five of them, written from the specification and the
-interface specification, and the last two are out of reach of any test at
-the ports.
+interface specification, and no run reaches the last two.
 
 Cause and fix
 -------------
@@ -89,7 +88,7 @@ took 286 s at the lane and 372 s at the top.
 Open
 ----
 
-Two mutants remain out of reach, and both are listed in the specification's
+Two mutants remain unexercised, and both are listed in the specification's
 verification section:
 
 * ``window_last[27]`` needs 2^27 valid words in one lane, 0.126 s of lane
@@ -98,12 +97,14 @@ verification section:
   of them survives.
 * ``owned`` decides whether a finished handshake answers the request that is
   waiting. It matters only when a new request meets the acknowledge of an
-  access whose requester withdrew. Only a cfg reset withdraws an access, the
-  withdrawn handshake ends within 3 lane and 3 core cycles (5.5 ns), and the
-  slave raises no new request until the cfg reset, at least 14.22 ns long,
-  has ended. With ``owned`` wrong the ``reset_timing`` run still passes, as
-  the earlier draw's mutant 30 showed. A test would need a cfg reset shorter
-  than its minimum, whose outcome the specification does not define.
+  access whose requester withdrew. Only a cfg reset withdraws an access.
+  While the lane's clock runs, the withdrawn handshake ends within 3 lane
+  and 3 core cycles (5.5 ns), before even a cfg reset of its minimum length
+  (14.22 ns) has ended. If the lane's clock stops during the access, the
+  withdrawn handshake waits for it, and the next access to that lane meets
+  it at legal timing. No testbench run stops a lane clock, so with ``owned``
+  wrong the ``reset_timing`` run still passes, as the earlier draw's mutant
+  30 showed.
 
 Release timing after a reset is not checked at the ports. The bench still
 waits eight lane cycles after a lane reset before it sends valid words.
