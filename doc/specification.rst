@@ -378,7 +378,8 @@ elastic buffer pointers             lane to core, core to   Gray code, 400 ps la
 register port                       core to lane and back   level request and acknowledge, address, data and
                                                             write flag held stable
 ``lane_in_reset``, ``overflow``     lane to core            ``sync_2ff``
-reset pins                          to each domain          ``reset_sync``, 400 ps from the pin
+reset pins                          to each domain          ``reset_sync``, 800 ps from each pin to every first
+                                                            synchronizer flop, end to end
 ``core_clk`` and ``cfg_clk``        both ways               synchronous, timed paths
 ==================================  ======================  ===================================================
 
@@ -748,27 +749,30 @@ Reset              Clocks reached                                       Slowest 
 ``cfg_rst_n``      ``cfg_clk``                                          ``cfg_clk``        14.22 ns
 =================  ===================================================  =================  ==========
 
-The count leaves out two effects, and we checked that its margin covers
-them. The wire from a reset pin to a first synchronizer flop is bounded at
-400 ps at the top, and we allow as much again inside a partition. A lane
-reset also moves the phase code to 0 in one step, which can stretch one lane
-cycle by up to 128 codes (471 ps). Both edges of the pin pass the same
-synchronizer, so at the minimum length the lane stays in reset for at least
-six lane cycles (5.6 ns) after the code changes. The interpolator must apply
-each code within five lane cycles of the edge that launches it
-(*Travertine-EYE integration notes*, section Phase code), so the stretch
-falls while the lane is in reset.
+The count leaves out two effects, and its margin covers both. The wire from
+each reset pin to every first synchronizer flop is bounded at 800 ps end to
+end, through the partition's pin where the flop lies in a partition, and the
+constraints of both levels hold the layout to that bound. A lane reset also
+moves the phase code to 0 in one step, which can stretch one lane cycle by
+up to 128 codes (471 ps). Both edges of the pin pass the same synchronizer,
+so at the minimum length the lane stays in reset for at least six lane
+cycles (5.6 ns) after the code changes. The interpolator must apply each
+code within five lane cycles of the edge that launches it (*Travertine-EYE
+integration notes*, section Phase code), so the stretch falls while the lane
+is in reset.
 
 Because each pin is synchronized directly in each domain, the far side does
 not wait for the near side, and the release is delayed by at least one cycle
-as well. A lane reset then needs 3 lane cycles to assert, 800 ps of wire, 2
-lane cycles of overlap and the 471 ps stretch, less one core cycle of
-release. That is 5.09 ns against the 7.53 ns given. On the same count the
-core reset needs 4.62 ns for the lane clocks. The ``cfg_clk`` figures are
-generous, because ``cfg_clk`` samples the core reset on a timed path rather
-than through a synchronizer, and ``cfg_rst_n`` reaches no other clock. We
-keep the one rule for all three resets. Each clock that a reset reaches must
-run while it is asserted.
+as well. We take the whole 800 ps of wire on the side that enters reset last
+and none on the release of the other, which is the worst case of the bound.
+A lane reset then needs 3 lane cycles to assert, 800 ps of wire, 2 lane
+cycles of overlap and the 471 ps stretch, less one core cycle of release.
+That is 5.09 ns against the 7.53 ns given. On the same count the core reset
+needs 4.62 ns for the lane clocks. The ``cfg_clk`` figures are generous,
+because ``cfg_clk`` samples the core reset on a timed path rather than
+through a synchronizer, and ``cfg_rst_n`` reaches no other clock. We keep
+the one rule for all three resets. Each clock that a reset reaches must run
+while it is asserted.
 
 Speed grade 18G
 ---------------
