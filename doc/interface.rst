@@ -214,7 +214,8 @@ Bit     Name                  Meaning
 5       ``core_in_reset``     the core side is in reset
 11:8    ``lane_in_reset``     one bit a lane, set by that lane's own reset only; a core
                               reset leaves it 0
-15:12   ``overflow``          one bit a lane: its elastic buffer refused a word
+15:12   ``overflow``          one bit a lane: its elastic buffer has refused a word since
+                              the lane reset
 31:16   ``saturated``         from release 1.1, one bit a bank (see below); 0 before it
 ======  ====================  ==========================================================
 
@@ -256,7 +257,7 @@ r      Name                  Access  Reset        Contents
                                                   bits 11:8 peak write-side fill of the elastic buffer since
                                                   the lane reset (write pointer less the synchronized read
                                                   pointer, 0 to 8); bit 16 the buffer has refused a valid
-                                                  word
+                                                  word since the lane reset
 =====  ====================  ======  ===========  =============================================
 
 ``WINDOW_FIRST`` and ``WINDOW_LAST`` are 0 after a lane reset. A window
@@ -367,7 +368,9 @@ arm or a core reset.
   run back: the drain has a fixed length.
 * A windowed word that reaches its bank after the drain, because its lane's
   clock stopped during the window, is counted when it arrives, also after
-  ``done``. One that meets the next run's clear may be erased by it.
+  ``done``. One that meets the next run's clear may be erased by it. A
+  counter read or preset that meets a late word leaves it counted (the bank
+  holds the update for a cycle and counts it after the access).
 
 Histogram address
 -----------------

@@ -692,7 +692,9 @@ phase code still follows its loop at the first two lane edges after
 third core edge after ``core_rst_n``. In test mode the bypass resets the
 domain at the first edge. Release goes through the synchronizer in both
 modes. On release the domain's flops take their reset values at the first
-two edges after the pin rises and run from the third.
+two edges after the pin rises and run from the third. The first ADC word
+taken after a lane reset is the one at the third lane edge after the pin
+rises, and a word at the first or second edge is dropped.
 
 A crossing that has state on both sides (the elastic buffer, the register
 port's handshake) is reset when either of its two domains is reset, so that
@@ -715,10 +717,11 @@ Reset               Effect
 ``core_rst_n``      All banks, ``hist_bin``, the band register, ``arm_unit`` and ``readout`` are reset and
                     ``done`` falls. In each partition the core side of both crossings is reset, and by the
                     pair rule so is the lane side, which discards words while it lasts. The receivers keep
-                    running, tracking and adapting, and the lane registers keep their values. ``axi_regs``
-                    answers SLVERR at once to ``CONTROL``, lane registers and counters, and shows
-                    ``STATUS.core_in_reset``. After release all banks are cleared (128 cycles). Counter
-                    reads answer SLVERR and an arm is held until the clear ends.
+                    running, tracking and adapting, and the lane registers keep their values, the overflow
+                    flag and peak fill of ``LANE_STATUS`` included. ``axi_regs`` answers SLVERR at once to
+                    ``CONTROL``, lane registers and counters, and shows ``STATUS.core_in_reset``. After
+                    release all banks are cleared (128 cycles). Counter reads answer SLVERR and an arm is
+                    held until the clear ends.
 ``cfg_rst_n``       The AXI4-Lite slave and the global registers return to their reset values, and a
                     transaction in progress is lost. A write that the slave has taken may or may not be
                     performed, and it gets no response. A run whose window is open keeps its length. A run
