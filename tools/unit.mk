@@ -29,3 +29,26 @@ unit-rf64:
 	tail -n 1 $(UNIT_RF64)/inverted.log | grep -q '^FAIL sram_rf64 seed [0-9]*: [1-9][0-9]* rdata mismatches' || status=1; \
 	echo "inverted select: $$(tail -n 1 $(UNIT_RF64)/inverted.log)"; \
 	if [ $$status -eq 0 ]; then echo "PASS unit-rf64"; else echo "FAIL unit-rf64"; exit 1; fi
+
+# Directed tests of the top from its ports in poppy, one a fault of release
+# 1.4. RTL_ROOT points them at another checkout's RTL, such as a release's
+# worktree, to show that each fails there.
+RTL_ROOT ?= .
+DIRECTED := $(BUILD)/checks/directed
+DIRECTED_TESTS := late_count overflow_core_reset peak_fill_core_reset lane_reset_release
+DIRECTED_SOURCES = $(addprefix $(RTL_ROOT)/,$(TOP_RTL) rtl/model/$(MEMORY).sv)
+DIRECTED_CELLS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: unit-directed
+unit-directed:
+	@mkdir -p $(DIRECTED)
+	@status=0; \
+	for test in $(DIRECTED_TESTS); do \
+	  log=$(DIRECTED)/$$test.log; \
+	  poppy sim --timescale 1ns/1ps $(DIRECTED_SOURCES) -v $(DIRECTED_CELLS) -I tests tests/$${test}_tb.sv \
+	    --top $${test}_tb --threads 1 > $$log 2>&1 || status=1; \
+	  result=$$(grep -E "^(PASS|FAIL) $$test\b" $$log | tail -n 1); \
+	  echo "$$test: $${result:-no result, see $$log}"; \
+	  [ "$$result" = "PASS $$test" ] || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS unit-directed"; else echo "FAIL unit-directed"; exit 1; fi
