@@ -265,16 +265,17 @@ module eye_lane #(
   lane_elastic_buffer #(
     .WIDTH(49)
   ) u_buffer (
-    .wr_clk     (lane_clk),
-    .wr_rst     (lane_link_rst),
-    .wr_valid   (stamped_valid),
-    .wr_data    ({stamped_window, stamped_label}),
-    .wr_fill    (buffer_fill),
-    .wr_overflow(buffer_overflow),
-    .rd_clk     (core_clk),
-    .rd_rst     (core_link_rst),
-    .rd_valid   (word_valid),
-    .rd_data    ({word_window, word_data})
+    .wr_clk      (lane_clk),
+    .wr_rst      (lane_link_rst),
+    .wr_valid    (stamped_valid),
+    .wr_data     ({stamped_window, stamped_label}),
+    .wr_fill     (buffer_fill),
+    .overflow_rst(lane_rst),
+    .wr_overflow (buffer_overflow),
+    .rd_clk      (core_clk),
+    .rd_rst      (core_link_rst),
+    .rd_valid    (word_valid),
+    .rd_data     ({word_window, word_data})
   );
 
   sync_2ff #(

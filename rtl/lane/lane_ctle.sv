@@ -33,8 +33,20 @@ module lane_ctle (
     end
   end
 
+  // Reset tail
+  // The capture flops ahead of this stage have no reset, so the word they
+  // take at the last edge of a lane reset is dropped here, one edge later.
+  logic rst_tail;
+  logic stage_rst;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    rst_tail <= rst;
+  end
+
+  assign stage_rst = rst || rst_tail;
+
+  always_ff @(posedge clk) begin
+    if (stage_rst) begin
       last_sample <= '0;
     end else if (in_valid) begin
       last_sample <= in_sample[3];
@@ -42,7 +54,7 @@ module lane_ctle (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (stage_rst) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= in_valid;

@@ -14,6 +14,7 @@ module lane_elastic_buffer #(
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic [3:0]       wr_fill,
+  input  logic             overflow_rst,
   output logic             wr_overflow,
 
   input  logic             rd_clk,
@@ -78,17 +79,23 @@ module lane_elastic_buffer #(
   // pointer bus can be bounded by a maximum delay from flop to flop.
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin
-      wr_pointer  <= '0;
-      wr_gray     <= '0;
+      wr_pointer <= '0;
+      wr_gray    <= '0;
+    end else if (wr_push) begin
+      wr_pointer <= wr_pointer_next;
+      wr_gray    <= wr_pointer_next ^ (wr_pointer_next >> 1);
+    end
+  end
+
+  // Sticky overflow
+  // The flag has a reset of its own, because the pointers are also reset
+  // with the other side and the flag must outlast that. The fill is not
+  // valid while the pointers are held, so no word sets the flag then.
+  always_ff @(posedge wr_clk) begin
+    if (overflow_rst) begin
       wr_overflow <= 1'b0;
-    end else begin
-      if (wr_push) begin
-        wr_pointer <= wr_pointer_next;
-        wr_gray    <= wr_pointer_next ^ (wr_pointer_next >> 1);
-      end
-      if (wr_valid && wr_full) begin
-        wr_overflow <= 1'b1;
-      end
+    end else if (!wr_rst && wr_valid && wr_full) begin
+      wr_overflow <= 1'b1;
     end
   end
 

@@ -271,12 +271,15 @@ module lane_settings #(
   end
 
   // Peak fill of the elastic buffer
+  // The fill wraps while the buffer's write side is held in reset with the
+  // core, because the synchronized read pointer keeps its old value, so it
+  // is taken only while that side runs.
   logic [3:0] peak_fill;
 
   always_ff @(posedge lane_clk) begin
     if (lane_rst) begin
       peak_fill <= '0;
-    end else if (buffer_fill > peak_fill) begin
+    end else if (!lane_link_rst && buffer_fill > peak_fill) begin
       peak_fill <= buffer_fill;
     end
   end

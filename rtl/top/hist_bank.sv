@@ -49,12 +49,42 @@ module hist_bank (
     OP_READ   = 2'd3
   } operation_t;
 
+  // Held update
+  // A late word can reach the bank in the cycle of a counter read or preset,
+  // which takes the pipeline, so its update is held and issued in the next
+  // free cycle, ahead of newer updates to keep their order. Accesses to one
+  // bank are at least three cycles apart and a lane has at most three late
+  // words, so one register is enough. A clear erases the held update.
+  logic       access;
+  logic       held_valid;
+  logic [7:0] held_addr;
+  logic       update_valid;
+  logic [7:0] update_addr;
+
+  assign access       = rd_req || preset_valid;
+  assign update_valid = held_valid || upd_valid;
+  assign update_addr  = held_valid ? held_addr : upd_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_valid) begin
+      held_valid <= 1'b0;
+    end else if (!access || !held_valid) begin
+      held_valid <= access ? upd_valid : held_valid && upd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!access || !held_valid) begin
+      held_addr <= upd_addr;
+    end
+  end
+
   // Request arbitration
   operation_t  request_op;
   logic [7:0]  request_addr;
   logic        request_valid;
 
-  assign request_valid = upd_valid || clear_valid || rd_req || preset_valid;
+  assign request_valid = update_valid || clear_valid || access;
 
   always_comb begin
     if (clear_valid) begin
@@ -68,7 +98,7 @@ module hist_bank (
       request_addr = rd_addr;
     end else begin
       request_op   = OP_UPDATE;
-      request_addr = upd_addr;
+      request_addr = update_addr;
     end
   end
 

@@ -1,8 +1,9 @@
 // Counter reads and presets through the banks' readout and preset ports.
 // A request from the register side is a four-phase level handshake. It is
 // refused with error while a clear, window or drain is running, so a read or
-// a preset never meets an update or a clear write in a bank. A read waits for
-// the bank's rd_valid, a preset is answered once it has been handed over.
+// a preset never meets a clear write in a bank, and the bank holds the update
+// of a late word that meets one. A read waits for the bank's rd_valid, a
+// preset is answered once it has been handed over.
 module readout (
   input  logic              clk,
   input  logic              rst,
