@@ -43,6 +43,10 @@ $(LANE_EQUIV_FINAL)/pass: $(LANE_EQUIV_FINAL_NETLIST) $(LANE_NETLIST) tools/eqch
 
 # Equivalence of the top with ECO 1's patched RTL
 # The golden is release 1.1.1's RTL, taken from its commit (tag v1.1.1), with ECO 1's patch.
+# Releases up to 1.4 (8ebda12) ran these two targets in make signoff. The top's
+# RTL has differed from that golden since the banks hold a late word's update
+# (after release 1.4), so make signoff now proves each top's routed netlist
+# against its own RTL (equiv-top-final), and these stay for the older releases.
 TOP_EQUIV_COMMIT := 59294e8
 TOP_EQUIV := $(abspath $(shell realpath -m $(BUILD)))/travertine_eye/equiv
 TOP_EQUIV_RTL := $(TOP_EQUIV)_rtl
@@ -109,9 +113,8 @@ $(TOP_EQUIV_SYNTH)/pass: $(TOP_NETLIST) tools/eqcheck_top_synth.yaml
 	$(call top_equiv_runs,$(TOP_EQUIV_SYNTH),tools/eqcheck_top_synth.yaml,net.v)
 	touch $@
 
-# Equivalence of the top's routed netlist with its own RTL
-# Meant for RF64 (make GRADE=rf64 equiv-top-final), whose memory wrapper has
-# no counterpart in release 1.1.1. Both sides hold the same port clock gates,
+# Equivalence of the top's routed netlist with its own RTL, in every
+# configuration (make GRADE=... equiv-top-final). Both sides hold the same port clock gates,
 # so the macros' rclk and wclk pins are compared as built and the one run must
 # pass. Left to simulation at those pins: pulses that the RTL lacks (control
 # rule off), the gates with test_mode asserted (held at 0 here), and what each
