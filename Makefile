@@ -84,8 +84,9 @@ help:
 	@echo "make route-lane abstract-lane  lane partition to GDS and its views"
 	@echo "make floorplan-top place-top route-top"
 	@echo "make equiv-lane                placed lane netlist against the RTL"
-	@echo "make equiv-top-rtl equiv-top-synth  the top's RTL and netlist against ECO 1's patched RTL"
-	@echo "make GRADE=rf64 equiv-top-final  the RF64 top's routed netlist against its own RTL"
+	@echo "make equiv-top-final           the top's routed netlist against its own RTL"
+	@echo "make equiv-top-rtl equiv-top-synth  the top's RTL and netlist against ECO 1's patched RTL (releases up to 1.4)"
+	@echo "make unit-directed             the directed tests of the top's RTL"
 	@echo "make GRADE=rf64 unit-rf64       the RF64 memory wrapper's unit test"
 	@echo "make early                     sign-off's early checks on both levels"
 	@echo "make quick                     sign-off's lock, design, bench, coverage and mutant checks"
@@ -160,7 +161,9 @@ signoff:
 	cat $(SUMMARY); \
 	exit $$status
 
-# One grade's layout, sign-off, own checks and views, into SUMMARY
+# One grade's layout, sign-off, own checks and views, into SUMMARY. The
+# directed tests of the top's RTL run with the 17 Gsym/s part, whose clocks
+# they use.
 # RF64 lays out its top alone on the partition that the 17 Gsym/s part's
 # steps have just built and signed off, proves its routed netlist against its
 # own RTL, and runs its memory wrapper's unit test.
@@ -185,22 +188,24 @@ signoff-grade:
 	mkdir -p $(BUILD)/logs
 	status=0; \
 	$(call signoff_step,$(MAKE) sources,sources) \
+	$(if $(filter 17g,$(GRADE)),$(call signoff_step,$(MAKE) unit-directed,unit_directed)) \
 	$(call signoff_step,$(MAKE) route-lane abstract-lane,layout_eye_lane) \
 	$(call signoff_step,$(MAKE) equiv-lane-final,equiv_final) \
 	$(call signoff_step,$(SIGNOFF_RUN) $(call signoff_config,eye_lane) -j $(THREADS) --out $(BUILD)/signoff/eye_lane,eye_lane) \
 	$(call signoff_step,$(MAKE) route-top,layout_travertine_eye) \
-	$(call signoff_step,$(MAKE) equiv-top-rtl equiv-top-synth,equiv_top) \
+	$(call signoff_step,$(MAKE) equiv-top-final,equiv_top) \
 	$(call signoff_step,python3 scripts/power_sources.py $(call signoff_config,travertine_eye) $(TOP_BUILD)/power_sources.toml,power_sources) \
 	$(call signoff_step,$(SIGNOFF_RUN) $(call signoff_config,travertine_eye) -j $(THREADS) --out $(BUILD)/signoff/travertine_eye,travertine_eye) \
 	$(call signoff_step,$(MAKE) -k own-checks,own_checks) \
 	$(call signoff_step,$(MAKE) views-lane views-top,views) \
 	$(call signoff_step,$(MAKE) views-check,views_check) \
-	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,own_checks) $(call signoff_log,views_check) | sed 's/^/$(GRADE) /' >> $(SUMMARY) || status=1; \
+	grep -h -E '^(PASS|FAIL) ' $(call signoff_log,own_checks) $(call signoff_log,views_check) \
+	  $(if $(filter 17g,$(GRADE)),$(call signoff_log,unit_directed)) | sed 's/^/$(GRADE) /' >> $(SUMMARY) || status=1; \
 	exit $$status
 endif
 
 # CI
-# At 17 Gsym/s: the quick checks, the lane through global placement with its
+# At 17 Gsym/s: the directed tests, the quick checks, the lane through global placement with its
 # checks and equivalence, and the early checks. At 18 Gsym/s: lock, design
 # and bench, and the early checks on both levels' synthesized netlists. At
 # RF64: the memory wrapper's unit test, lock, design and bench, and the early
@@ -221,7 +226,7 @@ ci:
 	cat $(BUILD)/logs/ci_rf64.log; \
 	exit $$status
 
-ci-17g: quick synth-lane layout-check equiv-lane synth-top early
+ci-17g: unit-directed quick synth-lane layout-check equiv-lane synth-top early
 
 ci-18g:
 	$(MAKE) GRADE=18g QUICK_CHECKS=lock,design,bench quick
