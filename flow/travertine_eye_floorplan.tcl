@@ -98,18 +98,17 @@ while 1 {
 
 # Frozen outline
 # The outline was derived from the netlist at RTL freeze, and later releases
-# keep it. Their added cells (ECO 1's flags and the memory clock gates) would
-# raise the die by a row, and the 18 Gsym/s grade's netlist by two, so they
-# raise the starting utilization instead. A netlist that asks for more than
-# 2% more height fails here. The RF64 derivative's outline is derived from
-# its own netlist.
-if {$memory_name eq "fakeregfile_128x64"} {
-  set frozen_height 210.870
-  if {abs($die_height - $frozen_height) > 0.02 * $frozen_height} {
-    error [format "the netlist asks for a die %.3f um high, more than 2%% off the frozen %.3f um" $die_height $frozen_height]
-  }
-  set die_height $frozen_height
+# keep it. Their added cells (ECO 1's flags, the memory clock gates and the
+# banks' held updates) would raise the die by a row, and the 18 Gsym/s
+# grade's netlist by two, so they raise the starting utilization instead. A
+# netlist that asks for more than 2% more height fails here. The RF64
+# derivative's outline was derived from its own netlist at its first release
+# and is kept in the same way.
+set frozen_height [expr {$memory_name eq "fakeregfile_128x64" ? 210.870 : 235.440}]
+if {abs($die_height - $frozen_height) > 0.02 * $frozen_height} {
+  error [format "the netlist asks for a die %.3f um high, more than 2%% off the frozen %.3f um" $die_height $frozen_height]
 }
+set die_height $frozen_height
 set notch_y [snap [expr {(1 - $notch_height_share) * $die_height}] $row_height]
 set l_core [l_core_area $die_width $die_height $notch_x $notch_y $margin]
 
