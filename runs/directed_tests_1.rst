@@ -107,3 +107,62 @@ after a core edge), so the lane's edges fall at one point in the core cycle.
 The preset's expectation rests on a read and a preset at the same offset
 reaching the bank in the same cycle, which the monitor showed on the old
 RTL but the test itself does not check.
+
+Fifth test and the mutant runs
+------------------------------
+
+Sign-off's mutant check left two mutants of the lane partition alive. The
+first keeps the register port's ``owned`` flag set when the requester
+withdraws (``owned <= 1'b1`` where ``reg_req`` falls), which matters only
+when a lane clock stops, and the locked testbench never stops one. The
+second holds the CTLE stage's ``rst_tail`` at 0.
+
+``withdrawn_access`` (commit 0313b5e) covers the first. It stops lane 2's
+clock, presents a lane register access, which reaches the partition but
+cannot be performed, and withdraws it by a cfg reset of 14.22 ns. A second
+access to the lane is presented as the reset ends. It must wait while the
+clock stands (40 ``cfg_clk`` cycles are watched), and once the clock runs
+it must get its own answer. The withdrawn access is then finished without
+an answer, as *Travertine-EYE interface*, section Top registers, requires.
+With the mutant the port hands the withdrawn access's acknowledge, and for
+a read its data, to the second access, which is never performed. The test
+runs three cases with registers of distinct values: a read of ``ADAPT``
+(0x3F) after a withdrawn read of ``LOOP_GAIN`` (0xA05), a write of
+``CTLE_GAIN`` after the same withdrawn read, and a read of ``LOOP_GAIN``
+after a withdrawn write of ``CTLE_GAIN``, which must complete with its held
+value.
+
+``make unit-directed`` (commit a6e7514) now also runs each mutant. It writes
+a copy of the file with the one change applied by sed into
+``checks/directed`` of the build folder, fails if the copy equals the file,
+and runs the test with the copy in place of the original. The mutants are
+always made from this checkout's RTL, and ``RTL_ROOT`` moves only the five
+runs of the real RTL. The target passes only if all five tests pass and each
+mutant run prints its test's ``FAIL`` line. At commit a6e7514:
+
+.. code-block:: text
+
+   withdrawn_access: PASS withdrawn_access
+   mutant owned_kept: FAIL withdrawn_access: read after read: the read of ADAPT returned 0x00000a05, expected 0x0000003f (and 2 more)
+   mutant rst_tail_low: FAIL lane_reset_release: words at E2 and E8 after the lane reset gave WORD_INDEX 2, expected 1
+   PASS unit-directed
+
+The two further failures of the first mutant are the write of ``CTLE_GAIN``
+that is answered OKAY but not performed (``CTLE_GAIN`` still reads 5, not 3),
+and the read of ``LOOP_GAIN`` after the withdrawn write, which returns the
+previous read's value (5, not 0xA05). The second mutant fails exactly as
+release 1.4's RTL did, because it removes the mend of that fault.
+
+==============================  ===================  ===================  =================
+Run                             Release 1.4 RTL      Mended RTL           Mutant
+==============================  ===================  ===================  =================
+``withdrawn_access``            PASS                 PASS                 FAIL (owned kept)
+``lane_reset_release``          FAIL                 PASS                 FAIL (tail low)
+==============================  ===================  ===================  =================
+
+Release 1.4's RTL already had the ``owned`` flag, so ``withdrawn_access``
+passes there, and with ``RTL_ROOT`` on its worktree the other four still
+fail. The five tests and both mutant runs take about 2.5 s together, and
+they give the same lines with the RF64 memory wrapper (``make unit-directed
+GRADE=rf64``). The fifth test, like the others, runs only at the 17 Gsym/s
+clocks and on one lane, and it restarts the lane clock at one phase.
