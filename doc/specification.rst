@@ -1090,11 +1090,36 @@ Run                      Checks
 Two parts of the state are not reached in these runs. ``WORD_INDEX``,
 ``WINDOW_FIRST`` and ``WINDOW_LAST`` count valid words since the lane reset,
 and no run makes 2^17 words in a lane, so their bits 17 to 31 stay 0. Bit 27
-alone would take 2^27 words, 0.126 s of lane time. The rule that a withdrawn
-lane register access is finished without an answer is not exercised either.
-A new request meets the withdrawn handshake at legal timing when the lane's
-clock stops during the access that a cfg reset withdraws (see Top registers
-in *Travertine-EYE interface*), and no run stops a lane clock.
+alone would take 2^27 words, 0.126 s of lane time. No run stops a lane
+clock or sends a word in the first edges after a lane reset, so the
+directed tests below cover those cases. A new request meets a withdrawn
+lane register access at legal timing when the lane's clock stops during the
+access that a cfg reset withdraws (see Top registers in *Travertine-EYE
+interface*).
+
+The directed tests drive the top from its ports at the 17 Gsym/s clocks and
+check what the registers show (``make unit-directed``):
+
+==========================  ============================================================================
+Test                        Checks
+==========================  ============================================================================
+``late_count``              a lane clock stopped in the window, then a counter read, a read of the other
+                            counter of the word or a preset, with the clock's restart from 4 core
+                            cycles before the access to 8 after it: every late word counted
+``overflow_core_reset``     core and cfg clocks stopped until every buffer refuses words, then a core
+                            reset: the overflow flags stay set until each lane's own reset
+``peak_fill_core_reset``    eight core resets at different buffer pointers while the lanes run: the
+                            peak fill stays at its value before them
+``lane_reset_release``      a word at the first, second or third lane edge after a lane reset's release:
+                            only the third edge's word is taken
+``withdrawn_access``        a lane register access withdrawn by a cfg reset while the lane's clock
+                            stands: the next access to that lane gets its own answer
+==========================  ============================================================================
+
+Each run of ``make unit-directed`` also writes two mutants into a copy of the
+RTL, the withdrawn access's answer kept and the CTLE stage's reset tail
+removed, and passes only if ``withdrawn_access`` and ``lane_reset_release``
+then fail.
 
 Sign-off runs the installed ``signoff`` command on each level's configuration
 in modes ``func`` and ``shift``, with setup and hold at the slow and fast

@@ -106,9 +106,42 @@ verification section:
   wrong the ``reset_timing`` run still passes, as the earlier draw's mutant
   30 showed.
 
-Release timing after a reset is not checked at the ports. The bench still
-waits eight lane cycles after a lane reset before it sends valid words.
+Release timing after a reset is not checked at the ports by the testbench,
+which waits eight lane cycles after a lane reset before it sends valid
+words. The directed test ``lane_reset_release`` checks it since release
+1.5 (below).
 
 At commit 5ef8911 the sign-off command's lock, design, bench, coverage and
 mutant checks passed again at both levels (``--only`` runs, 4 threads). The
 lane's draw left only ``window_last[27]`` surviving, and the top's none.
+
+After the four mended faults
+----------------------------
+
+The mends of release 1.5 added a register to the lane's CTLE stage and
+changed the text of the lane's buffer and settings, which moved the lane's
+draw. In the whole lane runs of the working build at commit c7f6cb8 (17G and
+18G, ``runs/faults_1.rst``) the check caught 28 of 30 and 19 of 20 control
+mutants, against bars of 85% and 70%:
+
+=====================================================  ==============  ===================================
+Survivor                                               Number          Caught by
+=====================================================  ==============  ===================================
+``lane_window.sv:61``, ``window_last[27]`` stuck at 0  lane 2          none, as above
+``lane_settings.sv:153``, ``owned`` cleared to 1       lane 29         directed test ``withdrawn_access``
+``lane_ctle.sv:42``, ``rst_tail`` stuck at 0           lane 100        directed test ``lane_reset_release``
+=====================================================  ==============  ===================================
+
+The locked testbench stops no lane clock and sends no word in the first
+edges after a lane reset, so the sign-off check, which runs only that
+testbench, cannot catch the last two. The directed tests under ``tests/``
+do: ``withdrawn_access`` withdraws a lane register access by a cfg reset
+while the lane's clock stands and checks that the next access gets its own
+answer, and ``lane_reset_release`` checks that a word at the second lane
+edge after a lane reset's release is dropped. ``make unit-directed`` runs
+each of them once more on a copy of the RTL with that mutant written in,
+and passes only if the test then fails (``runs/directed_tests_1.rst``)::
+
+    mutant owned_kept: FAIL withdrawn_access: read after read: the read of ADAPT returned 0x00000a05, expected 0x0000003f (and 2 more)
+    mutant rst_tail_low: FAIL lane_reset_release: words at E2 and E8 after the lane reset gave WORD_INDEX 2, expected 1
+
