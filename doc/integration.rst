@@ -47,31 +47,32 @@ trees. The synthesizer must therefore deliver them with their rising edges
 aligned at the pins.
 
 The block's own trees add the insertion delays below, from the pin to the
-latest register (build of commit f579c98). The chip's tree must deliver
-``core_clk`` and ``cfg_clk`` with their edges aligned at the pins, because
-the block balances their own trees to each other (91.1 ps of skew between
-the two clocks' sinks at SS, against 100 ps). The lane clocks need no
-balance with any other clock.
+latest register (release 1.5's build, ``runs/make_signoff_9.rst``). The
+chip's tree must deliver ``core_clk`` and ``cfg_clk`` with their edges
+aligned at the pins, because the block balances their own trees to each
+other (62.8 ps of skew between the two clocks' sinks at SS, against
+100 ps). The lane clocks need no balance with any other clock.
 
 =============  ===========  ===========
 Clock          SS           FF
 =============  ===========  ===========
-``core_clk``   417.7 ps     236.8 ps
-``cfg_clk``    430.7 ps     228.1 ps
-``laneN_clk``  205.3 ps     110.5 ps
+``core_clk``   387.4 ps     216.8 ps
+``cfg_clk``    387.1 ps     205.5 ps
+``laneN_clk``  202.3 ps     109.9 ps
 =============  ===========  ===========
 
 The 18 Gsym/s grade runs the same block at 1.125 GHz on the lane clocks,
 1.2 GHz on ``core_clk`` and 600 MHz on ``cfg_clk``, with the same relations
-and the same outline and pins. Its own trees add (release 1.3's build,
-``runs/make_signoff_7.rst``):
+and the same outline and pins. Its own trees add (release 1.5's build,
+``runs/make_signoff_9.rst``, with 74.9 ps of skew between the two clocks'
+sinks at SS):
 
 =============  ===========  ===========
 Clock          SS           FF
 =============  ===========  ===========
-``core_clk``   384.1 ps     218.4 ps
-``cfg_clk``    395.7 ps     210.6 ps
-``laneN_clk``  210.9 ps     114.2 ps
+``core_clk``   394.8 ps     226.8 ps
+``cfg_clk``    402.0 ps     211.2 ps
+``laneN_clk``  204.9 ps     111.1 ps
 =============  ===========  ===========
 
 Resets
@@ -330,11 +331,11 @@ exactly where the part's do, while ``core_clk`` and ``cfg_clk`` follow the
 notch, just below its south edge as in the part. Its views are written by ``make GRADE=rf64 views-top``
 into ``build/rf64/views`` and checked by ``make GRADE=rf64 views-check``,
 and its partitions are the part's, whose views come with the part. Its own
-trees add (working build of the final RF64 layout, ``runs/rf64_1.rst``):
+trees add (release 1.5's build, ``runs/make_signoff_9.rst``):
 
 =============  ===========  ===========
 Clock          SS           FF
 =============  ===========  ===========
-``core_clk``   435.7 ps     243.6 ps
-``cfg_clk``    421.8 ps     224.6 ps
+``core_clk``   437.6 ps     247.0 ps
+``cfg_clk``    411.2 ps     219.8 ps
 =============  ===========  ===========

@@ -63,6 +63,16 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `make_signoff_8`_            eye_lane 18G      released         +29.7       0           +11.9        0           0      2,617
 `make_signoff_8`_            top 18G           released         +40.7       0           +15.8        0           0      28,112
 `make_signoff_8`_            top RF64          released         +22.5       0           +15.3        0           0      31,619
+`faults_1`_                  eye_lane          signed off       +22.5       0           +11.8        0           0      2,563
+`faults_1`_                  travertine_eye    recorded         +43.7       0           +15.2        0           n/a    28,117
+`faults_1`_                  eye_lane 18G      signed off       +30.3       0           +11.5        0           0      2,630
+`faults_1`_                  top 18G           recorded         +49.0       0           +4.0         0           n/a    28,138
+`faults_1`_                  top RF64          signed off       +20.2       0           +15.9        0           0      31,719
+`make_signoff_9`_            eye_lane          released         +22.5       0           +11.8        0           0      2,563
+`make_signoff_9`_            travertine_eye    released         +43.7       0           +15.2        0           0      28,117
+`make_signoff_9`_            eye_lane 18G      released         +30.3       0           +11.5        0           0      2,630
+`make_signoff_9`_            top 18G           released         +49.0       0           +4.0         0           0      28,138
+`make_signoff_9`_            top RF64          released         +20.2       0           +15.9        0           0      31,719
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
 The top's area counts the four partitions and the sixteen memories. Routed
@@ -102,6 +112,13 @@ partition's run beside it. Its area is the flow's design area.
 Run 8 of ``make signoff`` rebuilt all five layouts from a clean clone to the
 working builds' final DEFs and signed them all off with the release bars:
 release 1.4.
+The ``faults_1`` rows are every level laid out again from the RTL with the
+four faults of release 1.4 mended: the lanes and the RF64 top signed off by
+whole runs that recorded their figures, the 17G and 18G tops recorded by
+runs of the checks that give them (`faults_1`_). Run 9 of ``make signoff``
+rebuilt all five layouts from a clean clone to those DEFs and signed them
+all off with the release bars, and the own utilization check failed on the
+18G lane at 59.3%: release 1.5.
 
 .. _eye_lane_place_1: eye_lane_place_1.rst
 .. _make_signoff_3: make_signoff_3.rst
@@ -114,6 +131,8 @@ release 1.4.
 .. _make_signoff_7: make_signoff_7.rst
 .. _rf64_1: rf64_1.rst
 .. _make_signoff_8: make_signoff_8.rst
+.. _faults_1: faults_1.rst
+.. _make_signoff_9: make_signoff_9.rst
 .. _eco1: eco1.rst
 .. _eco2: eco2.rst
 .. _travertine_eye_place_1: travertine_eye_place_1.rst

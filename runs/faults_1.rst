@@ -89,7 +89,23 @@ the port's budget, where release 1.4's layout had +15.8 ps.
 Not checked here
 ----------------
 
+The own checks ran in the working build at RF64 only, and all passed. At
+17G and 18G they ran in the release run, where the utilization check failed
+on the 18G lane::
+
+    FAIL utilization: eye_lane scan 59.3%
+
+The check allows one point around the 58% that sized the outline, and
+release 1.4's 18G lane read 58.8%. Synthesis of the mended RTL at 18G gave
+16,548 cells of 2,328.3 um2 against 16,360 of 2,308.1 um2 at release 1.4,
+while the mends themselves add one register and a few gates. The growth is
+spread over the mapped logic (AO222 107 to 169, AO22 45 to 99, AO32 1,808
+to 1,706, AO332 264 to 199), the mapper choosing other cells for the 18G
+clock. The 17G lane went down by 21 cells. The layout met every other
+target at 59.3%, and the miss stays listed until the 18G lane's synthesis
+or outline is revisited.
+
 The lane's mutant draw moved with the RTL and left two new survivors, both
 caught by directed tests (``runs/mutants.rst``). The drc windows that
-seeds 2 to 11 judged on the earlier layouts no longer apply, so only the
-sample of the release run's seed 1 is judged on the new layouts.
+seeds 2 to 11 judged on the earlier layouts no longer apply to the new
+ones.

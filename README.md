@@ -15,9 +15,9 @@ derivative, RF64:
 
 | Configuration | Lane clocks | `core_clk` | `cfg_clk` | Sign-off configurations | Status |
 |---|---|---|---|---|---|
-| 17G, 17 Gsym/s | 1.0625 GHz | 1.125 GHz | 562.5 MHz | `signoff/eye_lane.toml`, `signoff/travertine_eye.toml` | release 1.3, d41e2ed |
-| 18G, 18 Gsym/s | 1.125 GHz | 1.2 GHz | 600 MHz | `signoff/eye_lane_18g.toml`, `signoff/travertine_eye_18g.toml` | release 1.3, d41e2ed |
-| RF64, 17 Gsym/s | 1.0625 GHz | 1.125 GHz | 562.5 MHz | `signoff/eye_lane.toml`, `signoff/travertine_eye_rf64.toml` | release 1.4, 8ebda12 |
+| 17G, 17 Gsym/s | 1.0625 GHz | 1.125 GHz | 562.5 MHz | `signoff/eye_lane.toml`, `signoff/travertine_eye.toml` | release 1.5, c7f6cb8 |
+| 18G, 18 Gsym/s | 1.125 GHz | 1.2 GHz | 600 MHz | `signoff/eye_lane_18g.toml`, `signoff/travertine_eye_18g.toml` | release 1.5, c7f6cb8 |
+| RF64, 17 Gsym/s | 1.0625 GHz | 1.125 GHz | 562.5 MHz | `signoff/eye_lane.toml`, `signoff/travertine_eye_rf64.toml` | release 1.5, c7f6cb8 |
 
 ![Routed top level](doc/images/travertine_eye_small.png)
 
@@ -26,15 +26,17 @@ in the north arm as facing pairs by lane, and the clock synthesizer's notch
 in the northeast corner.
 
 RF64 holds each histogram bank in two 64x64 two-port register files (32
-memories), reuses the released 17G lane partition and has its top laid out
-anew (release 1.4).
+memories) and uses the 17G lane partition.
 
-**Status.** Release 1.4 (commit 8ebda12) is signed off at both levels of
-both grades and at the RF64 top, from one `make signoff RELEASE=1` run of a
-fresh clone (status 0, `runs/make_signoff_8.rst`); the 17G and 18G layouts
-are release 1.3's. What stays open is listed under "What sign-off leaves
-out", and every release is described in the [release
-notes](doc/release_notes.rst).
+**Status.** Release 1.5 (commit c7f6cb8) mends four faults of release 1.4's
+RTL and lays out every level again. One `make signoff RELEASE=1` run of a
+fresh clone gave SIGNOFF PASS with the release bars at both levels of both
+grades and at the RF64 top, and every own check, directed test, unit test,
+equivalence and views check passed but one: the own utilization check of
+the 18G lane, whose starting utilization is 59.3% against 58% (the check
+allows one point), so the run's status is 1 (`runs/make_signoff_9.rst`).
+What stays open is listed under "What sign-off leaves out", and every
+release is described in the [release notes](doc/release_notes.rst).
 
 ## Rebuilding a release
 
@@ -43,6 +45,7 @@ does not carry them unless they are fetched, so the commits are given here:
 
 | Release | Commit | Rebuild |
 |---|---|---|
+| 1.5 | c7f6cb8 | `git checkout c7f6cb8 && make signoff RELEASE=1` (both grades and RF64) |
 | 1.4 | 8ebda12 | `git checkout 8ebda12 && make signoff RELEASE=1` (both grades and RF64) |
 | 1.3 | d41e2ed | `git checkout d41e2ed && make signoff RELEASE=1` (both grades) |
 | 1.2 | 7e0f5ca | `git checkout 7e0f5ca && make signoff RELEASE=1` |
@@ -61,44 +64,40 @@ release 1.3 rebuilt at d41e2ed beside it fails only the `lock` check.
 
 ## Targets and results
 
-The 17G and 18G columns come from the `make signoff RELEASE=1` run of
-release 1.3 (`runs/make_signoff_7.rst`), which rebuilt all four layouts to
-the final DEFs of the working build, and from the own checks of that run.
-The RF64 column comes from the RF64 working build's whole sign-off run, its
-power and drop run with the partition's run beside it, and its own checks
-(`runs/rf64_1.rst`, final DEF `f7cb43cf`); the `make signoff RELEASE=1` run
-of release 1.4 (`runs/make_signoff_8.rst`) rebuilt that DEF, passed every
-check with the release bars and gave the same figures.
-Timing is at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV, on routed
-and extracted layouts. Figures that rest on the memory's typical-only model
-are estimates.
+Every column comes from the `make signoff RELEASE=1` run of release 1.5
+(`runs/make_signoff_9.rst`), which rebuilt all five layouts to the final
+DEFs of the working build (`runs/faults_1.rst`), and from the own checks of
+that run. Timing is at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV,
+on routed and extracted layouts. Figures that rest on the memory's
+typical-only model are estimates.
 
 | Target | Specification | 17G | 18G | RF64 | Source |
 |---|---|---|---|---|---|
 | Sign-off, lane and top | SIGNOFF PASS | SIGNOFF PASS with the release bars, lane 28 checks, top 30 (`record` and the power goal included) | the same | top SIGNOFF PASS with the release bars, 30 checks (`levels`, `record` and the power goal included), on the 17G partition | whole sign-off runs |
-| Power goal (TT, workload) | 162.8 mW at most, top with partitions | 107.9 mW; 10.0 mW a partition | 112.2 mW; 10.5 mW a partition | 144.6 mW; 10.0 mW a partition (the 17G partition) | sign-off power and goals, estimate |
-| Power with the window open | no target; estimate | at least 188 mW | at least 197 mW | at least 224 mW | `scripts/power_breakdown.py`, estimate (`runs/power_2.rst`, `runs/grade_18g_2.rst`) |
-| Lane clock (941.18 / 888.89 ps) | slack at least 0, every mode and corner | setup +34.6 ps (SS), hold +11.4 ps (FF) | setup +29.7 ps (SS), hold +11.9 ps (FF) | the 17G partition's | lane sign-off |
-| Core clock (888.89 / 833.33 ps) | slack at least 0 | setup +44.0 ps, hold +13.8 ps; flat, func: +44.8 ps (SS), +11.7 ps (FF) | setup +40.7 ps, hold +15.8 ps; flat, func: +36.1 ps (SS), +12.8 ps (FF) | setup +22.5 ps, hold +15.3 ps; flat, func: +20.3 ps (SS), +11.7 ps (FF) | top sign-off; own flat timing |
-| Configuration clock (1777.78 / 1666.66 ps) | slack at least 0 | flat, func: setup +64.7 ps (SS), hold +14.5 ps (FF) | flat, func: setup +77.2 ps (SS), hold +15.5 ps (FF) | flat, func: setup +178.4 ps (SS), hold +16.8 ps (FF) | own flat timing |
-| Lane clocks across both levels | slack at least 0 | flat, func: setup +27.7 ps (SS), hold +11.8 ps (FF); shift: +76.9 ps, +11.8 ps | flat, func: setup +22.5 ps (SS), hold +12.3 ps (FF); shift: +106.9 ps, +12.3 ps | flat, func: setup +27.7 ps (SS), hold +11.8 ps (FF); shift: +76.9 ps, +11.8 ps | own flat timing |
-| Phase-code and scan outputs across both levels | slack at least 0 | flat, func, setup at SS: phase code +81.3 ps, scan outputs +165.3 ps | flat, func, setup at SS: phase code +60.2 ps, scan outputs +183.1 ps | flat, func, setup at SS: phase code +89.0 ps, scan outputs +208.1 ps | own flat timing |
-| Memory clock gate enables | slack at least 0, both modes | setup +309.7 ps (func) and +320.1 ps (shift) at SS, hold +76.1 ps at FF | setup +257.0 ps (func) and +326.7 ps (shift) at SS, hold +76.0 ps at FF | setup +137.2 ps (func) and +320.1 ps (shift) at SS, hold +102.2 ps at FF (69 enables) | own flat timing |
+| Power goal (TT, workload) | 162.8 mW at most, top with partitions | 107.7 mW; 9.9 mW a partition | 112.1 mW; 10.4 mW a partition | 144.6 mW; 9.9 mW a partition (the 17G partition) | sign-off power and goals, estimate |
+| Power with the window open | no target; estimate | at least 188 mW (release 1.2) | at least 197 mW (release 1.3) | at least 224 mW (release 1.4) | `scripts/power_breakdown.py`, estimate (`runs/power_2.rst`, `runs/grade_18g_2.rst`, `runs/rf64_1.rst`) |
+| Lane clock (941.18 / 888.89 ps) | slack at least 0, every mode and corner | setup +22.5 ps (SS), hold +11.8 ps (FF) | setup +30.3 ps (SS), hold +11.5 ps (FF) | the 17G partition's | lane sign-off |
+| Core clock (888.89 / 833.33 ps) | slack at least 0 | setup +43.7 ps, hold +15.2 ps; flat, func: +40.7 ps (SS), +12.2 ps (FF) | setup +49.0 ps, hold +4.0 ps; flat, func: +50.2 ps (SS), +4.6 ps (FF), shift +3.2 ps (FF) | setup +20.2 ps, hold +15.9 ps; flat, func: +20.0 ps (SS), +12.2 ps (FF) | top sign-off; own flat timing |
+| Configuration clock (1777.78 / 1666.66 ps) | slack at least 0 | flat, func: setup +114.3 ps (SS), hold +19.8 ps (FF) | flat, func: setup +94.7 ps (SS), hold +17.7 ps (FF) | flat, func: setup +165.5 ps (SS), hold +16.2 ps (FF) | own flat timing |
+| Lane clocks across both levels | slack at least 0 | flat, func: setup +18.3 ps (SS), hold +12.3 ps (FF); shift: +98.0 ps, +12.3 ps | flat, func: setup +27.7 ps (SS), hold +11.6 ps (FF); shift: +91.6 ps, +11.6 ps | flat, func: setup +18.3 ps (SS), hold +12.3 ps (FF); shift: +98.0 ps, +12.3 ps | own flat timing |
+| Phase-code and scan outputs across both levels | slack at least 0 | flat, func, setup at SS: phase code +74.7 ps, scan outputs +211.5 ps | flat, func, setup at SS: phase code +85.0 ps, scan outputs +183.5 ps | flat, func, setup at SS: phase code +89.6 ps, scan outputs +244.3 ps | own flat timing |
+| Memory clock gate enables | slack at least 0, both modes | setup +290.8 ps (func) and +290.8 ps (shift) at SS, hold +73.3 ps at FF | setup +288.2 ps (func) and +294.0 ps (shift) at SS, hold +88.2 ps at FF | setup +275.7 ps (func) and +290.8 ps (shift) at SS, hold +81.1 ps at FF (69 enables) | own flat timing |
 | Throughput | 4 symbols per lane cycle a lane, none dropped | 4.0, 0 dropped (17 Gsym/s) | 4.0, 0 dropped (18 Gsym/s) | 4.0, 0 dropped (17 Gsym/s) | bench check, both levels |
 | Elastic buffer write-side fill | 7 of 8 at most | peak 4 (bench `ppm`, ±300 ppm, random phase) | peak 4 | peak 4 | bench check |
 | Window open and close spread | within one lane cycle | 725.7 ps and 775.1 ps | 707.2 ps and 675.5 ps | 725.7 ps and 775.1 ps | bench check |
-| Gray pointer buses | 800 ps to the first synchronizer flop, 150 ps bit spread | 135.9 ps, spread 18.6 ps (SS); 62.1 ps, 6.5 ps (FF) | 127.5 ps, spread 12.1 ps (SS); 58.3 ps, 3.3 ps (FF) | the 17G partition's | own Gray bus report |
-| `window_open` branches | 30 ps spread | 11.3 ps (SS), 7.1 ps (FF) | 6.4 ps (SS), 4.5 ps (FF) | 20.3 ps (SS), 17.0 ps (FF) | own Gray bus report |
-| Lane clock insertion and skew | 350 ps from the pin, to the phase-code flops 250 ps (17G) or 200 ps (18G), 80 ps skew | 186.8 ps, 184.6 ps (limit 250), 7.7 ps (SS) | 195.8 ps, 192.9 ps (limit 200), 7.7 ps (SS) | the 17G partition's; 7.7 ps skew (SS) where it stands | own clock report |
-| Core and cfg clock insertion and skew | 600 ps; 100 ps across both levels and between the two | core 412.5 ps, cfg 412.3 ps; skew 69.4 ps and 72.3 ps (SS) | core 384.1 ps, cfg 395.7 ps; skew 48.1 ps and 62.6 ps (SS) | core 435.7 ps, cfg 421.8 ps; skew 87.1 ps and 87.1 ps (SS), 42.4 ps (FF) | own clock report |
-| Static IR drop | 3% in all: 0.8% lane, 2.2% top | lane 0.30%; top 0.92% VDD, 1.23% VSS | lane 0.47%; top 0.96% VDD, 0.94% VSS | lane 0.30% (17G partition); top 1.11% VDD, 1.26% VSS; about 1.7% and 1.9% with the window open, scaled | sign-off IR checks, at the workload's average power |
-| SLVT share | 35% at most | lane 9.3%, top 5.4% | lane 7.9%, top 4.4% | lane 9.3%, top 7.0% | own SLVT check |
-| Starting utilization | 58% partition, 52% top over the L's core | 57.8%, 52.05% | 58.8%, 52.1% | the 17G partition's 57.8%, top 52.0% | own utilization check |
+| Gray pointer buses | 800 ps to the first synchronizer flop, 150 ps bit spread | 133.8 ps, spread 14.7 ps (SS); 61.8 ps, 6.9 ps (FF) | 148.3 ps, spread 30.3 ps (SS); 67.1 ps, 11.6 ps (FF) | the 17G partition's | own Gray bus report |
+| `window_open` branches | 30 ps spread | 9.7 ps (SS), 10.2 ps (FF) | 8.8 ps (SS), 5.1 ps (FF) | 11.4 ps (SS), 10.2 ps (FF) | own Gray bus report |
+| Lane clock insertion and skew | 350 ps from the pin, to the phase-code flops 250 ps (17G) or 200 ps (18G), 80 ps skew | 182.2 ps, 181.3 ps (limit 250), 10.8 ps (SS) | 184.1 ps, 179.1 ps (limit 200), 8.7 ps (SS) | the 17G partition's; 10.8 ps skew (SS) where it stands | own clock report |
+| Core and cfg clock insertion and skew | 600 ps; 100 ps across both levels and between the two | core 387.4 ps, cfg 387.1 ps; skew 62.8 ps and 62.8 ps (SS) | core 394.8 ps, cfg 402.0 ps; skew 66.1 ps and 74.9 ps (SS) | core 437.6 ps, cfg 411.2 ps; skew 74.9 ps and 74.9 ps (SS), 46.8 ps (FF) | own clock report |
+| Static IR drop | 3% in all: 0.8% lane, 2.2% top | lane 0.33%; top 0.91% VDD, 0.92% VSS | lane 0.38%; top 0.96% VDD, 0.93% VSS | lane 0.33% (17G partition); top 1.20% VDD, 1.27% VSS; about 1.7% and 1.9% with the window open, scaled (release 1.4) | sign-off IR checks, at the workload's average power |
+| SLVT share | 35% at most | lane 7.3%, top 4.7% | lane 8.1%, top 13.0% | lane 7.3%, top 7.0% | own SLVT check |
+| Starting utilization | 58% partition, 52% top over the L's core | 57.8%, 52.2% | **59.3% (own check failed, limit 58% ± 1)**, 52.2% | the 17G partition's 57.8%, top 52.2% | own utilization check |
 | Die area goals | 4,560 um2 lane, 61,500 um2 top | 4,545 um2, 61,296 um2 | the same outline | top 68,438 um2 against 69,500 | sign-off goals |
-| Cells | lane 24,000 planned, 48,000 ceiling; top's own logic 18,000 planned, 36,000 ceiling | lane 15,695, top 21,656 | lane 16,360, top 21,729 | top 22,582 | sign-off size check |
-| Coverage | 90% of lines and branches | lane 96.1% and 94.8%, top 97.4% and 95.9% | the same | top 97.4% and 95.9% | sign-off coverage check |
-| Mutants | every one caught, or listed | lane 29 of 30 (bit 27 of `window_last`, listed), top all | the same (lane 29 of 30, the same survivor) | top 30 of 30 and 20 of 20 control, 5 of them in the RF64 wrapper and its gates | sign-off mutant check |
-| Scan | every chain shifts | all 10 chains, chain 0 6,038 flops with ECO 1's 32 flops holding their shifted bits | all 10 chains, the same lengths, 0 wrong bits | all 10 chains, chain 0 6,054 flops, 0 wrong bits | own scan shift simulation |
+| Cells | lane 24,000 planned, 48,000 ceiling; top's own logic 18,000 planned, 36,000 ceiling | lane 15,674, top 22,196 | lane 16,548, top 22,240 | top 23,241 | sign-off size check |
+| Coverage | 90% of lines and branches | lane 96.1% and 94.8%, top 97.4% and 95.1% | the same | top 97.4% and 95.1% | sign-off coverage check |
+| Mutants | every one caught, or listed | lane 28 of 30 and 19 of 20 control (`window_last[27]` listed; `owned` and `rst_tail` caught by the directed tests), top all | the same | top 30 of 30 and 20 of 20 control | sign-off mutant check, `make unit-directed` |
+| Directed tests | each mended fault tested from the ports | 5 of 5 pass, 2 of 2 mutants caught | the same RTL | 5 of 5 pass, 2 of 2 mutants caught (`make GRADE=rf64 unit-directed` at e0a8dc6, outside `make signoff`) | `make unit-directed` |
+| Scan | every chain shifts | all 10 chains, chain 0 6,182 flops, 0 wrong bits | all 10 chains, the same lengths, 0 wrong bits | all 10 chains, chain 0 6,198 flops, 0 wrong bits | own scan shift simulation |
 | Four-state reset | no control output unknown after reset | none, RTL and final netlist | none, RTL and final netlist | none, RTL and final netlist | own four-state check |
 
 The layout pictures of both grades and the 17G top's drop maps are in
@@ -115,24 +114,31 @@ Sizes, and is kept since. The lane partition's die is 67.34 x 67.50 um
 (`flow/eye_lane_pins.tcl`). The top's bounding box is 290.68 x 210.87 um
 with the notch from (188.95, 126.63) um to the northeast corner, an L's core
 of 50,975 um2, and its pins stand where release 1.1.1's do
-(`flow/travertine_eye_pins.tcl`).
+(`flow/travertine_eye_pins.tcl`). The RF64 top's box, 290.68 x 235.44 um,
+is kept since release 1.4 (`flow/travertine_eye_floorplan.tcl`).
 
 ## What sign-off leaves out
 
 The sign-off command's notes say what each whole run did not judge, and
 these stand beside every SIGNOFF PASS above:
 
-* DRC: the deck runs on a sample of windows, 36 of the lane's 49 and 132
-  of the top's 660 in a run. Further drc runs with other seeds on the same
-  layout bring the lane to all 49 windows (`runs/signoff_coverage.rst`).
-  On each top, seed 1 in the release run and seeds 2 to 11 on the same
-  layout all passed. They judged 350 of the 17G top's 660 windows with vias
-  (release 1.2's layout, `scripts/drc_windows.py`,
-  `runs/make_signoff_6.rst`) and 340 of the 18G top's
-  (`runs/make_signoff_7.rst`), and the other 310 and 320 were not judged.
-  The RF64 top's deck runs on 144 of its 720 windows in a run; seed 1 in
-  its whole run and seeds 2 to 8 on the same layout all passed and judged
-  309 of them, and the other 411 were not judged (`runs/rf64_1.rst`).
+* Starting utilization of the 18G lane: 59.3% at the scan stage against the
+  58% that sized the shared outline, more than the one point that the own
+  check allows, so the check fails in release 1.5's run. The 18G synthesis
+  of the mended RTL came out 20 um2 (0.9%) larger than release 1.4's,
+  spread over the mapped logic rather than in the mends, which add one
+  register and a few gates. The layout met every other target at this
+  utilization (`runs/faults_1.rst`).
+* DRC: the deck runs on a sample of windows in a run, 36 of the lane's 49,
+  132 of the 17G and 18G tops' 660 and 144 of the RF64 top's 720, and in
+  release 1.5's run every sample passed. The layouts of release 1.5 are new,
+  so the further seeds that judged 350 and 340 of the earlier 17G and 18G
+  tops' windows, 309 of the RF64 top's and all 49 of an earlier lane's
+  (`runs/make_signoff_6.rst`, `runs/make_signoff_7.rst`, `runs/rf64_1.rst`,
+  `runs/signoff_coverage.rst`) do not apply to them. Seeds 2 and 3 were
+  started on the 17G and 18G tops and stopped unfinished, so the other 528
+  windows of each of those tops, 576 of RF64's and 13 of each lane's are
+  not judged on release 1.5's layouts.
 * Power and IR drop are taken at the workload's average, with the window
   open for 14.7% of it. While the window is open the memory ports are
   enabled in nearly every cycle, and the 1.2 top draws an estimated 188 mW,
@@ -145,28 +151,22 @@ these stand beside every SIGNOFF PASS above:
   window open, above the goal, since its 32 memories count 2.0 mW each; its
   drop with the window open is not measured, and scaled from its workload's
   drop it is about 1.7% VDD and 1.9% VSS against 2.2% (design review RF6).
-* RF64's recorded power and drop come from a run of those checks with the
-  partition's own run beside it, and its other recorded figures from its
-  whole run, in which only `levels` failed for want of that run.
-* Equivalence with ECO 1's patched RTL: the equivalence tool pairs every
-  register of the 1.2 RTL with it and proves them equal with the 32 memory
-  clock pins tied back to `core_clk`, and finds exactly those 32 pins
-  different as built, since a gated clock is not the free clock (`make
-  equiv-top-rtl equiv-top-synth`). That each memory sees the edges it acts
-  on rests on the testbench, sign-off's gate-level simulation and the
-  four-state reset check.
-* RF64's equivalence (`make GRADE=rf64 equiv-top-final`) compares the
-  routed netlist with its own RTL at the outputs and at the 36 blocks' pins,
-  gated memory clock pins included, with `scan_en` and `test_mode` held at
-  0. Glitches on the gated clocks, the gates with `test_mode` high, and what
-  each register file does with its edges are left to the wrapper's unit
-  test, the testbench and gate-level simulation.
-* RTL equivalence of the lane: 38 of 8,187 compare points (the
-  `u_ctle.out_sample` bits) rest on 64 random runs of 20,000 cycles, not a
-  proof. The equivalence tool proves the lane's routed netlist equal to the
-  RTL at its outputs (`make equiv-lane-final`, 97 of 97 compare points),
-  with registers free, so those bits are covered only through what they
-  drive. Register by register it leaves them undecided.
+* The top's equivalence (`make equiv-top-final`, in each configuration)
+  compares the routed netlist with its own RTL at the outputs and at the
+  blocks' pins (20 at 17G and 18G, 36 at RF64), gated memory clock pins
+  included, with `scan_en` and `test_mode` held at 0. Glitches on the gated
+  clocks, the gates with `test_mode` high, and what each memory does with
+  its edges are left to the testbench, sign-off's gate-level simulation,
+  the four-state reset check and, at RF64, the wrapper's unit test. Up to
+  release 1.4 the 17G and 18G tops were proved against release 1.1.1's RTL
+  with ECO 1's patch (`make equiv-top-rtl equiv-top-synth`, which run at
+  8ebda12); the banks' held updates make the RTL differ from it since.
+* RTL equivalence of the lane: 35 of 8,190 compare points at 17G and 42
+  at 18G (mostly the `u_ctle.out_sample` bits) rest on 64 random runs of
+  20,000 cycles, not a proof. The equivalence tool proves the lane's routed
+  netlist equal to the RTL at its outputs (`make equiv-lane-final`), with
+  registers free, so those bits are covered only through what they drive.
+  Register by register it leaves them undecided.
 * LVS: the kit has no LVS deck, so the GDS's metal and vias are traced to
   the cells' pins, and no device is extracted. The partitions are traced to
   their pins at the top and not checked inside there.
@@ -181,8 +181,9 @@ these stand beside every SIGNOFF PASS above:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. For the 17G part it
-runs the sign-off command's lock, design, bench, coverage and mutant checks
-at both levels, synthesis, the lane partition through global placement with
+runs the directed tests of the top's RTL (`make unit-directed`, which also
+shows two mutants caught), the sign-off command's lock, design, bench,
+coverage and mutant checks at both levels, synthesis, the lane partition through global placement with
 its checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies, and the floorplan and scan targets), the
 equivalence of the placed lane netlist with the RTL, and the sign-off
@@ -192,18 +193,18 @@ the early checks on both levels' synthesized netlists. For RF64 it runs, in
 `build/rf64` beside the other two, the memory wrapper's unit test (`make
 GRADE=rf64 unit-rf64`), the lock, design and bench checks of
 `signoff/travertine_eye_rf64.toml` and the early checks on the RF64 top's
-synthesized netlist. At 9fb8ed6 (release 1.4 and its record), `.ci/run`
-passed in 17 min 4 s in a fresh clone with an empty HOME and no other
-environment (18 min 43 s at 155cee7 on a shared machine, 19 min 10 s at
-d41e2ed, release 1.3, before RF64).
+synthesized netlist. At 98a9887 (release 1.5 and its first
+documents), `.ci/run` passed in 26 min 29 s in a fresh clone with
+an empty HOME and no other environment, while release 1.5's `make signoff`
+shared the machine (17 min 4 s at 9fb8ed6, release 1.4's record, alone).
 
 `make signoff` rebuilds both levels of both grades and the RF64 top from a
 clean checkout to GDS, the 17G part in `build`, the 18G grade in
-`build/18g` and RF64 in `build/rf64` on the 17G part's partition. For each
-grade it proves the top's RTL and netlist against ECO 1's patched RTL as far
-as the tool can pair them (RF64's routed netlist against its own RTL, with
-the wrapper's unit test), runs the whole sign-off at each level and the
-own checks (`make own-checks`), and writes and checks the hand-off views.
+`build/18g` and RF64 in `build/rf64` on the 17G part's partition. It runs
+the directed tests with the 17G part and the wrapper's unit test with RF64,
+proves each routed netlist against its own RTL, runs the whole sign-off at
+each level and the own checks (`make own-checks`), and writes and checks the
+hand-off views.
 With `RELEASE=1` each whole sign-off run carries the release bars. Sign-off
 reads the locked testbench with ECO 1's bench patch, which `make sources`
 applies in `build/sources`. At 18G `eco/tb_18g.patch` then changes only the
