@@ -4,6 +4,64 @@ Travertine-EYE release notes
 Each release is a commit, and the README's "Rebuilding a release" gives the
 command that rebuilds it.
 
+Release 1.5 (c7f6cb8): four RTL faults mended
+---------------------------------------------
+
+Release 1.5 is commit c7f6cb8. It mends four faults of release 1.4's RTL,
+present in all three configurations, and lays out every level again from
+the mended RTL with the same flow, outlines and pins.
+``make signoff RELEASE=1``, run once as one command in a fresh clone of
+c7f6cb8 with an empty ``build/``, 12 sign-off threads and 4 layout threads
+and the specification's lock beside the clone, rebuilt the 17G part, the
+18G grade and the RF64 top from the RTL to GDS and gave **SIGNOFF PASS**
+with the release bars for ``eye_lane`` and ``eye_lane_18g`` (28 checks
+each) and for ``travertine_eye``, ``travertine_eye_18g`` and
+``travertine_eye_rf64`` (30 checks each, ``record`` and the power goal
+included). The directed tests, the RF64 unit test, the views check of each
+configuration, each equivalence and every own check passed but one: the
+utilization check failed on the 18G lane, whose starting utilization is
+59.3% against 58% with one point allowed, so the run's status is 1. It ran
+from 04:11:11 to 08:01:22 UTC on 2026-12-26 (``runs/make_signoff_9.rst``).
+Tag v1.5. The final DEFs are 17G lane ``caa94922`` and top ``1ad1a989``,
+18G lane ``98717657`` and top ``84eca2b9``, and RF64 top ``764eec89``, each
+equal to the working build's (``runs/faults_1.rst``).
+
+* A counter read or preset that meets a late word leaves it counted. A late
+  word is a windowed word whose lane clock stopped during the window, which
+  reaches its bank after ``done``; the bank now holds its update for the
+  cycle of the access and counts it in the next free cycle, where it had
+  been dropped.
+* A core reset leaves the sticky overflow flag set (only a lane reset
+  clears it) and no longer raises the peak fill of ``LANE_STATUS`` to 10 to
+  15.
+* The first ADC word taken after a lane reset is the one at the third lane
+  edge after the pin rises; the word at the second edge had been taken.
+* Five directed tests of the top under ``tests/`` drive each fault and a
+  withdrawn lane register access from the ports. Each of the four fails on
+  release 1.4's RTL and passes on release 1.5's, and every run also shows
+  two mutants caught that sign-off's draw left (``make unit-directed``,
+  ``runs/directed_tests_1.rst``). CI and ``make signoff`` run them.
+* Every top's routed netlist is proved against its own RTL
+  (``make equiv-top-final``). The RTL now differs from release 1.1.1's with
+  ECO 1's patch, against which the 17G and 18G tops were proved up to
+  release 1.4.
+* The RF64 top keeps release 1.4's outline, 290.68 x 235.44 um, at 52.2%
+  starting utilization, since the added cells would have raised it a row.
+* Figures of the release run: 17G top setup +43.7 ps and hold +15.2 ps,
+  107.7 mW; 18G top +49.0 ps and +4.0 ps, 112.1 mW; RF64 top +20.2 ps and
+  +15.9 ps, 144.6 mW. The 17G lane's setup slack is +22.5 ps (+34.6 ps at
+  release 1.4), and the 18G top's hold is thinner than before: +4.0 ps at
+  the ``arm`` input in sign-off, and +4.6 ps (func) and +3.2 ps (shift) on
+  ``core_clk`` in flat timing at FF.
+* The 18G lane's synthesis came out 0.9% larger than release 1.4's, spread
+  over the mapped logic, and its starting utilization of 59.3% misses the
+  own check (README, "What sign-off leaves out").
+* The documents state the reset wires' bound as the constraints enforce
+  it, 800 ps from each reset pin to every first synchronizer flop, end to
+  end, and correct the interface's and specification's statements on STATUS
+  writes, held arms, window indices, field bits, late words, withdrawn
+  accesses, the interpolator's latency and the clock figures.
+
 Release 1.4 (8ebda12): RF64 derivative
 --------------------------------------
 
