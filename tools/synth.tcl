@@ -1,4 +1,4 @@
-# Synthesis of one level: TOP OUT SDC [-param P=V] [-blackbox M] [-vt R|L|SL] [-macro LIB] FILES
+# Synthesis of one level: TOP OUT SDC [-param P=V] [-blackbox M] [-vt R|L|SL] [-macro LIB] [-goal G] FILES
 
 set top [lindex $argv 0]
 set out [lindex $argv 1]
@@ -8,6 +8,7 @@ set boxes {}
 set flavours {}
 set macro_libs {}
 set sources {}
+set goal balanced
 set words [lrange $argv 3 end]
 for {set i 0} {$i < [llength $words]} {incr i} {
     set word [lindex $words $i]
@@ -16,6 +17,7 @@ for {set i 0} {$i < [llength $words]} {incr i} {
         -blackbox { lappend boxes [lindex $words [incr i]] }
         -vt       { lappend flavours [lindex $words [incr i]] }
         -macro    { lappend macro_libs [lindex $words [incr i]] }
+        -goal     { set goal [lindex $words [incr i]] }
         default   { lappend sources $word }
     }
 }
@@ -73,7 +75,7 @@ foreach cell [get_cells -hierarchical *] {
 if {[llength $kept]} { set_dont_touch $kept }
 
 # Build
-synthesize -stages $out/stages
+synthesize -stages $out/stages -goal $goal
 
 # Reports and netlist
 report_results > $out/results.txt
