@@ -52,7 +52,14 @@ $(TOP_STAMPS)/route.sum: FORCE $(TOP_BUILD)/shift_hold.odb $(TOP_CORNER_INPUTS) 
 $(TOP_BUILD)/route.odb: $(TOP_STAMPS)/route.sum
 	$(call pnr_run,$(TOP_BUILD),travertine_eye_route.tcl,route,$(TOP_CORNER_VARS) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS))
 
-$(TOP_STAMPS)/final.sum: FORCE $(TOP_BUILD)/route.odb $(TOP_CORNER_INPUTS) $(LANE_REPORT) \
+# The router's last violations, if any, are mended on the routed database.
+$(TOP_STAMPS)/route_eco.sum: FORCE $(TOP_BUILD)/route.odb $(TOP_CORNER_INPUTS) flow/travertine_eye_route_eco.tcl
+	$(call pnr_sum,PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS))
+
+$(TOP_BUILD)/route_eco.odb: $(TOP_STAMPS)/route_eco.sum
+	$(call pnr_run,$(TOP_BUILD),travertine_eye_route_eco.tcl,route_eco,$(TOP_CORNER_VARS) PNR_ROUTE_THREADS=$(PNR_ROUTE_THREADS))
+
+$(TOP_STAMPS)/final.sum: FORCE $(TOP_BUILD)/route_eco.odb $(TOP_CORNER_INPUTS) $(LANE_REPORT) \
   flow/travertine_eye_final.tcl flow/travertine_eye_report.tcl flow/travertine_eye_clock_report.tcl
 	$(call pnr_sum)
 
