@@ -1,7 +1,7 @@
 # Top final database
 
 source $::env(FLOW_DIR)/travertine_eye_corners.tcl
-read_db $::env(RESULTS)/route.odb
+read_db $::env(RESULTS)/route_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
