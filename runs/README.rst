@@ -73,6 +73,8 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `make_signoff_9`_            eye_lane 18G      released         +30.3       0           +11.5        0           0      2,630
 `make_signoff_9`_            top 18G           released         +49.0       0           +4.0         0           0      28,138
 `make_signoff_9`_            top RF64          released         +20.2       0           +15.9        0           0      31,719
+`grade_18g_3`_               eye_lane 18G      recorded         +29.4       0           +10.9        0           0      2,614
+`grade_18g_3`_               top 18G           recorded         +41.1       0           +15.6        0           0      28,228
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
 The top's area counts the four partitions and the sixteen memories. Routed
@@ -119,6 +121,10 @@ runs of the checks that give them (`faults_1`_). Run 9 of ``make signoff``
 rebuilt all five layouts from a clean clone to those DEFs and signed them
 all off with the release bars, and the own utilization check failed on the
 18G lane at 59.3%: release 1.5.
+The ``grade_18g_3`` rows are the 18G lane built with the synthesis area
+goal, which starts it at 58.7%, and the 18G top laid out on its views with
+the routing ECO stage, each recorded by a whole sign-off run; the top's area
+is the flow's design area (`grade_18g_3`_).
 
 .. _eye_lane_place_1: eye_lane_place_1.rst
 .. _make_signoff_3: make_signoff_3.rst
@@ -133,6 +139,7 @@ all off with the release bars, and the own utilization check failed on the
 .. _make_signoff_8: make_signoff_8.rst
 .. _faults_1: faults_1.rst
 .. _make_signoff_9: make_signoff_9.rst
+.. _grade_18g_3: grade_18g_3.rst
 .. _eco1: eco1.rst
 .. _eco2: eco2.rst
 .. _travertine_eye_place_1: travertine_eye_place_1.rst

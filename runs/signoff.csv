@@ -22,19 +22,19 @@ eye_lane_18g,bench_peak_write_fill,4
 eye_lane_18g,bench_symbols_per_lane_cycle,4
 eye_lane_18g,bench_window_close_spread_ps,675.5
 eye_lane_18g,bench_window_open_spread_ps,707.2
-eye_lane_18g,cell_area_um2,2629.81
+eye_lane_18g,cell_area_um2,2614.16
 eye_lane_18g,core_area_um2,4258.73
 eye_lane_18g,die_area_um2,4545.31
 eye_lane_18g,excepted_endpoints,1304
 eye_lane_18g,exceptions,22
-eye_lane_18g,hold_slack_ns,0.011512
+eye_lane_18g,hold_slack_ns,0.010938
 eye_lane_18g,max_delays_ns,1.4
 eye_lane_18g,period_ns,0.83333
-eye_lane_18g,power_mw,10.4132
-eye_lane_18g,setup_slack_ns,0.030257
-eye_lane_18g,synth_cells,16548
+eye_lane_18g,power_mw,10.5712
+eye_lane_18g,setup_slack_ns,0.029383
+eye_lane_18g,synth_cells,16277
 eye_lane_18g,timed_endpoints,10966
-eye_lane_18g,wire_length_um,74752.1
+eye_lane_18g,wire_length_um,75257.6
 travertine_eye,bench_dropped_symbols,0
 travertine_eye,bench_peak_write_fill,4
 travertine_eye,bench_symbols_per_lane_cycle,4
@@ -58,19 +58,19 @@ travertine_eye_18g,bench_peak_write_fill,4
 travertine_eye_18g,bench_symbols_per_lane_cycle,4
 travertine_eye_18g,bench_window_close_spread_ps,675.5
 travertine_eye_18g,bench_window_open_spread_ps,707.2
-travertine_eye_18g,cell_area_um2,5275.89
+travertine_eye_18g,cell_area_um2,5366.64
 travertine_eye_18g,core_area_um2,59148.1
 travertine_eye_18g,die_area_um2,61296.1
 travertine_eye_18g,excepted_endpoints,52
 travertine_eye_18g,exceptions,8
-travertine_eye_18g,hold_slack_ns,0.00404
+travertine_eye_18g,hold_slack_ns,0.01558
 travertine_eye_18g,max_delays_ns,0.8
 travertine_eye_18g,period_ns,0.83333
-travertine_eye_18g,power_mw,112.086
-travertine_eye_18g,setup_slack_ns,0.049043
+travertine_eye_18g,power_mw,112.782
+travertine_eye_18g,setup_slack_ns,0.041139
 travertine_eye_18g,synth_cells,22240
 travertine_eye_18g,timed_endpoints,31006
-travertine_eye_18g,wire_length_um,355897
+travertine_eye_18g,wire_length_um,351279
 travertine_eye_rf64,bench_dropped_symbols,0
 travertine_eye_rf64,bench_peak_write_fill,4
 travertine_eye_rf64,bench_symbols_per_lane_cycle,4
