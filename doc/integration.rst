@@ -47,7 +47,7 @@ trees. The synthesizer must therefore deliver them with their rising edges
 aligned at the pins.
 
 The block's own trees add the insertion delays below, from the pin to the
-latest register (release 1.5's build, ``runs/make_signoff_9.rst``). The
+latest register (release 1.5.1's build, ``runs/make_signoff_10.rst``). The
 chip's tree must deliver ``core_clk`` and ``cfg_clk`` with their edges
 aligned at the pins, because the block balances their own trees to each
 other (62.8 ps of skew between the two clocks' sinks at SS, against
@@ -63,16 +63,16 @@ Clock          SS           FF
 
 The 18 Gsym/s grade runs the same block at 1.125 GHz on the lane clocks,
 1.2 GHz on ``core_clk`` and 600 MHz on ``cfg_clk``, with the same relations
-and the same outline and pins. Its own trees add (release 1.5's build,
-``runs/make_signoff_9.rst``, with 74.9 ps of skew between the two clocks'
+and the same outline and pins. Its own trees add (release 1.5.1's build,
+``runs/make_signoff_10.rst``, with 66.6 ps of skew between the two clocks'
 sinks at SS):
 
 =============  ===========  ===========
 Clock          SS           FF
 =============  ===========  ===========
-``core_clk``   394.8 ps     226.8 ps
-``cfg_clk``    402.0 ps     211.2 ps
-``laneN_clk``  204.9 ps     111.1 ps
+``core_clk``   399.2 ps     225.8 ps
+``cfg_clk``    403.7 ps     216.3 ps
+``laneN_clk``  203.3 ps     111.2 ps
 =============  ===========  ===========
 
 Resets
@@ -331,7 +331,7 @@ exactly where the part's do, while ``core_clk`` and ``cfg_clk`` follow the
 notch, just below its south edge as in the part. Its views are written by ``make GRADE=rf64 views-top``
 into ``build/rf64/views`` and checked by ``make GRADE=rf64 views-check``,
 and its partitions are the part's, whose views come with the part. Its own
-trees add (release 1.5's build, ``runs/make_signoff_9.rst``):
+trees add (release 1.5.1's build, ``runs/make_signoff_10.rst``):
 
 =============  ===========  ===========
 Clock          SS           FF

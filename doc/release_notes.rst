@@ -4,6 +4,45 @@ Travertine-EYE release notes
 Each release is a commit, and the README's "Rebuilding a release" gives the
 command that rebuilds it.
 
+Release 1.5.1 (12137b4): 18G lane inside its starting utilization
+-----------------------------------------------------------------
+
+Release 1.5.1 is commit 12137b4. It changes the 18G grade's two layouts
+and leaves the 17G part and the RF64 top as release 1.5 built them.
+``make signoff RELEASE=1``, run once as one command in a fresh clone of
+12137b4 with an empty ``build/``, 12 sign-off threads and 4 layout threads
+and the specification's lock beside the clone, rebuilt the 17G part, the
+18G grade and the RF64 top from the RTL to GDS and gave **SIGNOFF PASS**
+with the release bars for ``eye_lane`` and ``eye_lane_18g`` (28 checks
+each) and for ``travertine_eye``, ``travertine_eye_18g`` and
+``travertine_eye_rf64`` (30 checks each, ``record`` and the power goal
+included). The directed tests, the RF64 unit test, the views check of each
+configuration, each equivalence and every own check passed, and the run's
+status is 0. It ran from 11:14:21 to 14:53:49 UTC on 2026-12-27
+(``runs/make_signoff_10.rst``). Tag v1.5.1. The final DEFs are 17G lane
+``caa94922`` and top ``1ad1a989`` and RF64 top ``764eec89``, as at release
+1.5, and 18G lane ``48f67ec2`` and top ``9bd08222``, each equal to the
+working build's (``runs/grade_18g_3.rst``).
+
+* The 18G lane is synthesized with the area goal (``LANE_GOAL`` in the
+  synthesis make file): 16,277 cells and 2,301.6 um2, where the balanced
+  goal gave 16,548 and 2,328.3. Its frozen core starts at 58.7% after the
+  scan swap, inside the floorplan target's 58% +-1, and the own utilization
+  check passes. The 17G lane and every top are synthesized as before, to
+  the same netlists.
+* The top's layout has a routing ECO stage between the detailed route and
+  the final database (``flow/travertine_eye_route_eco.tcl``). It mends the
+  violations that the router leaves, rips up their nets with those of the
+  pins around them and routes them again, and fails if any remains. On
+  the 18G top it cleared one V4 cut spacing fault at a memory's write-mask
+  pin; on the 17G and RF64 tops, whose routes end clean, it changes
+  nothing.
+* Figures of the release run at 18G: lane setup +29.4 ps and hold
+  +10.9 ps, 10.6 mW; top setup +41.1 ps and hold +15.6 ps, 112.8 mW; flat
+  ``core_clk`` hold at FF +11.2 ps in both modes, where release 1.5 had
+  +4.6 ps (func) and +3.2 ps (shift). The 17G and RF64 figures are
+  release 1.5's.
+
 Release 1.5 (c7f6cb8): four RTL faults mended
 ---------------------------------------------
 

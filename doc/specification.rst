@@ -870,12 +870,24 @@ Power at 18G
 
 The 18G grade keeps the power goal of 162.8 mW at TT on the testbench's
 workload. The workload runs 6.1% shorter at the faster clocks with the same
-window duty (14.7%), and the top with its partitions draws 112.2 mW there
-(a partition 10.5 mW). With the window open it draws an estimated 197 mW,
-above the goal, as the 17G part does with 188 mW (`Clock gating and
-power`_). The static drop with the window open is estimated from release
-1.1.1's measured drop at 191.5 mW, whose memory clocks switched every cycle:
-about 1.6% on VDD and 1.8% on VSS against the top's 2.2%.
+window duty (14.7%), and the top with its partitions draws 112.8 mW there
+(a partition 10.6 mW; release 1.5.1's run, ``runs/make_signoff_10.rst``).
+With the window open it draws an estimated 197 mW, above the goal, as the
+17G part does with 188 mW (`Clock gating and power`_). The static drop
+with the window open is estimated from release 1.1.1's measured drop at
+191.5 mW, whose memory clocks switched every cycle: about 1.6% on VDD and
+1.8% on VSS against the top's 2.2%.
+
+Outline at 18G
+~~~~~~~~~~~~~~
+
+The 18G grade keeps the 17G outline and pins. Its lane is synthesized for
+area: the estimate misses the 833.33 ps core clock on flop-to-port paths
+(``lane_in_reset``, ``reg_ack``, ``word_valid``) that the layout meets, and
+the balanced build spends area on that miss. The area build has 16,277
+cells and starts the shared core at 58.7% after the scan swap, inside the
+58% target's one point, where the balanced one (16,548 cells) would start it
+at 59.3%. The 18G top starts at 52.2%, as the 17G top does.
 
 Partition port budgets at 18G
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -75,6 +75,11 @@ Run                          Level             Stage reached    WNS (ps)    TNS 
 `make_signoff_9`_            top RF64          released         +20.2       0           +15.9        0           0      31,719
 `grade_18g_3`_               eye_lane 18G      recorded         +29.4       0           +10.9        0           0      2,614
 `grade_18g_3`_               top 18G           recorded         +41.1       0           +15.6        0           0      28,228
+`make_signoff_10`_           eye_lane          released         +22.5       0           +11.8        0           0      2,563
+`make_signoff_10`_           travertine_eye    released         +43.7       0           +15.2        0           0      28,117
+`make_signoff_10`_           eye_lane 18G      released         +29.4       0           +10.9        0           0      2,614
+`make_signoff_10`_           top 18G           released         +41.1       0           +15.6        0           0      28,228
+`make_signoff_10`_           top RF64          released         +20.2       0           +15.9        0           0      31,719
 ===========================  ================  ===============  ==========  ==========  ===========  ==========  =====  ============
 
 The top's area counts the four partitions and the sixteen memories. Routed
@@ -125,6 +130,9 @@ The ``grade_18g_3`` rows are the 18G lane built with the synthesis area
 goal, which starts it at 58.7%, and the 18G top laid out on its views with
 the routing ECO stage, each recorded by a whole sign-off run; the top's area
 is the flow's design area (`grade_18g_3`_).
+Run 10 of ``make signoff`` rebuilt all five layouts from a clean clone to
+the working builds' final DEFs and signed them all off with the release
+bars, every own check passing: release 1.5.1.
 
 .. _eye_lane_place_1: eye_lane_place_1.rst
 .. _make_signoff_3: make_signoff_3.rst
@@ -140,6 +148,7 @@ is the flow's design area (`grade_18g_3`_).
 .. _faults_1: faults_1.rst
 .. _make_signoff_9: make_signoff_9.rst
 .. _grade_18g_3: grade_18g_3.rst
+.. _make_signoff_10: make_signoff_10.rst
 .. _eco1: eco1.rst
 .. _eco2: eco2.rst
 .. _travertine_eye_place_1: travertine_eye_place_1.rst

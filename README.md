@@ -15,9 +15,9 @@ derivative, RF64:
 
 | Configuration | Lane clocks | `core_clk` | `cfg_clk` | Sign-off configurations | Status |
 |---|---|---|---|---|---|
-| 17G, 17 Gsym/s | 1.0625 GHz | 1.125 GHz | 562.5 MHz | `signoff/eye_lane.toml`, `signoff/travertine_eye.toml` | release 1.5, c7f6cb8 |
-| 18G, 18 Gsym/s | 1.125 GHz | 1.2 GHz | 600 MHz | `signoff/eye_lane_18g.toml`, `signoff/travertine_eye_18g.toml` | release 1.5, c7f6cb8 |
-| RF64, 17 Gsym/s | 1.0625 GHz | 1.125 GHz | 562.5 MHz | `signoff/eye_lane.toml`, `signoff/travertine_eye_rf64.toml` | release 1.5, c7f6cb8 |
+| 17G, 17 Gsym/s | 1.0625 GHz | 1.125 GHz | 562.5 MHz | `signoff/eye_lane.toml`, `signoff/travertine_eye.toml` | release 1.5.1, 12137b4 |
+| 18G, 18 Gsym/s | 1.125 GHz | 1.2 GHz | 600 MHz | `signoff/eye_lane_18g.toml`, `signoff/travertine_eye_18g.toml` | release 1.5.1, 12137b4 |
+| RF64, 17 Gsym/s | 1.0625 GHz | 1.125 GHz | 562.5 MHz | `signoff/eye_lane.toml`, `signoff/travertine_eye_rf64.toml` | release 1.5.1, 12137b4 |
 
 ![Routed top level](doc/images/travertine_eye_small.png)
 
@@ -28,13 +28,13 @@ in the northeast corner.
 RF64 holds each histogram bank in two 64x64 two-port register files (32
 memories) and uses the 17G lane partition.
 
-**Status.** Release 1.5 (commit c7f6cb8) mends four faults of release 1.4's
-RTL and lays out every level again. One `make signoff RELEASE=1` run of a
-fresh clone gave SIGNOFF PASS with the release bars at both levels of both
-grades and at the RF64 top, and every own check, directed test, unit test,
-equivalence and views check passed but one: the own utilization check of
-the 18G lane, whose starting utilization is 59.3% against 58% (the check
-allows one point), so the run's status is 1 (`runs/make_signoff_9.rst`).
+**Status.** Release 1.5.1 (commit 12137b4) builds the 18G lane for area, so
+that it starts inside the floorplan target's utilization, and adds a
+routing ECO stage to the top's layout; the 17G part and the RF64 top are
+laid out as in release 1.5. One `make signoff RELEASE=1` run of a fresh
+clone gave SIGNOFF PASS with the release bars at both levels of both grades
+and at the RF64 top, and every own check, directed test, unit test,
+equivalence and views check passed: status 0 (`runs/make_signoff_10.rst`).
 What stays open is listed under "What sign-off leaves out", and every
 release is described in the [release notes](doc/release_notes.rst).
 
@@ -45,6 +45,7 @@ does not carry them unless they are fetched, so the commits are given here:
 
 | Release | Commit | Rebuild |
 |---|---|---|
+| 1.5.1 | 12137b4 | `git checkout 12137b4 && make signoff RELEASE=1` (both grades and RF64) |
 | 1.5 | c7f6cb8 | `git checkout c7f6cb8 && make signoff RELEASE=1` (both grades and RF64) |
 | 1.4 | 8ebda12 | `git checkout 8ebda12 && make signoff RELEASE=1` (both grades and RF64) |
 | 1.3 | d41e2ed | `git checkout d41e2ed && make signoff RELEASE=1` (both grades) |
@@ -64,36 +65,37 @@ release 1.3 rebuilt at d41e2ed beside it fails only the `lock` check.
 
 ## Targets and results
 
-Every column comes from the `make signoff RELEASE=1` run of release 1.5
-(`runs/make_signoff_9.rst`), which rebuilt all five layouts to the final
-DEFs of the working build (`runs/faults_1.rst`), and from the own checks of
-that run. Timing is at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV,
-on routed and extracted layouts. Figures that rest on the memory's
-typical-only model are estimates.
+Every column comes from the `make signoff RELEASE=1` run of release 1.5.1
+(`runs/make_signoff_10.rst`), which rebuilt all five layouts to the final
+DEFs of the working builds (`runs/faults_1.rst` for 17G and RF64,
+`runs/grade_18g_3.rst` for 18G), and from the own checks of that run. Timing
+is at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV, on routed and
+extracted layouts. Figures that rest on the memory's typical-only model are
+estimates.
 
 | Target | Specification | 17G | 18G | RF64 | Source |
 |---|---|---|---|---|---|
 | Sign-off, lane and top | SIGNOFF PASS | SIGNOFF PASS with the release bars, lane 28 checks, top 30 (`record` and the power goal included) | the same | top SIGNOFF PASS with the release bars, 30 checks (`levels`, `record` and the power goal included), on the 17G partition | whole sign-off runs |
-| Power goal (TT, workload) | 162.8 mW at most, top with partitions | 107.7 mW; 9.9 mW a partition | 112.1 mW; 10.4 mW a partition | 144.6 mW; 9.9 mW a partition (the 17G partition) | sign-off power and goals, estimate |
+| Power goal (TT, workload) | 162.8 mW at most, top with partitions | 107.7 mW; 9.9 mW a partition | 112.8 mW; 10.6 mW a partition | 144.6 mW; 9.9 mW a partition (the 17G partition) | sign-off power and goals, estimate |
 | Power with the window open | no target; estimate | at least 188 mW (release 1.2) | at least 197 mW (release 1.3) | at least 224 mW (release 1.4) | `scripts/power_breakdown.py`, estimate (`runs/power_2.rst`, `runs/grade_18g_2.rst`, `runs/rf64_1.rst`) |
-| Lane clock (941.18 / 888.89 ps) | slack at least 0, every mode and corner | setup +22.5 ps (SS), hold +11.8 ps (FF) | setup +30.3 ps (SS), hold +11.5 ps (FF) | the 17G partition's | lane sign-off |
-| Core clock (888.89 / 833.33 ps) | slack at least 0 | setup +43.7 ps, hold +15.2 ps; flat, func: +40.7 ps (SS), +12.2 ps (FF) | setup +49.0 ps, hold +4.0 ps; flat, func: +50.2 ps (SS), +4.6 ps (FF), shift +3.2 ps (FF) | setup +20.2 ps, hold +15.9 ps; flat, func: +20.0 ps (SS), +12.2 ps (FF) | top sign-off; own flat timing |
-| Configuration clock (1777.78 / 1666.66 ps) | slack at least 0 | flat, func: setup +114.3 ps (SS), hold +19.8 ps (FF) | flat, func: setup +94.7 ps (SS), hold +17.7 ps (FF) | flat, func: setup +165.5 ps (SS), hold +16.2 ps (FF) | own flat timing |
-| Lane clocks across both levels | slack at least 0 | flat, func: setup +18.3 ps (SS), hold +12.3 ps (FF); shift: +98.0 ps, +12.3 ps | flat, func: setup +27.7 ps (SS), hold +11.6 ps (FF); shift: +91.6 ps, +11.6 ps | flat, func: setup +18.3 ps (SS), hold +12.3 ps (FF); shift: +98.0 ps, +12.3 ps | own flat timing |
-| Phase-code and scan outputs across both levels | slack at least 0 | flat, func, setup at SS: phase code +74.7 ps, scan outputs +211.5 ps | flat, func, setup at SS: phase code +85.0 ps, scan outputs +183.5 ps | flat, func, setup at SS: phase code +89.6 ps, scan outputs +244.3 ps | own flat timing |
-| Memory clock gate enables | slack at least 0, both modes | setup +290.8 ps (func) and +290.8 ps (shift) at SS, hold +73.3 ps at FF | setup +288.2 ps (func) and +294.0 ps (shift) at SS, hold +88.2 ps at FF | setup +275.7 ps (func) and +290.8 ps (shift) at SS, hold +81.1 ps at FF (69 enables) | own flat timing |
+| Lane clock (941.18 / 888.89 ps) | slack at least 0, every mode and corner | setup +22.5 ps (SS), hold +11.8 ps (FF) | setup +29.4 ps (SS), hold +10.9 ps (FF) | the 17G partition's | lane sign-off |
+| Core clock (888.89 / 833.33 ps) | slack at least 0 | setup +43.7 ps, hold +15.2 ps; flat, func: +40.7 ps (SS), +12.2 ps (FF) | setup +41.1 ps, hold +15.6 ps; flat, func: +38.5 ps (SS), +11.2 ps (FF) | setup +20.2 ps, hold +15.9 ps; flat, func: +20.0 ps (SS), +12.2 ps (FF) | top sign-off; own flat timing |
+| Configuration clock (1777.78 / 1666.66 ps) | slack at least 0 | flat, func: setup +114.3 ps (SS), hold +19.8 ps (FF) | flat, func: setup +115.3 ps (SS), hold +15.5 ps (FF) | flat, func: setup +165.5 ps (SS), hold +16.2 ps (FF) | own flat timing |
+| Lane clocks across both levels | slack at least 0 | flat, func: setup +18.3 ps (SS), hold +12.3 ps (FF); shift: +98.0 ps, +12.3 ps | flat, func: setup +24.9 ps (SS), hold +12.0 ps (FF); shift: +111.4 ps, +12.0 ps | flat, func: setup +18.3 ps (SS), hold +12.3 ps (FF); shift: +98.0 ps, +12.3 ps | own flat timing |
+| Phase-code and scan outputs across both levels | slack at least 0 | flat, func, setup at SS: phase code +74.7 ps, scan outputs +211.5 ps | flat, func, setup at SS: phase code +65.5 ps, scan outputs +172.9 ps | flat, func, setup at SS: phase code +89.6 ps, scan outputs +244.3 ps | own flat timing |
+| Memory clock gate enables | slack at least 0, both modes | setup +290.8 ps (func) and +290.8 ps (shift) at SS, hold +73.3 ps at FF | setup +308.9 ps (func) and +318.3 ps (shift) at SS, hold +71.9 ps at FF | setup +275.7 ps (func) and +290.8 ps (shift) at SS, hold +81.1 ps at FF (69 enables) | own flat timing |
 | Throughput | 4 symbols per lane cycle a lane, none dropped | 4.0, 0 dropped (17 Gsym/s) | 4.0, 0 dropped (18 Gsym/s) | 4.0, 0 dropped (17 Gsym/s) | bench check, both levels |
 | Elastic buffer write-side fill | 7 of 8 at most | peak 4 (bench `ppm`, ±300 ppm, random phase) | peak 4 | peak 4 | bench check |
 | Window open and close spread | within one lane cycle | 725.7 ps and 775.1 ps | 707.2 ps and 675.5 ps | 725.7 ps and 775.1 ps | bench check |
-| Gray pointer buses | 800 ps to the first synchronizer flop, 150 ps bit spread | 133.8 ps, spread 14.7 ps (SS); 61.8 ps, 6.9 ps (FF) | 148.3 ps, spread 30.3 ps (SS); 67.1 ps, 11.6 ps (FF) | the 17G partition's | own Gray bus report |
-| `window_open` branches | 30 ps spread | 9.7 ps (SS), 10.2 ps (FF) | 8.8 ps (SS), 5.1 ps (FF) | 11.4 ps (SS), 10.2 ps (FF) | own Gray bus report |
-| Lane clock insertion and skew | 350 ps from the pin, to the phase-code flops 250 ps (17G) or 200 ps (18G), 80 ps skew | 182.2 ps, 181.3 ps (limit 250), 10.8 ps (SS) | 184.1 ps, 179.1 ps (limit 200), 8.7 ps (SS) | the 17G partition's; 10.8 ps skew (SS) where it stands | own clock report |
-| Core and cfg clock insertion and skew | 600 ps; 100 ps across both levels and between the two | core 387.4 ps, cfg 387.1 ps; skew 62.8 ps and 62.8 ps (SS) | core 394.8 ps, cfg 402.0 ps; skew 66.1 ps and 74.9 ps (SS) | core 437.6 ps, cfg 411.2 ps; skew 74.9 ps and 74.9 ps (SS), 46.8 ps (FF) | own clock report |
-| Static IR drop | 3% in all: 0.8% lane, 2.2% top | lane 0.33%; top 0.91% VDD, 0.92% VSS | lane 0.38%; top 0.96% VDD, 0.93% VSS | lane 0.33% (17G partition); top 1.20% VDD, 1.27% VSS; about 1.7% and 1.9% with the window open, scaled (release 1.4) | sign-off IR checks, at the workload's average power |
-| SLVT share | 35% at most | lane 7.3%, top 4.7% | lane 8.1%, top 13.0% | lane 7.3%, top 7.0% | own SLVT check |
-| Starting utilization | 58% partition, 52% top over the L's core | 57.8%, 52.2% | **59.3% (own check failed, limit 58% ± 1)**, 52.2% | the 17G partition's 57.8%, top 52.2% | own utilization check |
+| Gray pointer buses | 800 ps to the first synchronizer flop, 150 ps bit spread | 133.8 ps, spread 14.7 ps (SS); 61.8 ps, 6.9 ps (FF) | 134.1 ps, spread 21.5 ps (SS); 61.0 ps, 7.3 ps (FF) | the 17G partition's | own Gray bus report |
+| `window_open` branches | 30 ps spread | 9.7 ps (SS), 10.2 ps (FF) | 7.7 ps (SS), 5.2 ps (FF) | 11.4 ps (SS), 10.2 ps (FF) | own Gray bus report |
+| Lane clock insertion and skew | 350 ps from the pin, to the phase-code flops 250 ps (17G) or 200 ps (18G), 80 ps skew | 182.2 ps, 181.3 ps (limit 250), 10.8 ps (SS) | 182.8 ps, 182.1 ps (limit 200), 13.0 ps (SS) | the 17G partition's; 10.8 ps skew (SS) where it stands | own clock report |
+| Core and cfg clock insertion and skew | 600 ps; 100 ps across both levels and between the two | core 387.4 ps, cfg 387.1 ps; skew 62.8 ps and 62.8 ps (SS) | core 399.2 ps, cfg 403.7 ps; skew 60.3 ps and 66.6 ps (SS) | core 437.6 ps, cfg 411.2 ps; skew 74.9 ps and 74.9 ps (SS), 46.8 ps (FF) | own clock report |
+| Static IR drop | 3% in all: 0.8% lane, 2.2% top | lane 0.33%; top 0.91% VDD, 0.92% VSS | lane 0.38%; top 0.97% VDD, 0.95% VSS | lane 0.33% (17G partition); top 1.20% VDD, 1.27% VSS; about 1.7% and 1.9% with the window open, scaled (release 1.4) | sign-off IR checks, at the workload's average power |
+| SLVT share | 35% at most | lane 7.3%, top 4.7% | lane 8.5%, top 5.1% | lane 7.3%, top 7.0% | own SLVT check |
+| Starting utilization | 58% partition, 52% top over the L's core | 57.8%, 52.2% | 58.7%, 52.2% | the 17G partition's 57.8%, top 52.2% | own utilization check |
 | Die area goals | 4,560 um2 lane, 61,500 um2 top | 4,545 um2, 61,296 um2 | the same outline | top 68,438 um2 against 69,500 | sign-off goals |
-| Cells | lane 24,000 planned, 48,000 ceiling; top's own logic 18,000 planned, 36,000 ceiling | lane 15,674, top 22,196 | lane 16,548, top 22,240 | top 23,241 | sign-off size check |
+| Cells | lane 24,000 planned, 48,000 ceiling; top's own logic 18,000 planned, 36,000 ceiling | lane 15,674, top 22,196 | lane 16,277, top 22,240 | top 23,241 | sign-off size check |
 | Coverage | 90% of lines and branches | lane 96.1% and 94.8%, top 97.4% and 95.1% | the same | top 97.4% and 95.1% | sign-off coverage check |
 | Mutants | every one caught, or listed | lane 28 of 30 and 19 of 20 control (`window_last[27]` listed; `owned` and `rst_tail` caught by the directed tests), top all | the same | top 30 of 30 and 20 of 20 control | sign-off mutant check, `make unit-directed` |
 | Directed tests | each mended fault tested from the ports | 5 of 5 pass, 2 of 2 mutants caught | the same RTL | 5 of 5 pass, 2 of 2 mutants caught (`make GRADE=rf64 unit-directed` at e0a8dc6, outside `make signoff`) | `make unit-directed` |
@@ -122,23 +124,13 @@ is kept since release 1.4 (`flow/travertine_eye_floorplan.tcl`).
 The sign-off command's notes say what each whole run did not judge, and
 these stand beside every SIGNOFF PASS above:
 
-* Starting utilization of the 18G lane: 59.3% at the scan stage against the
-  58% that sized the shared outline, more than the one point that the own
-  check allows, so the check fails in release 1.5's run. The 18G synthesis
-  of the mended RTL came out 20 um2 (0.9%) larger than release 1.4's,
-  spread over the mapped logic rather than in the mends, which add one
-  register and a few gates. The layout met every other target at this
-  utilization (`runs/faults_1.rst`).
 * DRC: the deck runs on a sample of windows in a run, 36 of the lane's 49,
   132 of the 17G and 18G tops' 660 and 144 of the RF64 top's 720, and in
-  release 1.5's run every sample passed. The layouts of release 1.5 are new,
-  so the further seeds that judged 350 and 340 of the earlier 17G and 18G
-  tops' windows, 309 of the RF64 top's and all 49 of an earlier lane's
-  (`runs/make_signoff_6.rst`, `runs/make_signoff_7.rst`, `runs/rf64_1.rst`,
-  `runs/signoff_coverage.rst`) do not apply to them. Seeds 2 and 3 were
-  started on the 17G and 18G tops and stopped unfinished, so the other 528
-  windows of each of those tops, 576 of RF64's and 13 of each lane's are
-  not judged on release 1.5's layouts.
+  release 1.5.1's run every sample passed. The other 13 windows of each
+  lane, 528 of the 17G and 18G tops' and 576 of RF64's are not judged on
+  the current layouts; further seeds judged more windows of earlier layouts
+  only (`runs/make_signoff_6.rst`, `runs/make_signoff_7.rst`,
+  `runs/rf64_1.rst`, `runs/signoff_coverage.rst`).
 * Power and IR drop are taken at the workload's average, with the window
   open for 14.7% of it. While the window is open the memory ports are
   enabled in nearly every cycle, and the 1.2 top draws an estimated 188 mW,
@@ -157,11 +149,8 @@ these stand beside every SIGNOFF PASS above:
   included, with `scan_en` and `test_mode` held at 0. Glitches on the gated
   clocks, the gates with `test_mode` high, and what each memory does with
   its edges are left to the testbench, sign-off's gate-level simulation,
-  the four-state reset check and, at RF64, the wrapper's unit test. Up to
-  release 1.4 the 17G and 18G tops were proved against release 1.1.1's RTL
-  with ECO 1's patch (`make equiv-top-rtl equiv-top-synth`, which run at
-  8ebda12); the banks' held updates make the RTL differ from it since.
-* RTL equivalence of the lane: 35 of 8,190 compare points at 17G and 42
+  the four-state reset check and, at RF64, the wrapper's unit test.
+* RTL equivalence of the lane: 35 of 8,190 compare points at 17G and 33
   at 18G (mostly the `u_ctle.out_sample` bits) rest on 64 random runs of
   20,000 cycles, not a proof. The equivalence tool proves the lane's routed
   netlist equal to the RTL at its outputs (`make equiv-lane-final`), with
@@ -193,10 +182,10 @@ the early checks on both levels' synthesized netlists. For RF64 it runs, in
 `build/rf64` beside the other two, the memory wrapper's unit test (`make
 GRADE=rf64 unit-rf64`), the lock, design and bench checks of
 `signoff/travertine_eye_rf64.toml` and the early checks on the RF64 top's
-synthesized netlist. At 98a9887 (release 1.5 and its first
-documents), `.ci/run` passed in 26 min 29 s in a fresh clone with
-an empty HOME and no other environment, while release 1.5's `make signoff`
-shared the machine (17 min 4 s at 9fb8ed6, release 1.4's record, alone).
+synthesized netlist. At 12137b4 (release 1.5.1), `.ci/run` passed in
+26 min 37 s in a fresh clone with an empty HOME and no other environment,
+while release 1.5.1's `make signoff` shared the machine (17 min 4 s at
+9fb8ed6, release 1.4's record, alone).
 
 `make signoff` rebuilds both levels of both grades and the RF64 top from a
 clean checkout to GDS, the 17G part in `build`, the 18G grade in
